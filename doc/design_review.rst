@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+the revised plan was reviewed again. Each finding is a concrete case that
+the plan got wrong, worked through step by step. Every finding below is fixed
+in the design as specified, and every high or medium finding has a testbench
+run or a flow run that covers it. Bench runs are named as in the testbench
+(``workload``, ``boundary`` and so on).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partition chains pass through clamps whose enable flop is itself on
+       a chain. Shifting a 0011 pattern zeroes every partition ``scan_out`` on
+       half the shift cycles, and ``pwr_cl_iso`` toggles during shift.
+     - high
+     - Clamp enables forced open while ``scan_en`` is high, ``pwr_cl_iso`` held
+       low while ``scan_mode`` is high, VDD_CL on in every test mode.
+     - scan shift simulation through every chain on the final netlist
+   * - R2
+     - The histogram banks were cleared only by the seed pass. After power-on,
+       a core reset or a VDD_CL restore, the first two events add onto stale
+       or unknown bins, and with a power-aware model X reaches ``clu_data``.
+     - high
+     - A 128-cycle init sweep of the histogram SRAMs after every partition
+       reset, a ready flag, clamps opened only after every wedge is ready,
+       first-touch bits for the records, clock-gate enables forced on in reset.
+     - bench ``core_reset``, ``both_resets``, ``power_cycle``, four-state
+       reset simulation, power-cycle simulation on the final netlist
+   * - R3
+     - A cut while event N is half sent, for example after two words of a
+       cluster, leaves the in-order merge waiting for a wedge that was reset,
+       or sends a torn cluster. Events closed but not yet sent had no defined
+       end.
+     - high
+     - The top ends every owed event with a flagged wedge trailer when the
+       clamps close, and the output stage sends only whole clusters. The
+       reference model follows the same rule.
+     - bench ``power_cycle`` (cuts during fill, assignment, readout and
+       backpressure), power-cycle simulation on the final netlist
+   * - R4
+     - Readout and accumulation both need the single read port of the record
+       SRAMs. With wedges read out in order, wedges 4 to 7 read while the next
+       event accumulates in every cycle, and the latency passes 600 cycles.
+     - high
+     - Readout has priority and inserts at most 16 bubbles per event into
+       assignment. The bypass compares are qualified by valid. The latency
+       budget becomes 458 cycles.
+     - bench ``workload`` (latency figure, back-to-back cells into one cluster
+       across a bubble)
+   * - R5
+     - When both lanes hit one wedge in the ``cell_last`` cycle the boundary
+       needs a third write, and a full FIFO has no place for it. A lost
+       boundary merges two events and puts the wedge one event out of step.
+     - medium
+     - The last bit rides on the youngest entry, or on a marker-only entry.
+       Cells see the FIFO as full at seven entries, so the marker always fits.
+     - bench ``fifo_full`` (full FIFO at ``cell_last``, both lanes on one
+       wedge at ``cell_last``)
+   * - R6
+     - Under long output backpressure an event is admitted onto a histogram
+       bank whose clear pass has not run, and two events' bins mix without a
+       flag.
+     - medium
+     - Admission only with a free cell buffer and a cleared bank, and a
+       double-buffered seed list. S3 later moved this decision to the top.
+     - bench ``backpressure`` (released at each phase of a clear pass)
+   * - R7
+     - 16-bit bins clip an 18-bit cell, so a lone cell of 200,000 cannot pass
+       a threshold of 100,000, and seed positions move toward weaker cells.
+     - medium
+     - Bins sum the energy shifted right by ``HIST_SHIFT`` (at least 2), the
+       threshold is in the same units, and the moments keep full precision.
+     - bench ``high_energy`` (cells near and above the old clip point)
+   * - R8
+     - The peak workload gives 239 cells per wedge, below the 256-cell cap
+       that defines peak power, so IR would be judged at about 1.17 times peak
+       instead of 1.25.
+     - medium
+     - Partition power scaled by 256/239. The limit is 2.24% in all, 0.45% in
+       the partition and 1.75% at the top.
+     - signoff ir at both levels
+   * - R9
+     - With an 82 um partition pitch on a 50 um bump grid, some partitions sit
+       under a single bump column and get one or two VDD_CL bumps, for about
+       5% drop.
+     - high
+     - M8 and M9 carry all three nets over the whole die, so every VDD_CL bump
+       serves every partition. Bumps are given to sign-off as strap points
+       under a 16 um pad, and the drop is read per instance.
+     - signoff ir at the top, IR maps per rail and per instance
+   * - R10
+     - Output registers clocked at the partitions' insertion delay cannot meet
+       a 380 ps output delay counted from the clock pin.
+     - medium
+     - Port budgets count from the mean clock arrival at the port registers,
+       which are held within 30 ps of it. A register stage separates the last
+       merge stage from the output registers. The integration notes give the
+       clock latency at the ports.
+     - signoff timing and clocks at the top, flat timing
+   * - R11
+     - The 790 ps stage budget left out the scan flop's clock-to-output and
+       setup at SS, and a 10% derate understates a typical-only SRAM view.
+     - medium
+     - A stage budget of about 700 ps. SRAM paths designed for about 330 ps,
+       with the SRAMs derated by 1.5 late at SS and 0.8 early at FF in every
+       SDC.
+     - signoff early on each placed level, signoff timing at SS
+   * - R12
+     - The partition's 45% inside share could not hold its own clock
+       insertion delay when counted from an ideal clock.
+     - medium
+     - Partition budgets count from the mean arrival at its own port
+       registers.
+     - signoff timing at the partition, flat timing
+   * - R13
+     - The output word count left out the eight wedge trailers, giving 385
+       words per event instead of 393.
+     - low
+     - The budget states 393 words.
+     - bench ``workload`` (event interval figure)
+
+Second review
+-------------
+
+The second review worked through the fixed plan and found six more faults.
+Their fixes are part of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A shower across a wedge edge was lost or counted twice. Copies were
+       not histogrammed, so each wedge saw only its own part of the shower,
+       and both wedges or neither could seed it.
+     - high
+     - Phi bins 32 units wide and aligned to the wedge, covering its 512
+       units and 64 units on each side. Copies are histogrammed, copies go
+       64 units across the edge, and seeds are taken only in the own 16
+       columns.
+     - bench ``boundary``
+   * - S2
+     - With 16 clusters in every wedge, readout through a single three-word
+       register could not deliver the event's 393 words within 478 cycles.
+     - high
+     - A four-record output FIFO in the partition, with a place reserved at
+       each readout bubble. The peak workload has 16 clusters per wedge.
+     - bench ``workload`` (event interval figure)
+   * - S3
+     - Each wedge refused events on its own during an output stall, and such
+       an event had no bounded place in the output order.
+     - high
+     - One admission decision per event at the top, from buffer and bank
+       credits and a minimum gap between events. A refused event gives no
+       output. Every trailer carries the event number.
+     - bench ``backpressure``
+   * - S4
+     - Plain 3 x 3 smoothing gives an isolated deposit nine equal values, and
+       the scan-order rule then puts its seed one bin off on the diagonal.
+     - medium
+     - Weights of 4, 2 and 1 at the centre, edges and corners, with the sum
+       divided by 4.
+     - bench ``smoothing``
+   * - S5
+     - The clamps held the wedges' ready outputs low, but the power
+       controller needs them before it may open the clamps, so it waited
+       forever after every reset.
+     - high
+     - A separate always-on enable flop for the ready clamps, opened after the
+       partition reset cycles.
+     - bench ``power_cycle``, ``core_reset``, power-cycle simulation on the
+       final netlist
+   * - S6
+     - A configuration change took effect as each register was written, so
+       an event in flight could be filled under the old ``HIST_SHIFT`` and
+       assigned under a new ``RADIUS_SQ``.
+     - medium
+     - All settings are committed together through a handshake, sampled when
+       an event opens and carried with it to every wedge.
+     - bench ``config_change``, ``apb_reset``
