@@ -175,7 +175,7 @@ Their fixes are part of the interface specification.
      - Plain 3 x 3 smoothing gives an isolated deposit nine equal values, and
        the scan-order rule then puts its seed one bin off on the diagonal.
      - medium
-     - Weights of 4, 2 and 1 at the centre, edges and corners, with the sum
+     - Weights of 4, 2 and 1 at the center, edges and corners, with the sum
        divided by 4.
      - bench ``smoothing``
    * - S5

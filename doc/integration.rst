@@ -4,7 +4,7 @@ Integration notes
 ``clu_top`` is a hard block of 393 x 393 um in ASAP7 that takes the trigger
 cells of one endcap sector and sends out its clusters. It contains eight
 hardened ``clu_wedge`` partitions on a switchable supply (VDD_CL) and a top
-level on an always-on supply (VDD_AON). Its functional behaviour at the ports
+level on an always-on supply (VDD_AON). Its functional behavior at the ports
 and registers is given in the interface specification, and its design in the
 specification. This page covers what the chip team needs to place, supply,
 clock, reset, test and program the block.
@@ -102,7 +102,7 @@ registers (see Clock).
      - none
      -
 
-Every port is characterised with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF
+Every port is characterized with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF
 load.
 
 Supplies and bumps

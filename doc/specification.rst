@@ -5,7 +5,7 @@ The clusterer finds energy clusters in the trigger cells of one endcap
 sector. Cells arrive two per cycle on the west edge, one sector event every
 478 cycles. The top (``clu_top``) splits the sector into eight phi wedges and
 routes every cell to the partition (``clu_wedge``) that owns its wedge, with a
-copy to the neighbour when the cell lies near the edge. Each partition bins its
+copy to the neighbor when the cell lies near the edge. Each partition bins its
 cells into an energy histogram, finds seeds as smoothed local maxima, assigns
 every cell to the nearest seed and sums the cluster moments. The top merges
 the eight wedges' clusters, in wedge order, onto one 64-bit valid/ready output
@@ -30,8 +30,8 @@ Routing and copies
 The input registers in the west strip pass both lanes to the router, which
 sits in the spine. A cell goes to wedge ``phi[11:9]`` and gets the local phi
 ``phi[8:0]``. A cell within ``BOUNDARY_WIDTH`` (64) units of an inner wedge
-edge is also sent to that neighbour, with its local phi moved by 512 so that
-it lands just outside the neighbour's own range. Local phi is therefore a
+edge is also sent to that neighbor, with its local phi moved by 512 so that
+it lands just outside the neighbor's own range. Local phi is therefore a
 signed 12-bit value from -64 to 575. For example, a cell at sector phi 1030
 goes to wedge 2 with local phi 6, and because 6 is below 64 a copy goes to
 wedge 1 with local phi 518.
@@ -101,15 +101,15 @@ When an event has closed, its bank is read eight bins per cycle (one word from
 each SRAM) for 128 cycles, and every word is written back to zero as it is
 read. The bank is then clear for the event after next, and the partition
 returns the bank credit (``cell_bank_free``). Line buffers hold the rows
-needed to smooth each bin over its 3 x 3 neighbourhood with weights of 4 at
-the centre, 2 at the edges and 1 at the corners, and the sum is shifted right
+needed to smooth each bin over its 3 x 3 neighborhood with weights of 4 at
+the center, 2 at the edges and 1 at the corners, and the sum is shifted right
 by 2. A bin in the own columns whose smoothed value is above
-``SEED_THRESHOLD``, greater than its neighbours earlier in scan order and at
+``SEED_THRESHOLD``, greater than its neighbors earlier in scan order and at
 least equal to those after it becomes a seed. The first ``NUM_SEEDS`` (16) in
 scan order are kept and all are counted.
 
 The weights matter for an isolated deposit. A lone cell of binned value 100
-gives smoothed values of 100 at its own bin, 50 at the four edge neighbours
+gives smoothed values of 100 at its own bin, 50 at the four edge neighbors
 and 25 at the corners, so the seed sits on its own bin. With equal weights all
 nine bins would read the same, and the scan-order rule would place the seed
 one row up and one column left.
@@ -126,7 +126,7 @@ Assignment and moments
 
 The closed event's cell buffer is read one cell per cycle, in arrival order.
 Each cell meets ``NUM_SEEDS`` distance units in parallel. A unit forms the
-squared distance from the cell to its seed's bin centre in 1/32 of a bin (two
+squared distance from the cell to its seed's bin center in 1/32 of a bin (two
 pipeline stages), and a minimum tree picks the nearest seed, the lower index on
 a tie (two stages). The cell joins that seed if the distance is at most
 ``RADIUS_SQ`` and is counted as unassigned otherwise. The buffer credit
@@ -414,7 +414,7 @@ Bumps lie on a 50 um grid. One row runs along the middle of the spine
 each partition row. The eight columns lie at x = 23 + 50 i um, which keeps
 every column at least 6 um from a partition edge and runs one column down the
 middle of the channel between partition columns 1 and 2. Supply and VSS
-sites alternate in a checkerboard. A supply site whose centre is over a
+sites alternate in a checkerboard. A supply site whose center is over a
 partition is VDD_CL, and any other supply site is VDD_AON.
 
 .. list-table::
