@@ -175,8 +175,8 @@ high. After a core reset the block puts the partitions through their reset
 and histogram sweep and opens the clamps by itself. Events that open before
 then are refused, and the block gives no output for them.
 
-A latch-up cut runs as follows. The block leaves the cut to the regulator and
-only asks for ``pwr_cl_iso`` to be honoured.
+A latch-up cut runs as follows. The regulator decides when to cut and
+restore VDD_CL, and it must never cut VDD_CL while ``pwr_cl_iso`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +191,8 @@ only asks for ``pwr_cl_iso`` to be honoured.
    * - 2
      - waits for ``pwr_cl_iso`` high, then cuts VDD_CL and lowers
        ``pwr_cl_good``
-     - keeps running on VDD_AON: APB works, events are refused, events already
-       admitted end with flagged wedge trailers
+     - keeps running on VDD_AON: APB works, events are refused, and events
+       still owed by a wedge end with flagged wedge trailers
    * - 3
      - restores VDD_CL, raises ``pwr_cl_good`` when it is stable and lowers
        ``pwr_cl_alert``
@@ -207,7 +207,8 @@ after the block sees ``pwr_cl_good`` high and ``pwr_cl_alert`` low. The
 ``STATUS`` register shows the power state, and ``CUTS`` counts the cuts seen.
 The ready outputs of the partitions have their own clamp enable, opened
 during step 3, because the block must read them before it opens the other
-clamps. VDD_CL must not be cut while ``pwr_cl_iso`` is low.
+clamps. An alert during the restore sends the block back to the start of
+step 3, with ``pwr_cl_iso`` still high.
 
 Scan
 ----
