@@ -469,9 +469,12 @@ A core reset goes through the same sequence from the off state.
 At the cycle in which the clamps close, every event that was admitted and
 for which a wedge has not yet delivered its wedge trailer into the top is
 owed by that wedge. The top ends each owed event itself: when the merge
-reaches that wedge for that event, it sends a flagged wedge trailer. Whole
-clusters that reached the output stage before the cut still leave; a cluster
-cut short is discarded. Each of these events still ends with its event
+reaches that wedge for that event, it sends a flagged wedge trailer. The top's
+per-wedge output buffers and the wedge FIFOs are emptied when the clamps
+close. Whole clusters that reached the output stage before the cut still
+leave; a cluster cut short is discarded. An alert in any state other than the
+run state sends the controller back to the off state, with the clamps still
+closed. Each of these events still ends with its event
 trailer, whose flagged field names the wedges concerned.
 
 Resets
@@ -488,7 +491,7 @@ Resets
      - The whole ``clk`` domain, the partitions through the power controller
        sequence, the active settings and the counters. Events in flight are
        lost without trailers, and numbering restarts at 0. ``clu_valid`` is
-       low from the second cycle of the reset. The APB side keeps its state.
+       low from the fourth ``clk`` cycle of the reset. The APB side keeps its state.
        A handshake under way completes after the reset.
    * - ``presetn``
      - 4 ``pclk`` cycles
@@ -552,9 +555,16 @@ Partition ports
      - scan
 
 A wedge starts with ``WEDGE_CREDITS`` output credits after reset, spends one
-per word and gains one per ``clu_credit`` pulse. The top holds its settings
-outputs from one admitted event's first cycle to the next, so a wedge sees
-each event's settings at its first entry.
+per word and gains one per ``clu_credit`` pulse.
+
+The top drives each wedge's ``cfg_*`` from a register of its own. That
+register takes the settings of the newest admitted event whenever the wedge's
+FIFO and the spine registers behind it hold no last entry of an older event,
+and holds its value otherwise. A wedge samples ``cfg_*`` with the first entry
+of each event, so it sees that event's settings even when the entry arrives
+late in the window behind a backlog. ``MIN_EVENT_GAP`` is longer than the
+FIFO and spine latency, so an older event's last entry has always left before
+the next admitted event opens.
 
 Parameters
 ----------
