@@ -97,13 +97,20 @@ class Cycle:
     lane0: int = None
     lane1: int = None
     last: bool = False
+    idle0: int = 0
+    idle1: int = 0
 
     def encode(self):
+        """Stimulus line: cell_last, lane valids and lane data, idle data on an idle lane."""
         value = int(self.last) << 98
         if self.lane1 is not None:
             value |= (1 << 97) | (self.lane1 << 48)
+        else:
+            value |= self.idle1 << 48
         if self.lane0 is not None:
             value |= (1 << 96) | self.lane0
+        else:
+            value |= self.idle0
         return value
 
 

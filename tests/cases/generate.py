@@ -213,8 +213,8 @@ def garbage(rng, windows):
     """Random data on idle lanes, which the design must ignore."""
     for cycles in windows:
         for item in cycles:
-            item.idle0 = rng.getrandbits(48) if item.lane0 is None else None
-            item.idle1 = rng.getrandbits(48) if item.lane1 is None else None
+            item.idle0 = rng.getrandbits(48)
+            item.idle1 = rng.getrandbits(48)
 
 
 # boundary copies
@@ -250,7 +250,6 @@ def run_boundary():
         cells += shower(rng, phi, 128 * row + 64, 5000, 5, phi_spread=8, rz_spread=30)
     for row, phi in ((4, 4095), (10, 4075), (16, 4032), (22, 4060)):
         cells += shower(rng, phi, 128 * row + 64, 5000, 5, phi_spread=8, rz_spread=30)
-    cells = [word for word in cells]
     windows.append(window(300, spread(cells, 300)))
 
     # Each pair has its larger bin on the other side of an edge, so the seed moves
@@ -403,6 +402,10 @@ def run_smoothing():
 
 # cell cap
 
+def interior_cell(rng, wedge):
+    return random_in_bin(rng, wedge, rng.randrange(2, 30), rng.randrange(11, 21), rng.randrange(200, 9000))
+
+
 def run_cap():
     rng = random.Random(606)
     windows = []
@@ -442,10 +445,6 @@ def run_cap():
     return windows, DEFAULT_SETTINGS
 
 
-def interior_cell(rng, wedge):
-    return random_in_bin(rng, wedge, rng.randrange(2, 30), rng.randrange(11, 21), rng.randrange(200, 9000))
-
-
 # settings change
 
 def run_config_change():
@@ -471,15 +470,6 @@ def hex_lines(path, width, values):
     path.write_text(HEADER + "\n" + "".join(f"{value:0{width}x}\n" for value in values))
 
 
-def encode(item):
-    value = item.encode()
-    if getattr(item, "idle1", None) is not None:
-        value |= item.idle1 << 48
-    if getattr(item, "idle0", None) is not None:
-        value |= item.idle0
-    return value
-
-
 def expectations(cycles, registers):
     settings = model.Settings.from_registers(*registers)
     events = model.run_model(cycles, settings, PARAMS, first_event=FIRST_EVENT)
@@ -498,7 +488,7 @@ def write_run(name, windows, registers, alt_registers=None):
     events, words, table = expectations(cycles, registers)
 
     dropped = [min(65535, sum(event.dropped[w] for event in events)) for w in range(WEDGES)]
-    hex_lines(folder / "stim.hex", 25, [encode(item) for item in cycles])
+    hex_lines(folder / "stim.hex", 25, [item.encode() for item in cycles])
     hex_lines(folder / "expect.hex", 17, words)
     hex_lines(folder / "events.hex", 8, table)
     hex_lines(folder / "settings.hex", 8, registers)
