@@ -466,8 +466,17 @@ def plain_traffic(seed, events):
 
 # files
 
+STALE = []
+
+
 def hex_lines(path, width, values):
-    path.write_text(HEADER + "\n" + "".join(f"{value:0{width}x}\n" for value in values))
+    text = HEADER + "\n" + "".join(f"{value:0{width}x}\n" for value in values)
+    if "--check" in sys.argv:
+        if not path.exists() or path.read_text() != text:
+            STALE.append(path.relative_to(CASES))
+    else:
+        path.parent.mkdir(exist_ok=True)
+        path.write_text(text)
 
 
 def expectations(cycles, registers):
@@ -483,7 +492,6 @@ def expectations(cycles, registers):
 
 def write_run(name, windows, registers, alt_registers=None):
     folder = CASES / name
-    folder.mkdir(exist_ok=True)
     cycles = [item for cycles in windows for item in cycles]
     events, words, table = expectations(cycles, registers)
 
@@ -530,6 +538,11 @@ def main():
     write_run("reset", *plain_traffic(808, 5))
     write_run("power_cycle", *plain_traffic(909, 6))
     write_run("backpressure", *run_backpressure())
+
+    # --check compares with the committed files and writes nothing
+    if STALE:
+        print("differs from the model: " + " ".join(str(path) for path in STALE))
+        sys.exit(1)
 
 
 if __name__ == "__main__":
