@@ -21,7 +21,7 @@ module clu_accumulate #(
   input  logic [11:0]               cell_rz,
   input  logic [9:0]                cell_phi,
   input  logic [5:0]                cell_layer,
-  input  logic [11:0]               cell_layer_square,
+  input  logic [23:0]               cell_elayer,
 
   // record read for that cell, one cycle later
   input  logic [MOMENT_BITS-1:0]    stored,
@@ -95,8 +95,8 @@ module clu_accumulate #(
     add_energy  <= cell_energy;
     add_erz     <= cell_energy * cell_rz;
     add_ephi    <= cell_energy * cell_phi;
-    add_elayer  <= cell_energy * cell_layer;
-    add_elayer2 <= cell_energy * cell_layer_square;
+    add_elayer  <= cell_elayer;
+    add_elayer2 <= cell_elayer * cell_layer;
   end
 
   // first-touch bits

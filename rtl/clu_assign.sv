@@ -184,7 +184,7 @@ module clu_assign (
   logic [7:3][11:0] stage_rz;
   logic [7:3][9:0]  stage_phi;
   logic [7:3][5:0]  stage_layer;
-  logic [11:0]      layer_square;
+  logic [23:0]      energy_layer;
   logic [11:0]      phi_offset;
 
   assign phi_offset = cbuf_rd_data[17:6] + 12'd64;
@@ -200,7 +200,7 @@ module clu_assign (
       stage_phi[s]    <= stage_phi[s-1];
       stage_layer[s]  <= stage_layer[s-1];
     end
-    layer_square <= stage_layer[6] * stage_layer[6];
+    energy_layer <= stage_energy[6] * stage_layer[6];
   end
 
   logic unused_phi;
@@ -288,7 +288,7 @@ module clu_assign (
     .cell_rz             (stage_rz[7]),
     .cell_phi            (stage_phi[7]),
     .cell_layer          (stage_layer[7]),
-    .cell_layer_square   (layer_square),
+    .cell_elayer         (energy_layer),
     .stored              (stored),
     .clear_half          (start),
     .clear_half_parity   (!event_parity),
@@ -304,10 +304,10 @@ module clu_assign (
   // readout
   logic                   readout_live;
   logic [9:0]             bubble_position;
+  logic [1:0]             head_word_index;
   logic                   head_valid;
   logic                   head_trailer;
-  logic [9:0]             head_position;
-  logic [MOMENT_BITS-1:0] head_record;
+  logic [63:0]            head_word;
   logic                   head_pop;
 
   // Until the next event starts, the readout event's seeds are still the live ones.
@@ -337,26 +337,24 @@ module clu_assign (
     .arrival           (stage_bubble[8]),
     .arrival_slot      (stage_slot[8]),
     .stored            (stored),
+    .head_word_index   (head_word_index),
     .head_valid        (head_valid),
     .head_trailer      (head_trailer),
-    .head_position     (head_position),
-    .head_record       (head_record),
+    .head_word         (head_word),
     .head_pop          (head_pop)
   );
 
-  clu_wedge_output #(
-    .MOMENT_BITS (MOMENT_BITS)
-  ) u_output (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .head_valid    (head_valid),
-    .head_trailer  (head_trailer),
-    .head_position (head_position),
-    .head_record   (head_record),
-    .head_pop      (head_pop),
-    .clu_credit    (clu_credit),
-    .clu_valid     (clu_valid),
-    .clu_data      (clu_data)
+  clu_wedge_output u_output (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .head_word_index (head_word_index),
+    .head_valid      (head_valid),
+    .head_trailer    (head_trailer),
+    .head_word       (head_word),
+    .head_pop        (head_pop),
+    .clu_credit      (clu_credit),
+    .clu_valid       (clu_valid),
+    .clu_data        (clu_data)
   );
 
 endmodule

@@ -18,20 +18,16 @@ module clu_distance (
   assign col_offset = {1'b0, seed_col} - 6'd8;
   assign col_centre = {{2{col_offset[5]}}, col_offset, 5'b10000};
 
-  // differences in both directions
-  logic [10:0] rz_ahead;
-  logic [10:0] rz_behind;
-  logic [12:0] phi_ahead;
-  logic [12:0] phi_behind;
+  // differences
+  logic [10:0] rz_diff;
+  logic [12:0] phi_diff;
   logic [10:0] rz_span;
   logic [12:0] phi_span;
 
-  assign rz_ahead   = {1'b0, cell_rz} - row_centre;
-  assign rz_behind  = row_centre - {1'b0, cell_rz};
-  assign phi_ahead  = {cell_phi[11], cell_phi} - col_centre;
-  assign phi_behind = col_centre - {cell_phi[11], cell_phi};
-  assign rz_span    = rz_ahead[10] ? rz_behind : rz_ahead;
-  assign phi_span   = phi_ahead[12] ? phi_behind : phi_ahead;
+  assign rz_diff  = {1'b0, cell_rz} - row_centre;
+  assign phi_diff = {cell_phi[11], cell_phi} - col_centre;
+  assign rz_span  = rz_diff[10] ? -rz_diff : rz_diff;
+  assign phi_span = phi_diff[12] ? -phi_diff : phi_diff;
 
   // A span of 256 or more can never join, so it is only flagged and the
   // squarers stay 8 x 8. The flag must force the distance beyond any radius,
@@ -46,15 +42,21 @@ module clu_distance (
     far      <= !seed_exists || (|rz_span[10:8]) || (|phi_span[12:8]);
   end
 
-  // sum of squares
-  logic [15:0] rz_square;
-  logic [15:0] phi_square;
-
-  assign rz_square  = rz_near * rz_near;
-  assign phi_square = phi_near * phi_near;
+  // Each square sums only the partial products above the diagonal, doubled,
+  // which takes about a quarter less area than a general multiplier.
+  function automatic logic [15:0] square(logic [7:0] value);
+    logic [15:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (value[i]) begin
+        total = total + (16'(value >> (i + 1)) << (2 * i + 2)) + (16'd1 << (2 * i));
+      end
+    end
+    return total;
+  endfunction
 
   always_ff @(posedge clk) begin
-    distance <= far ? '1 : {1'b0, rz_square} + {1'b0, phi_square};
+    distance <= far ? '1 : {1'b0, square(rz_near)} + {1'b0, square(phi_near)};
   end
 
 endmodule

@@ -5,7 +5,9 @@
 // read stage, and the record lands in its reserved place two cycles later.
 // After the last record the wedge trailer takes a place of its own and the
 // record half is handed back for the event after next.
-module clu_readout #(
+module clu_readout
+  import clu_pkg::*;
+#(
   parameter int COUNT       = clu_pkg::NUM_SEEDS,
   parameter int MOMENT_BITS = 179
 ) (
@@ -36,11 +38,11 @@ module clu_readout #(
   input  logic [1:0]             arrival_slot,
   input  logic [MOMENT_BITS-1:0] stored,
 
-  // FIFO head
+  // FIFO head, one word at a time
+  input  logic [1:0]             head_word_index,
   output logic                   head_valid,
   output logic                   head_trailer,
-  output logic [9:0]             head_position,
-  output logic [MOMENT_BITS-1:0] head_record,
+  output logic [63:0]            head_word,
   input  logic                   head_pop
 );
 
@@ -176,10 +178,30 @@ module clu_readout #(
     assign place_record[i]   = record;
   end
 
-  // head
-  assign head_valid    = full[read_pointer];
-  assign head_trailer  = place_trailer[read_pointer];
-  assign head_position = place_position[read_pointer];
-  assign head_record   = place_record[read_pointer];
+  // head word, an and-or over every place and word
+  always_comb begin
+    head_word = '0;
+    for (int i = 0; i < PLACES; i++) begin
+      logic [189:0] payload;
+      logic         current;
+      payload = {place_position[i], place_record[i], 1'b0};
+      current = read_pointer == 2'(i);
+      if (current && place_trailer[i]) begin
+        head_word = head_word | {WORD_WEDGE_TRAILER, 12'd0, place_record[i][32:0], 17'd0};
+      end
+      if (current && !place_trailer[i] && head_word_index == 2'd0) begin
+        head_word = head_word | {WORD_CLUSTER, payload[189:128]};
+      end
+      if (current && !place_trailer[i] && head_word_index == 2'd1) begin
+        head_word = head_word | payload[127:64];
+      end
+      if (current && !place_trailer[i] && head_word_index == 2'd2) begin
+        head_word = head_word | payload[63:0];
+      end
+    end
+  end
+
+  assign head_valid   = full[read_pointer];
+  assign head_trailer = place_trailer[read_pointer];
 
 endmodule
