@@ -1,0 +1,126 @@
+// Power controller for VDD_CL. An alert or a lost power-good closes the
+// clamps within three cycles, stops the partition clocks and holds the
+// partition reset. Power-up then runs off, settle, partition reset with the
+// clocks running, wait for every wedge's ready, and run. The ready clamps
+// open when the partition reset is released, the others when run begins.
+module clu_power_ctrl
+  import clu_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       pwr_cl_alert,
+  input  logic       pwr_cl_good,
+  input  logic [7:0] cell_ready,
+  input  logic       scan_en,
+  input  logic       scan_mode,
+  output logic       run,
+  output logic       cut,
+  output logic [2:0] state,
+  output logic       isolate,
+  output logic       pwr_cl_iso,
+  output logic       clamp_enable,
+  output logic       ready_clamp_enable,
+  output logic       partition_clock_enable,
+  output logic [7:0] partition_rst_n
+);
+
+  typedef enum logic [2:0] {
+    POWER_OFF    = 3'd0,
+    POWER_SETTLE = 3'd1,
+    POWER_RESET  = 3'd2,
+    POWER_READY  = 3'd3,
+    POWER_RUN    = 3'd4
+  } power_state_t;
+
+  power_state_t state_q;
+  power_state_t state_next;
+  logic [6:0]   count_q;
+  logic [6:0]   count_next;
+  logic         ready_isolate_q;
+  logic [1:0]   pins_synced;
+  logic         trouble;
+
+  clu_sync #(.WIDTH(2)) u_sync (
+    .clk      (clk),
+    .data_in  ({pwr_cl_good, pwr_cl_alert}),
+    .data_out (pins_synced)
+  );
+
+  assign trouble = pins_synced[0] || !pins_synced[1];
+
+  // sequence
+  always_comb begin
+    state_next = state_q;
+    count_next = count_q + 7'd1;
+    case (state_q)
+      POWER_OFF: begin
+        count_next = '0;
+        if (!trouble) begin
+          state_next = POWER_SETTLE;
+        end
+      end
+      POWER_SETTLE: begin
+        if (trouble) begin
+          state_next = POWER_OFF;
+        end else if (count_q == 7'(SETTLE_CYCLES - 1)) begin
+          state_next = POWER_RESET;
+          count_next = '0;
+        end
+      end
+      POWER_RESET: begin
+        if (trouble) begin
+          state_next = POWER_OFF;
+        end else if (count_q == 7'(RESET_CYCLES - 1)) begin
+          state_next = POWER_READY;
+        end
+      end
+      POWER_READY: begin
+        if (trouble) begin
+          state_next = POWER_OFF;
+        end else if (&cell_ready) begin
+          state_next = POWER_RUN;
+        end
+      end
+      POWER_RUN: begin
+        if (trouble) begin
+          state_next = POWER_OFF;
+        end
+      end
+      default: begin
+        state_next = POWER_OFF;
+      end
+    endcase
+  end
+
+  // always-on flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q                <= POWER_OFF;
+      count_q                <= '0;
+      run                    <= 1'b0;
+      cut                    <= 1'b0;
+      isolate                <= 1'b1;
+      ready_isolate_q        <= 1'b1;
+      partition_clock_enable <= 1'b0;
+      partition_rst_n        <= '0;
+    end else begin
+      state_q                <= state_next;
+      count_q                <= count_next;
+      run                    <= (state_next == POWER_RUN);
+      cut                    <= (state_q == POWER_RUN) && (state_next != POWER_RUN);
+      isolate                <= (state_next != POWER_RUN);
+      ready_isolate_q        <= (state_next != POWER_READY) && (state_next != POWER_RUN);
+      partition_clock_enable <= (state_next == POWER_RESET) || (state_next == POWER_READY) ||
+                                (state_next == POWER_RUN);
+      partition_rst_n        <= {8{(state_next == POWER_READY) || (state_next == POWER_RUN)}};
+    end
+  end
+
+  assign state = state_q;
+
+  // the clamps pass scan data while shifting
+  assign pwr_cl_iso         = isolate && !scan_mode;
+  assign clamp_enable       = !isolate || scan_en;
+  assign ready_clamp_enable = !ready_isolate_q || scan_en;
+
+endmodule

@@ -1,0 +1,69 @@
+// Clamps on every output of one wedge, and the top's registers behind them
+module clu_wedge_iso (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clamp_enable,
+  input  logic        ready_clamp_enable,
+  input  logic        wedge_cell_ready,
+  input  logic        wedge_buffer_free,
+  input  logic        wedge_bank_free,
+  input  logic        wedge_clu_valid,
+  input  logic [63:0] wedge_clu_data,
+  input  logic [3:0]  wedge_scan_out,
+  output logic        cell_ready,
+  output logic        buffer_free,
+  output logic        bank_free,
+  output logic        word_valid,
+  output logic [63:0] word_data,
+  output logic [3:0]  scan_out
+);
+
+  logic        ready_clamped;
+  logic [2:0]  control_clamped;
+  logic [63:0] data_clamped;
+
+  // ready opens ahead of the others
+  clu_clamp #(.WIDTH(1)) u_clamp_ready (
+    .data_in  (wedge_cell_ready),
+    .enable   (ready_clamp_enable),
+    .data_out (ready_clamped)
+  );
+
+  clu_clamp #(.WIDTH(3)) u_clamp_control (
+    .data_in  ({wedge_clu_valid, wedge_bank_free, wedge_buffer_free}),
+    .enable   (clamp_enable),
+    .data_out (control_clamped)
+  );
+
+  clu_clamp #(.WIDTH(64)) u_clamp_data (
+    .data_in  (wedge_clu_data),
+    .enable   (clamp_enable),
+    .data_out (data_clamped)
+  );
+
+  clu_clamp #(.WIDTH(4)) u_clamp_scan (
+    .data_in  (wedge_scan_out),
+    .enable   (clamp_enable),
+    .data_out (scan_out)
+  );
+
+  // registers behind the clamps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_ready  <= 1'b0;
+      buffer_free <= 1'b0;
+      bank_free   <= 1'b0;
+      word_valid  <= 1'b0;
+    end else begin
+      cell_ready  <= ready_clamped;
+      buffer_free <= control_clamped[0];
+      bank_free   <= control_clamped[1];
+      word_valid  <= control_clamped[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= data_clamped;
+  end
+
+endmodule
