@@ -57,7 +57,7 @@ module clu_fill
   assign binned    = BIN_BITS'(energy >> entry_shift);
   assign entry_key = {entry_bank, row[0], row[4:1], column[4:2]};
 
-  // pipeline control
+  // pipeline flags
   logic       cell1;
   logic       cell2;
   logic       cell3;
@@ -70,36 +70,6 @@ module clu_fill
   logic [2:0] buffer_write1;
   logic [3:0] hist_read1;
   logic [3:0] hist_write4;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cell1         <= 1'b0;
-      cell2         <= 1'b0;
-      cell3         <= 1'b0;
-      cell4         <= 1'b0;
-      cell5         <= 1'b0;
-      last1         <= 1'b0;
-      last2         <= 1'b0;
-      last3         <= 1'b0;
-      last4         <= 1'b0;
-      buffer_write1 <= 3'd0;
-      hist_read1    <= 4'd0;
-      hist_write4   <= 4'd0;
-    end else begin
-      cell1         <= entry_cell;
-      cell2         <= cell1;
-      cell3         <= cell2;
-      cell4         <= cell3;
-      cell5         <= cell4;
-      last1         <= entry_last;
-      last2         <= last1;
-      last3         <= last2;
-      last4         <= last3;
-      buffer_write1 <= entry_cell ? (3'b001 << entry_buffer) : 3'b000;
-      hist_read1    <= entry_cell ? (4'b0001 << entry_key[8:7]) : 4'b0000;
-      hist_write4   <= cell3 ? (4'b0001 << key3[8:7]) : 4'b0000;
-    end
-  end
 
   // datapath clock, running while a cell is in the pipeline
   logic pipe_clk;
@@ -189,6 +159,37 @@ module clu_fill
     key5        <= key4;
     word5       <= word4;
     word6       <= word5;
+  end
+
+  // pipeline control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell1         <= 1'b0;
+      cell2         <= 1'b0;
+      cell3         <= 1'b0;
+      cell4         <= 1'b0;
+      cell5         <= 1'b0;
+      last1         <= 1'b0;
+      last2         <= 1'b0;
+      last3         <= 1'b0;
+      last4         <= 1'b0;
+      buffer_write1 <= 3'd0;
+      hist_read1    <= 4'd0;
+      hist_write4   <= 4'd0;
+    end else begin
+      cell1         <= entry_cell;
+      cell2         <= cell1;
+      cell3         <= cell2;
+      cell4         <= cell3;
+      cell5         <= cell4;
+      last1         <= entry_last;
+      last2         <= last1;
+      last3         <= last2;
+      last4         <= last3;
+      buffer_write1 <= entry_cell ? (3'b001 << entry_buffer) : 3'b000;
+      hist_read1    <= entry_cell ? (4'b0001 << entry_key[8:7]) : 4'b0000;
+      hist_write4   <= cell3 ? (4'b0001 << key3[8:7]) : 4'b0000;
+    end
   end
 
   // outputs

@@ -417,34 +417,43 @@ module clu_seed_finder
   end
 
   // list offsets
-  logic [7:0][2:0] emit_offset;
-  logic [3:0]      emit_count;
+  // Two bins side by side are never both seeds (each would need the larger
+  // value), so the eight columns form four slots of at most one seed each.
+  logic [3:0]      emit_slot;
+  logic [3:0]      emit_right;
+  logic [3:0][1:0] emit_offset;
+  logic [2:0]      emit_count;
   logic            place_final;
-  logic [7:0]      place_flags;
-  logic [7:0][2:0] place_offset;
-  logic [3:0]      place_count;
+  logic [3:0]      place_slot;
+  logic [3:0]      place_right;
+  logic [3:0][1:0] place_offset;
+  logic [2:0]      place_count;
   logic [4:0]      place_row;
   logic [4:0]      place_column;
 
   always_comb begin
-    emit_count = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      emit_offset[i] = emit_count[2:0];
-      emit_count     = emit_count + {3'd0, emit_flags[i]};
+    emit_count = 3'd0;
+    for (int j = 0; j < 4; j++) begin
+      emit_slot[j]   = emit_flags[2 * j] | emit_flags[2 * j + 1];
+      emit_right[j]  = emit_flags[2 * j + 1];
+      emit_offset[j] = emit_count[1:0];
+      emit_count     = emit_count + {2'd0, emit_slot[j]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_final  <= 1'b0;
-      place_flags  <= 8'd0;
+      place_slot   <= 4'd0;
+      place_right  <= 4'd0;
       place_offset <= '0;
-      place_count  <= 4'd0;
+      place_count  <= 3'd0;
       place_row    <= 5'd0;
       place_column <= 5'd0;
     end else begin
       place_final  <= emit_final;
-      place_flags  <= emit_flags;
+      place_slot   <= emit_slot;
+      place_right  <= emit_right;
       place_offset <= emit_offset;
       place_count  <= emit_count;
       place_row    <= emit_row;
@@ -475,20 +484,20 @@ module clu_seed_finder
   end
 
   for (genvar k = 0; k < NUM_SEEDS; k++) begin : g_entry
-    logic [7:0] select;
+    logic [3:0] select;
     logic [4:0] column;
     logic       entry_clk;
     logic [4:0] row_entry;
     logic [4:0] column_entry;
 
-    for (genvar i = 0; i < 8; i++) begin : g_select
-      assign select[i] = place_flags[i] && kept + SEED_INDEX_BITS'(place_offset[i]) == SEED_INDEX_BITS'(k);
+    for (genvar j = 0; j < 4; j++) begin : g_select
+      assign select[j] = place_slot[j] && kept + SEED_INDEX_BITS'(place_offset[j]) == SEED_INDEX_BITS'(k);
     end
 
     always_comb begin
       column = 5'd0;
-      for (int i = 0; i < 8; i++) begin
-        column = column | ({5{select[i]}} & (place_column | 5'(i)));
+      for (int j = 0; j < 4; j++) begin
+        column = column | ({5{select[j]}} & (place_column | {2'd0, 2'(j), place_right[j]}));
       end
     end
 
