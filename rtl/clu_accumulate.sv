@@ -65,8 +65,8 @@ module clu_accumulate #(
   // add stage registers
   logic        add_valid;
   logic [4:0]  add_address;
-  logic [2:0]  add_forward;
-  logic        add_stored;
+  logic [2:0][5:0] add_forward;
+  logic [5:0]      add_stored;
   logic [17:0] add_energy;
   logic [29:0] add_erz;
   logic [27:0] add_ephi;
@@ -90,8 +90,8 @@ module clu_accumulate #(
 
   always_ff @(posedge clk) begin
     add_address <= cell_address;
-    add_forward <= recent_match;
-    add_stored  <= touched[cell_parity][cell_record] && !(|recent_match);
+    add_forward <= {{6{recent_match[2]}}, {6{recent_match[1]}}, {6{recent_match[0]}}};
+    add_stored  <= {6{touched[cell_parity][cell_record] && !(|recent_match)}};
     add_energy  <= cell_energy;
     add_erz     <= cell_energy * cell_rz;
     add_ephi    <= cell_energy * cell_phi;
@@ -116,15 +116,20 @@ module clu_accumulate #(
     end
   end
 
-  // add
+  // add, with each select copied once per field to keep its fanout low
+  function automatic moments_t spread(logic [5:0] select);
+    return {{COUNT_BITS{select[0]}}, {SUM_E_BITS{select[1]}}, {SUM_ERZ_BITS{select[2]}},
+            {SUM_EPHI_BITS{select[3]}}, {SUM_ELAYER_BITS{select[4]}}, {SUM_ELAYER2_BITS{select[5]}}};
+  endfunction
+
   moments_t base;
   moments_t sum;
 
   always_comb begin
-    base = ({MOMENT_BITS{add_forward[0]}} & newest)
-         | ({MOMENT_BITS{add_forward[1]}} & middle)
-         | ({MOMENT_BITS{add_forward[2]}} & oldest)
-         | ({MOMENT_BITS{add_stored}} & stored);
+    base = (spread(add_forward[0]) & newest)
+         | (spread(add_forward[1]) & middle)
+         | (spread(add_forward[2]) & oldest)
+         | (spread(add_stored) & stored);
     sum.count       = base.count + 1'b1;
     sum.sum_e       = base.sum_e + SUM_E_BITS'(add_energy);
     sum.sum_erz     = base.sum_erz + SUM_ERZ_BITS'(add_erz);

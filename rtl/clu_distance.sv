@@ -42,21 +42,21 @@ module clu_distance (
     far      <= !seed_exists || (|rz_span[10:8]) || (|phi_span[12:8]);
   end
 
-  // Each square sums only the partial products above the diagonal, doubled,
-  // which takes about a quarter less area than a general multiplier.
-  function automatic logic [15:0] square(logic [7:0] value);
-    logic [15:0] total;
+  // Both squares go into one sum of partial products, so synthesis builds a
+  // single carry-save tree. Each square takes the products above the diagonal
+  // once, doubled, and the diagonal bits.
+  function automatic logic [16:0] square_sum(logic [7:0] first, logic [7:0] second);
+    logic [16:0] total;
     total = '0;
     for (int i = 0; i < 8; i++) begin
-      if (value[i]) begin
-        total = total + (16'(value >> (i + 1)) << (2 * i + 2)) + (16'd1 << (2 * i));
-      end
+      total = total + (first[i] ? (17'(first >> (i + 1)) << (2 * i + 2)) + (17'd1 << (2 * i)) : 17'd0)
+                    + (second[i] ? (17'(second >> (i + 1)) << (2 * i + 2)) + (17'd1 << (2 * i)) : 17'd0);
     end
     return total;
   endfunction
 
   always_ff @(posedge clk) begin
-    distance <= far ? '1 : {1'b0, square(rz_near)} + {1'b0, square(phi_near)};
+    distance <= far ? '1 : square_sum(rz_near, phi_near);
   end
 
 endmodule
