@@ -1,0 +1,43 @@
+# Top level, with the eight wedges as hardened blocks
+include = "signoff/clu_top.limits.toml"
+design = "designs/clu_top.json"
+
+[files]
+synth = "build/flow/clu_top/results/1_synth.v"
+odb = "build/flow/clu_top/results/3_place.odb"
+gds = "build/flow/clu_top/results/6_final.gds"
+
+[[macro]]
+name = "clu_wedge"
+lef = "build/flow/clu_wedge/views/clu_wedge.lef"
+gds = "build/flow/clu_wedge/results/6_final.gds"
+lib = { slow = "build/flow/clu_wedge/views/clu_wedge_ss.lib", typical = "build/flow/clu_wedge/views/clu_wedge_tt.lib", fast = "build/flow/clu_wedge/views/clu_wedge_ff.lib" }
+
+# kit macro; the project's model matches the kit's once its ORed write is corrected
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# the kit's register-file models have other ports than the LEF
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/clu_top/clu_top.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/clu_top/clu_top.sdc"]
+vars = { sdc_mode = "shift" }
+
+[[mode]]
+name = "cl_off"
+sdc = ["flow/clu_top/clu_top.sdc"]
+vars = { sdc_mode = "cl_off" }

@@ -1,0 +1,30 @@
+# Wedge partition, tested where it stands in the top's testbench
+include = "signoff/clu_wedge.limits.toml"
+design = "designs/clu_wedge.json"
+
+[files]
+synth = "build/flow/clu_wedge/results/1_synth.v"
+odb = "build/flow/clu_wedge/results/3_place.odb"
+gds = "build/flow/clu_wedge/results/6_final.gds"
+
+# kit macro; the project's model matches the kit's once its ORed write is corrected
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# the kit's register-file models have other ports than the LEF
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/clu_wedge/clu_wedge.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/clu_wedge/clu_wedge_shift.sdc"]
