@@ -1,7 +1,7 @@
 package clu_pkg;
 
   // sizing
-  localparam int NUM_SEEDS      = 16;
+  localparam int NUM_SEEDS      = 12;
   localparam int NUM_WEDGES     = 8;
 
   // routing and events
