@@ -7,6 +7,7 @@ module clu_core_regs
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             command_request,
   input  logic             command_commit,
   input  logic             command_snapshot,
@@ -32,6 +33,8 @@ module clu_core_regs
   logic [15:0]      refused_q;
   logic [15:0]      cuts_q;
   logic [7:0][15:0] dropped_q;
+  logic             settings_clk;
+  logic             snapshot_clk;
 
   clu_sync #(.WIDTH(1)) u_sync_request (
     .clk      (clk),
@@ -53,10 +56,17 @@ module clu_core_regs
   end
 
   // active settings
-  always_ff @(posedge clk) begin
+  clu_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (act && command_commit)),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       active_settings <= {HIST_SHIFT_RESET, SEED_THRESHOLD_RESET, RADIUS_SQ_RESET};
-    end else if (act && command_commit) begin
+    end else begin
       active_settings <= held_settings;
     end
   end
@@ -87,13 +97,20 @@ module clu_core_regs
   end
 
   // snapshots
-  always_ff @(posedge clk) begin
+  clu_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (act && command_snapshot)),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!rst_n) begin
       snapshot_events  <= '0;
       snapshot_refused <= '0;
       snapshot_cuts    <= '0;
       snapshot_dropped <= '0;
-    end else if (act && command_snapshot) begin
+    end else begin
       snapshot_events  <= events_q;
       snapshot_refused <= refused_q;
       snapshot_cuts    <= cuts_q;

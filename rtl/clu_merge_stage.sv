@@ -12,6 +12,7 @@ module clu_merge_stage
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             run,
   input  logic             admit,
   input  logic             number_valid,
@@ -76,6 +77,7 @@ module clu_merge_stage
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (flush_q),
       .push      (wedge_valid[i]),
       .push_data (wedge_data[i]),
@@ -198,6 +200,7 @@ module clu_merge_stage
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (push),
     .push_data (push_word),

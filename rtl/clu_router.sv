@@ -9,6 +9,7 @@ module clu_router
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic [1:0]  cell_valid,
   input  logic [95:0] cell_data,
@@ -69,6 +70,8 @@ module clu_router
   logic [4:0]      inflight_next;
   logic            admit_ok_next;
   logic [11:0]     dropped_total;
+  logic            bank0_clk;
+  logic            bank1_clk;
 
   // admission and forwarding
   assign admit_now = first_q && run_q && admit_ok_q;
@@ -225,13 +228,26 @@ module clu_router
   end
 
   // settings banks, one per event parity
-  always_ff @(posedge clk) begin
-    if (admit_now && event_parity) begin
-      settings_bank0 <= active_settings;
-    end
-    if (admit_now && !event_parity) begin
-      settings_bank1 <= active_settings;
-    end
+  clu_clock_gate u_bank0_gate (
+    .clk         (clk),
+    .enable      (admit_now && event_parity),
+    .test_enable (scan_en),
+    .gated_clk   (bank0_clk)
+  );
+
+  clu_clock_gate u_bank1_gate (
+    .clk         (clk),
+    .enable      (admit_now && !event_parity),
+    .test_enable (scan_en),
+    .gated_clk   (bank1_clk)
+  );
+
+  always_ff @(posedge bank0_clk) begin
+    settings_bank0 <= active_settings;
+  end
+
+  always_ff @(posedge bank1_clk) begin
+    settings_bank1 <= active_settings;
   end
 
   // dropped cells of the open event, handed on when it closes

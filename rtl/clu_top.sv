@@ -134,6 +134,7 @@ module clu_top
   clu_core_regs u_core_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .command_request  (command_request),
     .command_commit   (command_commit),
     .command_snapshot (command_snapshot),
@@ -185,6 +186,7 @@ module clu_top
   clu_router u_router (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .run             (run),
     .cell_valid      (input_valid),
     .cell_data       (input_data),
@@ -223,20 +225,23 @@ module clu_top
     logic [1:0]  write1;
     logic        event_last;
     logic        flush;
+    logic        parity;
 
     clu_spine_stage u_spine_stage (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .lane_data_in  (route_data),
-      .write0_in     (route_write0[2*c +: 2]),
-      .write1_in     (route_write1[2*c +: 2]),
-      .event_last_in (route_last),
-      .flush_in      (route_flush),
-      .lane_data     (lane_data),
-      .write0        (write0),
-      .write1        (write1),
-      .event_last    (event_last),
-      .flush         (flush)
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .lane_data_in    (route_data),
+      .write0_in       (route_write0[2*c +: 2]),
+      .write1_in       (route_write1[2*c +: 2]),
+      .event_last_in   (route_last),
+      .flush_in        (route_flush),
+      .event_parity_in (event_parity),
+      .lane_data       (lane_data),
+      .write0          (write0),
+      .write1          (write1),
+      .event_last      (event_last),
+      .flush           (flush),
+      .event_parity    (parity)
     );
 
     for (genvar i = 0; i < 2; i++) begin : g_fifo
@@ -245,12 +250,13 @@ module clu_top
       ) u_wedge_fifo (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .flush          (flush),
         .lane_data      (lane_data),
         .write0         (write0[i]),
         .write1         (write1[i]),
         .event_last     (event_last),
-        .event_parity   (event_parity),
+        .event_parity   (parity),
         .settings_bank0 (settings_bank0),
         .settings_bank1 (settings_bank1),
         .cell_valid     (wedge_cell_valid[2*c+i]),
@@ -478,6 +484,7 @@ module clu_top
   ) u_number_queue (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (admit),
     .push_data (admit_number),
@@ -496,6 +503,7 @@ module clu_top
     ) u_merge_stage (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .run          (run),
       .admit        (admit),
       .number_valid (number_valid),
@@ -533,6 +541,7 @@ module clu_top
   ) u_dropped_queue (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (close_valid),
     .push_data (close_dropped),
@@ -545,6 +554,7 @@ module clu_top
   clu_trailer_stage u_trailer_stage (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .dropped_valid (dropped_valid),
     .dropped       (dropped),
     .dropped_taken (dropped_taken),
@@ -566,6 +576,7 @@ module clu_top
   ) u_register_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (trailer_pop),
     .push_data (trailer_word),
@@ -578,6 +589,7 @@ module clu_top
   clu_output_stage u_output_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (register_valid),
     .in_word   (register_word),
     .in_pop    (register_pop),

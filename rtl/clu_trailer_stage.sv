@@ -6,6 +6,7 @@ module clu_trailer_stage
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dropped_valid,
   input  logic [10:0] dropped,
   output logic        dropped_taken,
@@ -73,6 +74,7 @@ module clu_trailer_stage
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (up_pop || emit),
     .push_data (push_word),

@@ -1,7 +1,9 @@
-// Wedge FIFO: eight entries, two writes and one read per cycle. The router
-// has already applied the accept rule, so this block writes the entries it
-// is told (lane 0 first, the last bit on the youngest, or a marker-only
-// entry) and reads one entry every cycle it holds one. It also drives the
+// Wedge FIFO: two writes and one read per cycle. The router has already
+// applied the accept rule, so this block writes the entries it is told (lane
+// 0 first, the last bit on the youngest, or a marker-only entry) and reads one
+// entry every cycle it holds one. Even and odd entries take their data from
+// one multiplexer each, because the two entries written in a cycle always
+// have different parity. It also drives the
 // wedge's settings, which change with the first entry of each event: the
 // settings bank is picked by an event parity that toggles per admitted event
 // at the router and per first entry here, so both count the same events.
@@ -12,6 +14,7 @@ module clu_wedge_fifo
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic [95:0] lane_data,
   input  logic        write0,
@@ -28,7 +31,6 @@ module clu_wedge_fifo
 
   // entry: {cell, last, data}
   localparam int ENTRY_BITS = CELL_BITS + 2;
-
   logic [ENTRY_BITS-1:0] entries [FIFO_DEPTH];
   logic [2:0]            write_ptr;
   logic [2:0]            read_ptr;
@@ -45,6 +47,10 @@ module clu_wedge_fifo
   logic                  pop;
   logic [ENTRY_BITS-1:0] head;
   logic                  event_start;
+  logic [2:0]            second_ptr;
+  logic [ENTRY_BITS-1:0] even_data;
+  logic [ENTRY_BITS-1:0] odd_data;
+  logic                  settings_clk;
 
   // local phi: the wedge offset comes off phi[11:9] only
   assign local0 = {lane_data[47:18], lane_data[17:15] - WEDGE, lane_data[14:0]};
@@ -64,6 +70,10 @@ module clu_wedge_fifo
     end
     slot1 = {1'b1, event_last, local1};
   end
+
+  assign second_ptr  = write_ptr + 3'd1;
+  assign even_data   = write_ptr[0] ? slot1 : slot0;
+  assign odd_data    = write_ptr[0] ? slot0 : slot1;
 
   assign pop         = (fill != 4'd0);
   assign head        = entries[read_ptr];
@@ -93,20 +103,33 @@ module clu_wedge_fifo
     end
   end
 
+  // data is only looked at with a valid bit
   always_ff @(posedge clk) begin
-    if (pop) begin
-      cell_data <= head[CELL_BITS-1:0];
-    end
+    cell_data <= head[CELL_BITS-1:0];
   end
 
   // storage, no reset
-  always_ff @(posedge clk) begin
-    if (push_count != 2'd0) begin
-      entries[write_ptr] <= slot0;
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic first_here;
+    logic second_here;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    assign first_here  = (push_count != 2'd0) && (write_ptr == 3'(i));
+    assign second_here = (push_count == 2'd2) && (second_ptr == 3'(i));
+
+    clu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((first_here || second_here) && rst_n && !flush),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= (i % 2 == 0) ? even_data : odd_data;
     end
-    if (push_count == 2'd2) begin
-      entries[write_ptr + 3'd1] <= slot1;
-    end
+
+    assign entries[i] = entry_q;
   end
 
   // settings of the event whose first entry leaves now
@@ -120,10 +143,15 @@ module clu_wedge_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (event_start && !flush) begin
-      settings <= parity_q ? settings_bank0 : settings_bank1;
-    end
+  clu_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (event_start && rst_n && !flush),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    settings <= parity_q ? settings_bank0 : settings_bank1;
   end
 
 endmodule

@@ -1,4 +1,6 @@
-// Clamps on every output of one wedge, and the top's registers behind them
+// Clamps on every output of one wedge and the registers behind the control
+// outputs. The cluster words go straight into the merge stage's buffer
+// entries, which register them.
 module clu_wedge_iso (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,7 +22,6 @@ module clu_wedge_iso (
 
   logic        ready_clamped;
   logic [2:0]  control_clamped;
-  logic [63:0] data_clamped;
 
   // ready opens ahead of the others
   clu_clamp #(.WIDTH(1)) u_clamp_ready (
@@ -38,7 +39,7 @@ module clu_wedge_iso (
   clu_clamp #(.WIDTH(64)) u_clamp_data (
     .data_in  (wedge_clu_data),
     .enable   (clamp_enable),
-    .data_out (data_clamped)
+    .data_out (word_data)
   );
 
   clu_clamp #(.WIDTH(4)) u_clamp_scan (
@@ -53,17 +54,13 @@ module clu_wedge_iso (
       cell_ready  <= 1'b0;
       buffer_free <= 1'b0;
       bank_free   <= 1'b0;
-      word_valid  <= 1'b0;
     end else begin
       cell_ready  <= ready_clamped;
       buffer_free <= control_clamped[0];
       bank_free   <= control_clamped[1];
-      word_valid  <= control_clamped[2];
     end
   end
 
-  always_ff @(posedge clk) begin
-    word_data <= data_clamped;
-  end
+  assign word_valid = control_clamped[2];
 
 endmodule

@@ -1,10 +1,12 @@
-// Small word FIFO with registered storage, DEPTH a power of two
+// Small word FIFO, DEPTH a power of two. Each entry has its own clock gate,
+// so the storage needs no load multiplexer.
 module clu_word_fifo #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -46,10 +48,22 @@ module clu_word_fifo #(
   end
 
   // storage, no reset
-  always_ff @(posedge clk) begin
-    if (do_push) begin
-      entries[write_ptr[PTR_BITS-1:0]] <= push_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
+
+    clu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (do_push && (write_ptr[PTR_BITS-1:0] == PTR_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_data;
     end
+
+    assign entries[i] = entry_q;
   end
 
 endmodule
