@@ -3,7 +3,7 @@
 // smoothing of columns 7 to 24 reaches). Pass p sums the stored pair of rows
 // above with the arriving pair into the smoothed rows 2p-1 and 2p, and tests
 // their own columns as local maxima against the stored smoothed row 2p-2.
-// Seeds enter the working list in scan order, up to eight per cycle, while a
+// Seeds enter the working list in scan order, up to four per cycle, while a
 // counter writes zero to all 128 words of the bank behind the reads.
 module clu_seed_finder
   import clu_pkg::*;
