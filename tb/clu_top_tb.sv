@@ -1487,11 +1487,28 @@ module clu_top_tb;
   // runs
   // --------------------------------------------------------------------------
 
+  // Pairs of empty windows opened a few cycles apart: the second is refused
+  // below MIN_EVENT_GAP and admitted from it on
+  function automatic void push_gap_pairs();
+    int spacing [5];
+    spacing = '{1, 10, MIN_EVENT_GAP - 1, MIN_EVENT_GAP, MIN_EVENT_GAP + 1};
+    foreach (spacing[i]) begin
+      repeat (400)
+        push_line('0, -1, -1);
+      push_marker();
+      repeat (spacing[i] - 1)
+        push_line('0, -1, -1);
+      push_marker();
+    end
+  endfunction
+
   task automatic run_plain();
     start_up(test_name == "random");
     if (test_name == "random")
       ready_mode = READY_MILD;
     void'(push_windows(0, file_windows - 1));
+    if (test_name == "random")
+      push_gap_pairs();
     wait_lines_done();
     finish_run(1);
   endtask
