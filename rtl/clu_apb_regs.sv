@@ -1,6 +1,7 @@
-// APB register block on pclk. Every transfer is decoded in its setup cycle,
-// so the read data and the error flag leave from flops in the access cycle,
-// and writes take effect at the end of the setup cycle. COMMAND starts a
+// APB register block on pclk. Every transfer is decoded once, in its setup
+// cycle or, when that fell in the reset, in its first access cycle after the
+// reset, so the read data and the error flag leave from flops and a write
+// takes effect exactly once. COMMAND starts a
 // four-phase handshake to the core clock; the held settings and the command
 // bits change only while no handshake is under way.
 module clu_apb_regs
@@ -43,6 +44,7 @@ module clu_apb_regs
   logic [15:0] radius_sq_q;
 
   logic        setup;
+  logic        decoded_q;
   logic [9:0]  word;
   logic        mapped;
   logic        read_only;
@@ -80,7 +82,7 @@ module clu_apb_regs
   assign busy = command_request || ack_synced;
 
   // decode
-  assign setup      = psel && !penable;
+  assign setup      = psel && !decoded_q;
   assign word       = paddr[11:2];
   assign is_command = (word == 10'h002);
 
@@ -119,17 +121,20 @@ module clu_apb_regs
   // response flops
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      pready_q <= 1'b0;
-      prdata   <= '0;
-      pslverr  <= 1'b0;
+      pready_q  <= 1'b0;
+      decoded_q <= 1'b0;
+      prdata    <= '0;
+      pslverr   <= 1'b0;
     end else begin
       pready_q <= 1'b1;
       if (setup) begin
-        prdata  <= (pwrite || error) ? 32'd0 : read_value;
-        pslverr <= error;
-      end else if (psel && penable && pready_q) begin
-        prdata  <= '0;
-        pslverr <= 1'b0;
+        decoded_q <= 1'b1;
+        prdata    <= (pwrite || error) ? 32'd0 : read_value;
+        pslverr   <= error;
+      end else if (!psel || (penable && pready_q)) begin
+        decoded_q <= 1'b0;
+        prdata    <= '0;
+        pslverr   <= 1'b0;
       end
     end
   end

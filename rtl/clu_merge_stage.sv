@@ -168,17 +168,23 @@ module clu_merge_stage
       owed_q        <= '0;
     end else begin
       flush_q <= !run;
+      // the late select signals pick among sums formed from flops only
       for (int i = 0; i < 2; i++) begin
-        logic flagged;
-        logic ended;
-        flagged = flag_now && (side == 1'(i));
-        ended   = trailer_now && (side == 1'(i));
+        logic       flagged;
+        logic       ended;
+        logic [4:0] frozen;
+        logic [4:0] owed_base;
+        logic [4:0] open_base;
+        flagged   = flag_now && (side == 1'(i));
+        ended     = trailer_now && (side == 1'(i));
+        frozen    = owed_q[i] + outstanding_q[i] + 5'(admit);
+        owed_base = flush_q ? frozen : owed_q[i];
+        open_base = outstanding_q[i] + 5'(admit);
+        owed_q[i] <= flagged ? owed_base - 5'd1 : owed_base;
         if (flush_q) begin
           outstanding_q[i] <= '0;
-          owed_q[i]        <= owed_q[i] + outstanding_q[i] + 5'(admit) - 5'(flagged);
         end else begin
-          outstanding_q[i] <= outstanding_q[i] + 5'(admit) - 5'(ended);
-          owed_q[i]        <= owed_q[i] - 5'(flagged);
+          outstanding_q[i] <= ended ? open_base - 5'd1 : open_base;
         end
       end
     end

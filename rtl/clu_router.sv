@@ -70,6 +70,9 @@ module clu_router
   logic [4:0]      inflight_next;
   logic            admit_ok_next;
   logic [11:0]     dropped_total;
+  logic [4:0]      dropped_count;
+  logic [4:0]      dropped_count_q;
+  logic            close_count_q;
   logic            bank0_clk;
   logic            bank1_clk;
 
@@ -123,10 +126,15 @@ module clu_router
         occupancy_next[k] = after_read + 3'(take0[k]) + 3'(take1[k]) + 3'(marker);
       end
 
+      // the takes arrive late, so they only select
       if (!run_q || cell_last) begin
         cap_next[k] = 9'd0;
+      end else if (take0[k] && take1[k]) begin
+        cap_next[k] = cap_q[k] + 9'd2;
+      end else if (take0[k] || take1[k]) begin
+        cap_next[k] = cap_q[k] + 9'd1;
       end else begin
-        cap_next[k] = cap_q[k] + 9'(take0[k]) + 9'(take1[k]);
+        cap_next[k] = cap_q[k];
       end
     end
   end
@@ -251,12 +259,34 @@ module clu_router
   end
 
   // dropped cells of the open event, handed on when it closes
+  // count the cycle's drops in a tree and register the count before adding it up
   always_comb begin
-    dropped_total = 12'(dropped_sum_q);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] halves;
     for (int k = 0; k < 8; k++) begin
-      dropped_total = dropped_total + 12'(dropped0[k]) + 12'(dropped1[k]);
+      pairs[k] = 2'(dropped0[k]) + 2'(dropped1[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      quads[k] = 3'(pairs[2*k]) + 3'(pairs[2*k+1]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      halves[k] = 4'(quads[2*k]) + 4'(quads[2*k+1]);
+    end
+    dropped_count = 5'(halves[0]) + 5'(halves[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_count_q <= '0;
+      close_count_q   <= 1'b0;
+    end else begin
+      dropped_count_q <= dropped_count;
+      close_count_q   <= close_q;
     end
   end
+
+  assign dropped_total = 12'(dropped_sum_q) + 12'(dropped_count_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,8 +294,8 @@ module clu_router
       close_valid   <= 1'b0;
       close_dropped <= '0;
     end else begin
-      close_valid <= close_q;
-      if (close_q) begin
+      close_valid <= close_count_q;
+      if (close_count_q) begin
         dropped_sum_q <= '0;
         close_dropped <= (dropped_total > 12'(DROPPED_MAX)) ? DROPPED_MAX : dropped_total[10:0];
       end else begin
