@@ -1,0 +1,102 @@
+# Flow targets for both levels, called from the repository root:
+#   make -f flow/flow.mk wedge-synth wedge-place wedge-views top-synth top-place
+#   make -f flow/flow.mk wedge-ci-place
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+ROOT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(ROOT_DIR)/build/flow
+SCRIPTS   := $(ROOT_DIR)/flow/scripts
+
+# One run at a time on eight threads, with a fixed seed, so that runs repeat
+NUM_CORES := 8
+
+# The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has
+# no scan twin, and SDFH stays usable so that repair can size scan flops.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# orfs LEVEL WORK TARGETS [VARIABLES]
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT_DIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(2) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs \
+  REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
+  NUM_CORES=$(NUM_CORES) OR_SEED=1 'DONT_USE_CELLS=$(DONT_USE)' $(3) $(4)
+endef
+
+# check LEVEL WORK ODB SDC CONSTRAINED GRID_FLOORPLAN
+define check_placed
+$(call orfs,$(1),$(2),run,RUN_SCRIPT=$(SCRIPTS)/check_placed.tcl \
+  RUN_LOG_NAME_STEM=check_$(basename $(notdir $(4))) CHECK_ODB=$(3) CHECK_SDC=$(4) \
+  CHECK_CONSTRAINED=$(5) CHECK_GRID_FLOORPLAN=$(6))
+endef
+
+# Any SDC warning about a name that matches nothing, in the flow's own logs
+define check_logs
+! grep -H -E 'STA-[0-9]+.*not found' $(1)/logs/[123]_*.log
+endef
+
+WEDGE := $(BUILD_DIR)/clu_wedge
+TOP   := $(BUILD_DIR)/clu_top
+CI    := $(BUILD_DIR)/ci/clu_wedge
+WEDGE_SDC := $(ROOT_DIR)/flow/clu_wedge/clu_wedge.sdc $(ROOT_DIR)/flow/clu_wedge/clu_wedge_shift.sdc
+
+.PHONY: wedge-synth wedge-floorplan wedge-place wedge-check wedge-report wedge-views \
+        wedge-ci-place top-synth top-floorplan top-place top-check top-report
+
+# Partition
+wedge-synth:
+	$(call orfs,clu_wedge,$(WEDGE),synth)
+	cp $(WEDGE)/results/1_2_yosys.v $(WEDGE)/results/1_synth.v
+
+wedge-floorplan: wedge-synth
+	$(call orfs,clu_wedge,$(WEDGE),floorplan)
+
+wedge-place: wedge-floorplan
+	$(call orfs,clu_wedge,$(WEDGE),place)
+
+wedge-check: wedge-place
+	$(call check_logs,$(WEDGE))
+	$(call check_placed,clu_wedge,$(WEDGE),$(WEDGE)/results/3_place.odb,$(word 1,$(WEDGE_SDC)),1,0)
+	$(call check_placed,clu_wedge,$(WEDGE),$(WEDGE)/results/3_place.odb,$(word 2,$(WEDGE_SDC)),0,0)
+	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(WEDGE)/results/3_place.odb)
+
+wedge-report: wedge-place
+	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed REPORT_ODB=$(WEDGE)/results/3_place.odb)
+
+# Views of the placed partition for the top, each corner in a session of its own
+wedge-views: wedge-place
+	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/wedge_views.tcl \
+	  RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow)
+	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/wedge_views.tcl \
+	  RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast)
+
+# CI: the partition through global placement, then the constraint, legality,
+# supply, floorplan and scan checks
+wedge-ci-place:
+	$(call orfs,clu_wedge,$(CI),synth)
+	$(call orfs,clu_wedge,$(CI),3_3_place_gp)
+	$(call check_logs,$(CI))
+	$(call check_placed,clu_wedge,$(CI),$(CI)/results/3_3_place_gp.odb,$(word 1,$(WEDGE_SDC)),1,1)
+	$(call check_placed,clu_wedge,$(CI),$(CI)/results/3_3_place_gp.odb,$(word 2,$(WEDGE_SDC)),0,1)
+	$(call orfs,clu_wedge,$(CI),run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CI)/results/3_3_place_gp.odb)
+
+# Top
+top-synth:
+	$(call orfs,clu_top,$(TOP),synth)
+	cp $(TOP)/results/1_2_yosys.v $(TOP)/results/1_synth.v
+
+top-floorplan: top-synth
+	$(call orfs,clu_top,$(TOP),floorplan)
+
+top-place: top-floorplan
+	$(call orfs,clu_top,$(TOP),place)
+
+top-report: top-place
+	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed REPORT_ODB=$(TOP)/results/3_place.odb)

@@ -1,0 +1,2 @@
+# Supplies for the cells that repair added
+global_connect
