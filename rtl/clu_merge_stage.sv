@@ -67,6 +67,10 @@ module clu_merge_stage
   logic             word_now;
   logic             trailer_now;
   logic [1:0]       head_kind;
+  logic [1:0]       side_position;
+  logic [63:0]      side_head;
+  logic [4:0]       side_owed;
+  logic             side_ready;
   logic [2:0]       side_wedge;
 
   // per-wedge input buffers, cleared while the partitions are down
@@ -95,10 +99,15 @@ module clu_merge_stage
   assign side       = (source_q == FROM_LOWER);
   assign side_wedge = UPPER_WEDGE + 3'(side);
 
+  assign side_position = side ? position_q[1] : position_q[0];
+  assign side_head     = side ? buffer_head[1] : buffer_head[0];
+  assign side_owed     = side ? owed_q[1] : owed_q[0];
+  assign side_ready    = side ? buffer_ready[1] : buffer_ready[0];
+
   always_comb begin
-    if (position_q[side] != 2'd0) begin
+    if (side_position != 2'd0) begin
       head_kind = KIND_BODY;
-    end else if (buffer_head[side][63:62] == WORD_CLUSTER) begin
+    end else if (side_head[63:62] == WORD_CLUSTER) begin
       head_kind = KIND_HEAD;
     end else begin
       head_kind = KIND_WEDGE;
@@ -106,9 +115,9 @@ module clu_merge_stage
   end
 
   assign flag_now    = (source_q != FROM_UPSTREAM) && out_space && number_ok &&
-                       (owed_q[side] != 5'd0);
+                       (side_owed != 5'd0);
   assign word_now    = (source_q != FROM_UPSTREAM) && out_space && number_ok &&
-                       (owed_q[side] == 5'd0) && buffer_ready[side] && !flush_q;
+                       (side_owed == 5'd0) && side_ready && !flush_q;
   assign trailer_now = word_now && (head_kind == KIND_WEDGE);
   assign up_pop      = (source_q == FROM_UPSTREAM) && out_space && up_valid;
 
@@ -121,10 +130,10 @@ module clu_merge_stage
     if (flag_now) begin
       push_word = {KIND_WEDGE, WORD_WEDGE_TRAILER, side_wedge, 1'b1, event_number, 50'd0};
     end else if (trailer_now) begin
-      push_word = {KIND_WEDGE, buffer_head[side][63:62], side_wedge, buffer_head[side][58],
-                   event_number, buffer_head[side][49:0]};
+      push_word = {KIND_WEDGE, side_head[63:62], side_wedge, side_head[58], event_number,
+                   side_head[49:0]};
     end else if (word_now) begin
-      push_word = {head_kind, buffer_head[side]};
+      push_word = {head_kind, side_head};
     end
   end
 
@@ -141,7 +150,11 @@ module clu_merge_stage
         number_q <= up_word[57:50];
       end
     end else if (flag_now || trailer_now) begin
-      source_q <= side ? FIRST_SOURCE : FROM_LOWER;
+      if (side) begin
+        source_q <= FIRST_SOURCE;
+      end else begin
+        source_q <= FROM_LOWER;
+      end
     end
   end
 
@@ -150,12 +163,16 @@ module clu_merge_stage
     if (!rst_n || flush_q) begin
       position_q <= '0;
     end else if (word_now) begin
-      if (head_kind == KIND_HEAD) begin
-        position_q[side] <= 2'd1;
-      end else if (position_q[side] == 2'd2) begin
-        position_q[side] <= 2'd0;
-      end else if (position_q[side] == 2'd1) begin
-        position_q[side] <= 2'd2;
+      for (int i = 0; i < 2; i++) begin
+        if (side == 1'(i)) begin
+          if (head_kind == KIND_HEAD) begin
+            position_q[i] <= 2'd1;
+          end else if (position_q[i] == 2'd2) begin
+            position_q[i] <= 2'd0;
+          end else if (position_q[i] == 2'd1) begin
+            position_q[i] <= 2'd2;
+          end
+        end
       end
     end
   end

@@ -58,7 +58,8 @@ module clu_router
   logic            forward;
   logic            last_now;
   logic            close_now;
-  logic [1:0][7:0] hit;
+  logic [7:0]      hit0;
+  logic [7:0]      hit1;
   logic [7:0]      take0;
   logic [7:0]      take1;
   logic [7:0]      credits_ok;
@@ -83,24 +84,22 @@ module clu_router
   assign close_now = last_now || (admitted_q && !first_q && !run_q);
 
   // destination wedges per lane
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      logic [11:0] phi;
-      logic [3:0]  home;
-      logic        near_low;
-      logic        near_high;
-      phi       = cell_data[48*l+6 +: 12];
-      home      = {1'b0, phi[11:9]};
-      near_low  = (phi[8:0] < 9'(BOUNDARY_WIDTH));
-      near_high = (phi[8:0] >= 9'(512 - BOUNDARY_WIDTH));
-      for (int k = 0; k < 8; k++) begin
-        hit[l][k] = cell_valid[l] && forward &&
-                    ((home == 4'(k)) ||
-                     (near_low && (home == 4'(k + 1))) ||
-                     (near_high && (home + 4'd1 == 4'(k))));
-      end
+  function automatic logic [7:0] destinations(input logic [11:0] phi);
+    logic [3:0] home;
+    logic       near_low;
+    logic       near_high;
+    home      = {1'b0, phi[11:9]};
+    near_low  = (phi[8:0] < 9'(BOUNDARY_WIDTH));
+    near_high = (phi[8:0] >= 9'(512 - BOUNDARY_WIDTH));
+    for (int k = 0; k < 8; k++) begin
+      destinations[k] = (home == 4'(k)) ||
+                        (near_low && (home == 4'(k + 1))) ||
+                        (near_high && (home + 4'd1 == 4'(k)));
     end
-  end
+  endfunction
+
+  assign hit0 = (cell_valid[0] && forward) ? destinations(cell_data[17:6]) : 8'd0;
+  assign hit1 = (cell_valid[1] && forward) ? destinations(cell_data[65:54]) : 8'd0;
 
   // FIFO accept rule per wedge
   always_comb begin
@@ -116,8 +115,8 @@ module clu_router
       room_two   = (after_read < 3'd6);
       cap_one    = (cap_q[k] < 9'(CELL_CAP));
       cap_two    = (cap_q[k] < 9'(CELL_CAP - 1));
-      take0[k]   = hit[0][k] && room_one && cap_one;
-      take1[k]   = hit[1][k] && (take0[k] ? (room_two && cap_two) : (room_one && cap_one));
+      take0[k]   = hit0[k] && room_one && cap_one;
+      take1[k]   = hit1[k] && (take0[k] ? (room_two && cap_two) : (room_one && cap_one));
       marker     = last_now && !take0[k] && !take1[k];
 
       if (!run_q) begin
@@ -225,8 +224,8 @@ module clu_router
       event_parity   <= event_parity ^ admit_now;
       window_opened  <= first_q;
       window_refused <= first_q && !admit_now;
-      dropped0       <= hit[0] & ~take0;
-      dropped1       <= hit[1] & ~take1;
+      dropped0       <= hit0 & ~take0;
+      dropped1       <= hit1 & ~take1;
       close_q        <= close_now;
     end
   end
