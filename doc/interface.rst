@@ -61,7 +61,8 @@ Top-level ports
      - in
      - 1
      - clk
-     - a word moves when ``clu_valid`` and ``clu_ready`` are high at a rising edge
+     - a word moves when ``clu_valid`` and ``clu_ready`` are high at a rising
+       edge; while ``clu_ready`` is low, ``clu_valid`` and the word hold
    * - ``pclk``
      - in
      - 1
@@ -475,7 +476,9 @@ close. Whole clusters that reached the output stage before the cut still
 leave; a cluster cut short is discarded. An alert in any state other than the
 run state sends the controller back to the off state, with the clamps still
 closed. Each of these events still ends with its event
-trailer, whose flagged field names the wedges concerned.
+trailer, whose flagged field names the wedges concerned. An event whose
+window is still open at the cut is ended the same way, so its trailers can
+leave before its ``cell_last`` cycle.
 
 Resets
 ------
@@ -490,7 +493,8 @@ Resets
      - 4 ``clk`` cycles
      - The whole ``clk`` domain, the partitions through the power controller
        sequence, the active settings and the counters. Events in flight are
-       lost without trailers, and numbering restarts at 0. ``clu_valid`` is
+       lost without trailers, a cluster being sent can be cut short, and
+       numbering restarts at 0. ``clu_valid`` is
        low from the fourth ``clk`` cycle of the reset. The APB side keeps its state.
        A handshake under way completes after the reset.
    * - ``presetn``

@@ -98,14 +98,15 @@ Seed finder
 ~~~~~~~~~~~
 
 When an event has closed, its bank is read eight bins per cycle (one word from
-each SRAM) for 128 cycles, and every word is written back to zero as it is
-read. The bank is then clear for the event after next, and the partition
+each SRAM). Only the 96 words of columns 4 to 27 are read, since they hold
+every bin that the smoothing of columns 7 to 24 reaches, while a separate
+address counter writes zero to all 128 words of the bank. The bank is then clear for the event after next, and the partition
 returns the bank credit (``cell_bank_free``). Line buffers hold the rows
 needed to smooth each bin over its 3 x 3 neighborhood with weights of 4 at
 the center, 2 at the edges and 1 at the corners, and the sum is shifted right
 by 2. A bin in the own columns whose smoothed value is above
 ``SEED_THRESHOLD``, greater than its neighbors earlier in scan order and at
-least equal to those after it becomes a seed. The first ``NUM_SEEDS`` (16) in
+least equal to those after it becomes a seed. The first ``NUM_SEEDS`` (12) in
 scan order are kept and all are counted.
 
 The weights matter for an isolated deposit. A lone cell of binned value 100
@@ -236,10 +237,12 @@ for the seed pass and 286 for assignment, 426 in all, which fits the
 478-cycle window, 16 cycles of drain and fill pipeline, and then the seed pass
 and assignment), below the 1,434 cycles that three buffers allow.
 
-The output carries at most 8 x (16 x 3 + 1) + 1 = 393 words per event, so
-the port is busy in at most 82% of the cycles of the period. The peak
-workload run of the testbench uses 16 clusters in every wedge to exercise
-this.
+With the planned 16 seeds the output carries at most 8 x (16 x 3 + 1) + 1 =
+393 words per event, so the port is busy in at most 82% of the cycles of the
+period. The first synthesis set ``NUM_SEEDS`` to 12 (see the run record
+wedge_synth_1), which gives at most 297 words. The peak workload run of the
+testbench has ``NUM_SEEDS`` clusters in wedges 0 to 7 (wedges 1 to 6 at the
+cell cap) to exercise this.
 
 .. list-table:: Latency from an event's last input cell to its first output word
    :header-rows: 1
