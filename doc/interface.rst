@@ -184,7 +184,10 @@ hold in that cycle:
 * every wedge has at least one free cell buffer and one cleared histogram bank,
   by the top's own credit counts (below);
 * the previous admitted event opened at least ``MIN_EVENT_GAP`` cycles earlier,
-  or no event has been admitted since the run state began.
+  or no event has been admitted since the run state began;
+* fewer than 16 admitted events have not yet sent their event trailer. The
+  credits keep this below 16 in the run state, so it binds only when flagged
+  events are still queued behind a long output stall after a cut.
 
 A refused event produces no output at all. Its cells are not counted as
 dropped. The gap in event numbers and the ``REFUSED`` counter show it. The
@@ -433,7 +436,8 @@ changes nothing; a read then returns 0.
      - [15:0] cells dropped at wedge ``w``'s FIFO, snapshot
 
 The counters behind the snapshots saturate at 65535 and live in the ``clk``
-domain. STATUS [5:3] gives the power state: 0 off, 1 settle, 2 partition
+domain. Snapshot registers are read when ``STATUS[0]`` is low; while it is
+high they can be in the middle of an update. STATUS [5:3] gives the power state: 0 off, 1 settle, 2 partition
 reset, 3 wait for ready, 4 run.
 
 Settings
@@ -475,7 +479,7 @@ per-wedge output buffers and the wedge FIFOs are emptied when the clamps
 close. Whole clusters that reached the output stage before the cut still
 leave; a cluster cut short is discarded. An alert in any state other than the
 run state sends the controller back to the off state, with the clamps still
-closed. Each of these events still ends with its event
+closed. ``pwr_cl_good`` falling outside the off state counts as an alert. Each of these events still ends with its event
 trailer, whose flagged field names the wedges concerned. An event whose
 window is still open at the cut is ended the same way, so its trailers can
 leave before its ``cell_last`` cycle.
