@@ -130,9 +130,15 @@ module clu_fill
   assign sum       = {1'b0, bin} + {1'b0, amount3};
   assign saturated = sum[BIN_BITS] ? {BIN_BITS{1'b1}} : sum[BIN_BITS-1:0];
 
+  // Lane replace with constant selects: a variable part-select on the left
+  // is written out by Yosys as a negative-index select that Verilator
+  // misreads, which broke the mutant runs.
   always_comb begin
     updated = base;
-    updated[BIN_BITS*lane3 +: BIN_BITS] = saturated;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane3 == 2'(lane))
+        updated[BIN_BITS*lane +: BIN_BITS] = saturated;
+    end
   end
 
   always_ff @(posedge pipe_clk) begin
