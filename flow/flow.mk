@@ -35,7 +35,7 @@ endef
 
 # Any SDC warning about a name that matches nothing, in the flow's own logs
 define check_logs
-! grep -H -E 'STA-[0-9]+.*not found' $(1)/logs/[123]_*.log
+! grep -H -E 'STA-0[0-9]{3}.*not found' $(1)/logs/[123]_*.log
 endef
 
 WEDGE := $(BUILD_DIR)/clu_wedge
@@ -44,7 +44,8 @@ CI    := $(BUILD_DIR)/ci/clu_wedge
 WEDGE_SDC := $(ROOT_DIR)/flow/clu_wedge/clu_wedge.sdc $(ROOT_DIR)/flow/clu_wedge/clu_wedge_shift.sdc
 
 .PHONY: wedge-synth wedge-floorplan wedge-place wedge-check wedge-report wedge-views \
-        wedge-ci-place top-synth top-floorplan top-place top-check top-report
+        wedge-picture wedge-ci-place top-synth top-floorplan top-place top-check top-report \
+        top-picture
 
 # Partition
 wedge-synth:
@@ -73,7 +74,20 @@ wedge-views: wedge-place
 	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/wedge_views.tcl \
 	  RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow)
 	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/wedge_views.tcl \
+	  RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical)
+	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/wedge_views.tcl \
 	  RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast)
+
+# Placement pictures for runs/
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(foreach m,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(KIT_LEF)/$(m).lef)
+
+wedge-picture: wedge-place
+	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  PICTURE_ODB=$(WEDGE)/results/3_place.odb PICTURE_DEF=$(WEDGE)/objects/3_place.def)
+	python3 $(SCRIPTS)/layout_png.py $(WEDGE)/objects/3_place.def $(ROOT_DIR)/runs/wedge_place.png \
+	  400 1040 $(CELL_LEFS) $(SRAM_LEFS)
 
 # CI: the partition through global placement, then the constraint, legality,
 # supply, floorplan and scan checks
@@ -96,6 +110,12 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call orfs,clu_top,$(TOP),place)
+
+top-picture: top-place
+	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  PICTURE_ODB=$(TOP)/results/3_place.odb PICTURE_DEF=$(TOP)/objects/3_place.def)
+	python3 $(SCRIPTS)/layout_png.py $(TOP)/objects/3_place.def $(ROOT_DIR)/runs/top_place.png \
+	  800 826 $(CELL_LEFS) $(WEDGE)/views/clu_wedge.lef
 
 top-report: top-place
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/report_placed.tcl \

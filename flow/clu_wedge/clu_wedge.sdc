@@ -1,10 +1,10 @@
 # clu_wedge constraints, functional mode (ps, fF)
 
-if {![info exists ::clk_period]} {
-  set ::clk_period 941
-}
 if {![info exists ::shift_mode]} {
   set ::shift_mode 0
+}
+if {![info exists ::clk_period]} {
+  set ::clk_period [expr {$::shift_mode ? 10000 : 941}]
 }
 if {![info exists ::port_drivers]} {
   set ::port_drivers 1

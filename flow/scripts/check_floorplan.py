@@ -98,10 +98,45 @@ for inst in insts:
     elif name.startswith("SDFH"):
         flops[inst.getName()] = inst
 scan_enable = block.findBTerm("scan_en").getNet()
+
+
+def buffered_from(net, root):
+    """True when net is root or is driven from it through buffers alone."""
+    for _ in range(32):
+        if net is None:
+            return False
+        if net == root:
+            return True
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
 for inst in flops.values():
-    if inst.findITerm("SE").getNet() != scan_enable:
+    if not buffered_from(inst.findITerm("SE").getNet(), scan_enable):
         fail(f"{inst.getName()} has SE off scan_en")
         break
+
+def reached(net):
+    """Scan inputs and ports that net reaches, through buffers."""
+    inputs, ports, nets = [], [], [net]
+    while nets:
+        current = nets.pop()
+        ports += [b.getName() for b in current.getBTerms()]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                inputs.append(inst)
+            elif inst.getMaster().getName().startswith("BUF"):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    nets.append(output)
+    return inputs, ports
+
 
 chained = set()
 for bterm in block.getBTerms():
@@ -111,21 +146,23 @@ for bterm in block.getBTerms():
     chain = match.group(1)
     net = bterm.getNet()
     length = 0
+    ports = []
     while net is not None:
-        nexts = [it for it in net.getITerms() if it.getMTerm().getName() == "SI"]
-        if len(nexts) != 1:
+        inputs, ports = reached(net)
+        if len(inputs) != 1:
+            if len(inputs) > 1:
+                fail(f"chain {chain} forks after {length} flops")
             break
-        inst = nexts[0].getInst()
+        inst = inputs[0]
         if inst.getName() in chained:
             fail(f"chain {chain} passes {inst.getName()} twice")
             break
         chained.add(inst.getName())
         length += 1
         net = inst.findITerm("QN").getNet()
-    ends = [b.getName() for b in net.getBTerms()] if net is not None else []
     if length > 0:
         print(f"chain {chain}: {length} flops")
-        if f"scan_out[{chain}]" not in ends:
+        if f"scan_out[{chain}]" not in ports:
             fail(f"chain {chain} does not end on scan_out[{chain}]")
 missing = set(flops) - chained
 if missing:

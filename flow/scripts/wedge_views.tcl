@@ -5,6 +5,7 @@
 # write_timing_model would otherwise count into every arc.
 
 set corner $::env(VIEW_CORNER)
+set suffix [dict get {slow ss typical tt fast ff} $corner]
 set results $::env(RESULTS_DIR)
 set views [file join [file dirname $results] views]
 file mkdir $views
@@ -22,8 +23,8 @@ estimate_parasitics -placement
 
 # The tree is not built yet, so the view has an ideal clock: the top's
 # figures that rest on it are estimates.
-write_timing_model -scene $corner -library_name clu_wedge_$corner -cell_name clu_wedge \
-  $views/clu_wedge_$corner.lib
+write_timing_model -scene $corner -library_name clu_wedge_$suffix -cell_name clu_wedge \
+  $views/clu_wedge_$suffix.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/clu_wedge.lef

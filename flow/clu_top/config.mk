@@ -1,0 +1,63 @@
+# clu_top on OpenROAD-flow-scripts, with the eight partitions as hard macros
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))))/..)
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = clu_top
+export DESIGN_NICKNAME = clu_top
+
+# Sources. clu_wedge comes from its Liberty view, so none of its RTL is read.
+TOP_MODULES = clu_pkg clu_top clu_reset_sync clu_sync clu_power_ctrl clu_clock_gate \
+  clu_apb_regs clu_core_regs clu_input_stage clu_router clu_spine_stage clu_wedge_fifo \
+  clu_wedge_iso clu_clamp clu_word_fifo clu_merge_stage clu_trailer_stage clu_output_stage
+RTL_DIR ?= $(ROOT_DIR)/rtl
+export VERILOG_FILES      = $(foreach m,$(TOP_MODULES),$(RTL_DIR)/$(m).sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FLOW_DIR)/clu_top/clu_top.sdc
+
+# Partition views, written from the placed partition (estimates until the
+# partition is routed)
+WEDGE_VIEWS ?= $(ROOT_DIR)/build/flow/clu_wedge/views
+export ADDITIONAL_LEFS = $(WEDGE_VIEWS)/clu_wedge.lef
+export ADDITIONAL_LIBS = $(WEDGE_VIEWS)/clu_wedge_ss.lib
+
+# Synthesis
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               ?= 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_HIERARCHICAL     = 0
+
+# Corners for repair, each with its own view of the partition
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WEDGE_VIEWS)/clu_wedge_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WEDGE_VIEWS)/clu_wedge_ff.lib
+
+# Floorplan: 15.12 um west strip, four columns of 82.08 um partitions at a
+# 93.744 um pitch (11.664 um channels), 62.208 um east strip; two rows of
+# 216 um around an 11.88 um spine with 5.4 um margins
+export DIE_AREA            = 0 0 440.640 454.680
+export CORE_AREA           = 0 0.540 440.640 454.140
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export TAP_ROW_MIN_WIDTH   = 3
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
+export SCAN_CHAINS = clk {32 33 34 35} pclk {36}
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

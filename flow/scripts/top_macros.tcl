@@ -1,0 +1,56 @@
+# clu_top partitions: two rows of four around the spine. Column c holds
+# wedges 2c (upper row, R0) and 2c+1 (lower row, mirrored MX), so that every
+# partition's pins face the spine and the merge chain runs west to east.
+# The PLL keep-out in the north-east corner is blocked for placement and for
+# routing on every layer.
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+# Strips, channels and spine
+set west_strip 15.12
+set column_pitch 93.744
+set bottom_margin 5.4
+set spine_height 11.88
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "clu_wedge"} {
+    if {![regexp {(\d+)$} [$inst getName] -> wedge]} {
+      utl::error FLW 40 "cannot tell the wedge number of [$inst getName]"
+    }
+    dict set partitions $wedge [$inst getName]
+  }
+}
+if {[dict size $partitions] != 8} {
+  utl::error FLW 41 "found [dict size $partitions] partitions, expected 8"
+}
+
+set master [[ord::get_db] findMaster clu_wedge]
+set partition_height [ord::dbu_to_microns [$master getHeight]]
+set lower_y $bottom_margin
+set upper_y [expr {$bottom_margin + $partition_height + $spine_height}]
+
+dict for {wedge name} $partitions {
+  set column [expr {$wedge / 2}]
+  set x [expr {$west_strip + $column * $column_pitch}]
+  if {$wedge % 2 == 0} {
+    place_macro -macro_name $name -location [list $x $upper_y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location [list $x $lower_y] -orientation MX -exact
+  }
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+
+# PLL keep-out, 60 x 60 um in the north-east corner
+set keepout [list [expr {$die_width - 60}] [expr {$die_height - 60}] $die_width $die_height]
+lassign [lmap value $keepout {ord::microns_to_dbu $value}] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+  }
+}
