@@ -397,6 +397,14 @@ def run_smoothing():
                   bin_cell(wedge, 27, 15, 15, 6, 32, -32), bin_cell(wedge, 27, 15, 15, 7, -33, 32),
                   bin_cell(wedge, 27, 15, 15, 8, 0, -46)]
     windows.append(window(300, spread(cells, 300)))
+
+    # Lone bins of 11 against the threshold of 10, in every wedge, both row
+    # parities, all four bins of a word and both banks, so the low bits of
+    # every histogram word read by the seed pass decide a seed.
+    for rows in ((4, 9), (4, 9), (14, 19), (14, 19)):
+        cells = [bin_cell(wedge, row, column, 176, 9)
+                 for wedge in range(WEDGES) for row in rows for column in (12, 15, 18, 21)]
+        windows.append(window(300, spread(cells, 300)))
     return windows, (4, 10, 2048)
 
 
