@@ -28,3 +28,22 @@ sdc = ["flow/clu_wedge/clu_wedge.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/clu_wedge/clu_wedge_shift.sdc"]
+
+# Partition port budgets: 55% of the period outside, from the mean clock
+# arrival at the port registers
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5175]
+output_ns = [0.0, 0.5175]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
