@@ -45,7 +45,7 @@ WEDGE_SDC := $(ROOT_DIR)/flow/clu_wedge/clu_wedge.sdc $(ROOT_DIR)/flow/clu_wedge
 
 .PHONY: wedge-synth wedge-floorplan wedge-place wedge-check wedge-report wedge-views \
         wedge-picture wedge-ci-place top-synth top-floorplan top-place top-check top-report \
-        top-picture
+        top-picture wedge-check-cases
 
 # Partition
 wedge-synth:
@@ -100,6 +100,43 @@ wedge-ci-place:
 	$(call orfs,clu_wedge,$(CI),run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CI)/results/3_3_place_gp.odb)
 
+# Each check seen to fail on a faulty input: CASE:CHECK:WORDS, where CHECK is
+# placed (check_placed.tcl with the functional SDC), floorplan
+# (check_floorplan.py) or sdc_FILE (check_placed.tcl with that SDC)
+CASES_DIR := $(BUILD_DIR)/cases/clu_wedge
+WEDGE_CASES := macro_outside:placed:outside macro_overlap:placed:overlap \
+  macro_offgrid:placed:off_the_site macro_rotated:placed:rotated supply_open:placed:unconnected \
+  macro_rotated:floorplan:not_R0 keepout_cell:floorplan:keep-out pin_side:floorplan:south_edge \
+  plain_flop:floorplan:not_a_scan_flop utilization:floorplan:starting_utilization
+
+wedge-check-cases: wedge-place
+	set -e; for entry in $(WEDGE_CASES); do \
+	  IFS=: read -r name check words <<< "$$entry"; \
+	  CASE=$$name CASE_IN=$(WEDGE)/results/3_place.odb CASE_DIR=$(CASES_DIR) \
+	    openroad -no_init -exit $(ROOT_DIR)/tests/cases/flow_bad_partition.tcl > /dev/null; \
+	  if [ $$check = placed ]; then \
+	    script="RUN_SCRIPT=$(SCRIPTS)/check_placed.tcl CHECK_SDC=$(word 1,$(WEDGE_SDC)) CHECK_CONSTRAINED=1 CHECK_GRID_FLOORPLAN=0"; \
+	  else script="RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py"; fi; \
+	  if $(call orfs,clu_wedge,$(CASES_DIR)/$$name,run,$$script RUN_LOG_NAME_STEM=check \
+	      CHECK_ODB=$(CASES_DIR)/$$name/3_place.odb) \
+	      > $(CASES_DIR)/$$name.$$check.log 2>&1; then \
+	    echo "MISSED $$name: $$check passed"; exit 1; fi; \
+	  grep -q "CHECK FAIL.*$${words//_/ }" $(CASES_DIR)/$$name.$$check.log || \
+	    { echo "MISSED $$name: $$check failed without '$${words//_/ }'"; exit 1; }; \
+	  echo "caught $$name by $$check"; \
+	done
+	set -e; for sdc in flow_sdc_unmatched:SDC flow_sdc_unconstrained:check_setup; do \
+	  IFS=: read -r name words <<< "$$sdc"; \
+	  if $(call check_placed,clu_wedge,$(WEDGE),$(WEDGE)/results/3_place.odb,$(ROOT_DIR)/tests/cases/$$name.sdc,1,0) \
+	      > $(CASES_DIR)/$$name.log 2>&1; then echo "MISSED $$name"; exit 1; fi; \
+	  grep -q "CHECK FAIL: $$words" $(CASES_DIR)/$$name.log || { echo "MISSED $$name"; exit 1; }; \
+	  echo "caught $$name"; \
+	done
+	if $(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py RUN_LOG_NAME_STEM=check_layers \
+	    CHECK_ODB=$(WEDGE)/results/3_place.odb MAX_ROUTING_LAYER=M7) > $(CASES_DIR)/layers.log 2>&1; then \
+	  echo "MISSED routing layers"; exit 1; fi
+	grep -q "CHECK FAIL: MAX_ROUTING_LAYER" $(CASES_DIR)/layers.log && echo "caught routing layers"
+
 # Top
 top-synth:
 	$(call orfs,clu_top,$(TOP),synth)
@@ -110,6 +147,16 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call orfs,clu_top,$(TOP),place)
+
+TOP_SDC := $(foreach mode,clu_top clu_top_shift clu_top_cl_off,$(ROOT_DIR)/flow/clu_top/$(mode).sdc)
+
+top-check: top-place
+	$(call check_logs,$(TOP))
+	$(call check_placed,clu_top,$(TOP),$(TOP)/results/3_place.odb,$(word 1,$(TOP_SDC)),1,0)
+	$(call check_placed,clu_top,$(TOP),$(TOP)/results/3_place.odb,$(word 2,$(TOP_SDC)),0,0)
+	$(call check_placed,clu_top,$(TOP),$(TOP)/results/3_place.odb,$(word 3,$(TOP_SDC)),1,0)
+	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP)/results/3_place.odb)
 
 top-picture: top-place
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=write_def \

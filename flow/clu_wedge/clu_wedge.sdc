@@ -51,10 +51,15 @@ set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan_en stays free here, so that the flow times and repairs the scan paths.
-# It changes only between shift and capture, with the clock at the 10 ns
-# shift period, so its own paths get ten core cycles and keep their hold
-# check on the launch edge.
+# The scan ports change and are sampled only between shift and capture or
+# during shift, with the clock at the 10 ns shift period, so their own paths
+# get ten core cycles and keep their hold check on the launch edge. Shift
+# mode times them at 10 ns.
 if {!$::shift_mode} {
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set scan_inputs [get_ports {scan_en scan_in[*]}]
+  set scan_outputs [get_ports {scan_out[*]}]
+  set_multicycle_path -setup 10 -from $scan_inputs
+  set_multicycle_path -hold 9 -from $scan_inputs
+  set_multicycle_path -setup 10 -to $scan_outputs
+  set_multicycle_path -hold 9 -to $scan_outputs
 }

@@ -1,6 +1,6 @@
 # Floorplan and scan targets, held against a placed database and the flow's
-# settings: starting utilization, keep-outs, pin sides, macro orientation,
-# routing layers and scan chains. Run through the flow's environment
+# settings: starting utilization, SLVT share, keep-outs, pin sides, macro
+# orientation, routing layers and scan chains. Run through the flow's environment
 # (make run, RUN_SCRIPT=this file) with CHECK_ODB set; the starting
 # utilization is read from 2_floorplan.odb beside it.
 
@@ -68,6 +68,13 @@ if design == "clu_wedge":
     print(f"starting utilization {100 * utilization:.1f}%")
     if abs(utilization - 0.54) > 0.01:
         fail(f"starting utilization {100 * utilization:.1f}%, not 54% +- 1")
+
+# SLVT share of the standard cells, taps aside
+cells = [i for i in insts if not i.getMaster().isBlock() and not i.getMaster().getName().startswith("TAPCELL")]
+slvt = sum(1 for i in cells if i.getMaster().getName().endswith("_SL"))
+print(f"SLVT {slvt} of {len(cells)} cells ({100 * slvt / max(len(cells), 1):.1f}%)")
+if slvt > 0.32 * len(cells):
+    fail(f"SLVT share {100 * slvt / len(cells):.1f}%, above 32%")
 
 # Routing layers: no pin or signal wire above the top layer, no supply
 # wire above the supply layer
