@@ -41,3 +41,38 @@ vars = { sdc_mode = "shift" }
 name = "cl_off"
 sdc = ["flow/clu_top/clu_top.sdc"]
 vars = { sdc_mode = "cl_off" }
+
+# Budgets that the locked limits leave open: scan ports and the isolation
+# output in every mode, and the functional ports in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "cl_off"]
+input_ns = [0.0, 0.2352]
+output_ns = [0.0, 0.2352]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "pwr_cl_iso"
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "cell_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,51 @@
+# hippocampus-clu build entry points
+
+PYTHON  ?= python3
+THREADS ?= 4
+
+.PHONY: all test ci ci-function ci-wedge ci-top cases cases-check model-check bench \
+        wedge-synth wedge-floorplan wedge-place wedge-check wedge-views top-synth top-place clean
+
+all: test
+
+# stimulus and expected outputs from the reference model
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+cases-check:
+	$(PYTHON) tests/cases/generate.py --check
+
+model-check:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# lock, design and bench at both levels
+test:
+	signoff run signoff/clu_wedge.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_clu_wedge
+	signoff run signoff/clu_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_clu_top
+
+# local Verilator build and runs of the testbench
+bench:
+	$(MAKE) -f tb/bench.mk bench
+
+# flow stages
+wedge-synth wedge-floorplan wedge-place wedge-check wedge-views top-synth top-place:
+	$(MAKE) -f flow/flow.mk $@
+
+# Continuous integration: three groups side by side, on about 14 cores
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function ci-wedge ci-top
+
+ci-function: model-check cases-check
+	signoff run signoff/clu_wedge.toml --only lock,design,bench -j 3 --out build/signoff/ci_clu_wedge
+	signoff run signoff/clu_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_clu_top
+
+ci-wedge:
+	$(MAKE) -f flow/flow.mk wedge-ci-place
+	signoff run signoff/clu_wedge.toml --early build/flow/ci/clu_wedge/results/3_3_place_gp.odb -j 2 --out build/signoff/ci_early_clu_wedge
+
+ci-top:
+	$(MAKE) -f flow/flow.mk top-synth
+	signoff run signoff/clu_top.toml --early build/flow/clu_top/results/1_synth.v -j 1 --out build/signoff/ci_early_clu_top
+
+clean:
+	rm -rf build/*
