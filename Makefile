@@ -3,7 +3,7 @@
 PYTHON  ?= python3
 THREADS ?= 4
 
-.PHONY: all test ci ci-function ci-wedge ci-top cases cases-check model-check bench \
+.PHONY: all test ci ci-function ci-flow cases cases-check model-check bench \
         wedge-synth wedge-floorplan wedge-place wedge-check wedge-views top-synth top-place clean
 
 all: test
@@ -31,21 +31,24 @@ bench:
 wedge-synth wedge-floorplan wedge-place wedge-check wedge-views top-synth top-place:
 	$(MAKE) -f flow/flow.mk $@
 
-# Continuous integration: three groups side by side, on about 14 cores
+# Continuous integration: the function checks beside the flow, on about 14
+# cores. The partition goes through placement in its own folder, and the top
+# is synthesized against views of that placement.
+CI_WEDGE := build/flow/ci/clu_wedge
+
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-wedge ci-top
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function: model-check cases-check
 	signoff run signoff/clu_wedge.toml --only lock,design,bench -j 3 --out build/signoff/ci_clu_wedge
-	signoff run signoff/clu_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_clu_top
+	signoff run signoff/clu_top.toml --only lock,design,bench,mutants -j 5 --out build/signoff/ci_clu_top
 
-ci-wedge:
+ci-flow:
+	$(MAKE) -f flow/flow.mk wedge-views WEDGE=$(abspath $(CI_WEDGE))
 	$(MAKE) -f flow/flow.mk wedge-ci-place
-	signoff run signoff/clu_wedge.toml --early build/flow/ci/clu_wedge/results/3_3_place_gp.odb -j 2 --out build/signoff/ci_early_clu_wedge
-
-ci-top:
-	$(MAKE) -f flow/flow.mk top-synth
-	signoff run signoff/clu_top.toml --early build/flow/clu_top/results/1_synth.v -j 1 --out build/signoff/ci_early_clu_top
+	signoff run signoff/clu_wedge.toml --early $(CI_WEDGE)/results/3_3_place_gp.odb -j 4 --out build/signoff/ci_early_clu_wedge
+	$(MAKE) -f flow/flow.mk top-synth WEDGE_VIEWS=$(abspath $(CI_WEDGE))/views
+	signoff run signoff/clu_top.toml --early build/flow/clu_top/results/1_synth.v -D wedge_views=$(CI_WEDGE)/views -j 4 --out build/signoff/ci_early_clu_top
 
 clean:
 	rm -rf build/*

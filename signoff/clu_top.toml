@@ -2,6 +2,10 @@
 include = "signoff/clu_top.limits.toml"
 design = "designs/clu_top.json"
 
+# where the partition's views are read from; CI points it at its own build
+[vars]
+wedge_views = "build/flow/clu_wedge/views"
+
 [files]
 synth = "build/flow/clu_top/results/1_synth.v"
 odb = "build/flow/clu_top/results/3_place.odb"
@@ -9,9 +13,9 @@ gds = "build/flow/clu_top/results/6_final.gds"
 
 [[macro]]
 name = "clu_wedge"
-lef = "build/flow/clu_wedge/views/clu_wedge.lef"
+lef = "$wedge_views/clu_wedge.lef"
 gds = "build/flow/clu_wedge/results/6_final.gds"
-lib = { slow = "build/flow/clu_wedge/views/clu_wedge_ss.lib", typical = "build/flow/clu_wedge/views/clu_wedge_tt.lib", fast = "build/flow/clu_wedge/views/clu_wedge_ff.lib" }
+lib = { slow = "$wedge_views/clu_wedge_ss.lib", typical = "$wedge_views/clu_wedge_tt.lib", fast = "$wedge_views/clu_wedge_ff.lib" }
 
 # kit macro; the project's model matches the kit's once its ORed write is corrected
 [[macro]]
