@@ -32,8 +32,9 @@ wedge-synth wedge-floorplan wedge-place wedge-check wedge-views top-synth top-pl
 	$(MAKE) -f flow/flow.mk $@
 
 # Continuous integration: the function checks beside the flow, on about 14
-# cores. The partition goes through placement in its own folder, and the top
-# is synthesized against views of that placement.
+# cores. The flow runs without a job server, since the stock floorplan rules
+# race under one. The partition goes through placement in its own folder, and
+# the top is synthesized against views of that placement.
 CI_WEDGE := build/flow/ci/clu_wedge
 
 ci:
@@ -44,10 +45,10 @@ ci-function: model-check cases-check
 	signoff run signoff/clu_top.toml --only lock,design,bench,mutants -j 5 --out build/signoff/ci_clu_top
 
 ci-flow:
-	$(MAKE) -f flow/flow.mk wedge-views WEDGE=$(abspath $(CI_WEDGE))
-	$(MAKE) -f flow/flow.mk wedge-ci-place
+	$(MAKE) -j1 -f flow/flow.mk wedge-views WEDGE=$(abspath $(CI_WEDGE))
+	$(MAKE) -j1 -f flow/flow.mk wedge-ci-place
 	signoff run signoff/clu_wedge.toml --early $(CI_WEDGE)/results/3_3_place_gp.odb -j 4 --out build/signoff/ci_early_clu_wedge
-	$(MAKE) -f flow/flow.mk top-synth WEDGE_VIEWS=$(abspath $(CI_WEDGE))/views
+	$(MAKE) -j1 -f flow/flow.mk top-synth WEDGE_VIEWS=$(abspath $(CI_WEDGE))/views
 	signoff run signoff/clu_top.toml --early build/flow/clu_top/results/1_synth.v -D wedge_views=$(CI_WEDGE)/views -j 4 --out build/signoff/ci_early_clu_top
 
 clean:
