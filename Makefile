@@ -34,7 +34,9 @@ wedge-synth wedge-floorplan wedge-place wedge-check wedge-views top-synth top-pl
 # Continuous integration: the function checks beside the flow, on about 14
 # cores. The flow runs without a job server, since the stock floorplan rules
 # race under one. The partition goes through placement in its own folder, and
-# the top is synthesized against views of that placement.
+# the top is synthesized against views of that placement. The floorplan,
+# legality, supply and constraint checks read the legalized placement, since
+# cells overlap keep-outs before it.
 CI_WEDGE := build/flow/ci/clu_wedge
 
 ci:
@@ -46,8 +48,8 @@ ci-function: model-check cases-check
 
 ci-flow:
 	$(MAKE) -j1 -f flow/flow.mk wedge-views WEDGE=$(abspath $(CI_WEDGE))
-	$(MAKE) -j1 -f flow/flow.mk wedge-ci-place
-	signoff run signoff/clu_wedge.toml --early $(CI_WEDGE)/results/3_3_place_gp.odb -j 4 --out build/signoff/ci_early_clu_wedge
+	$(MAKE) -j1 -f flow/flow.mk wedge-check WEDGE=$(abspath $(CI_WEDGE))
+	signoff run signoff/clu_wedge.toml --early $(CI_WEDGE)/results/3_place.odb -j 4 --out build/signoff/ci_early_clu_wedge
 	$(MAKE) -j1 -f flow/flow.mk top-synth WEDGE_VIEWS=$(abspath $(CI_WEDGE))/views
 	signoff run signoff/clu_top.toml --early build/flow/clu_top/results/1_synth.v -D wedge_views=$(CI_WEDGE)/views -j 4 --out build/signoff/ci_early_clu_top
 

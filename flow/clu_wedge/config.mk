@@ -44,8 +44,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the scan swap, macros and taps). The width is a multiple of 0.432 um and
 # the height of 8.64 um, so that sites, rows and M5 to M7 tracks repeat
 # across the die and the mirrored copies at the top stay on grid.
-export DIE_AREA          ?= 0 0 82.080 216.000
-export CORE_AREA         ?= 0.432 1.080 81.648 214.920
+export DIE_AREA          ?= 0 0 74.736 216.000
+export CORE_AREA         ?= 0.432 1.080 74.304 214.920
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/wedge_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/wedge_macros.tcl

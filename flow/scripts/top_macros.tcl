@@ -12,7 +12,7 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 
 # Strips, channels and spine
 set west_strip 15.12
-set column_pitch 93.744
+set channel_width 11.664
 set bottom_margin 5.4
 set spine_height 11.88
 
@@ -31,6 +31,7 @@ if {[dict size $partitions] != 8} {
 
 set master [[ord::get_db] findMaster clu_wedge]
 set partition_height [ord::dbu_to_microns [$master getHeight]]
+set column_pitch [expr {[ord::dbu_to_microns [$master getWidth]] + $channel_width}]
 set lower_y $bottom_margin
 set upper_y [expr {$bottom_margin + $partition_height + $spine_height}]
 
