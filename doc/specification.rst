@@ -362,6 +362,22 @@ turned toward the logic between them. The two columns take 25.1 um of the
 column, 134.4 um of histogram SRAMs, and the 16.8 um record row together
 leave about 34 um of the 185 um height for halos and the pin area.
 
+Sizes as built
+~~~~~~~~~~~~~~
+
+The synthesized partition is larger than planned: 38,568 cells at 16 seeds
+(run wedge_synth_1) and 31,159 at the 12 seeds that were then chosen (run
+ci_local_1). At 12 seeds the cells, taps and macros take 8,527 um² at the
+start of placement, so the 54% starting utilization needs 15,790 um² of core.
+We keep the height at 216 um (25 rows of 8.64 um, so that the mirrored copies
+stay on the track grid) and take a width of 74.736 um, a multiple of the
+0.432 um site pitch, which gives a core of 73.872 x 213.84 um and 54.0%. The
+macro columns then leave about 49 um of width for the logic. The die follows
+from the same strips, channels and spine as below: 15.12 + 3 x 86.4 + 74.736
++ 62.208 = 411.264 um wide and 5.4 + 2 x 216 + 11.88 + 5.4 = 454.68 um tall.
+The tables below keep the planned figures, against which these are
+compared.
+
 Die
 ~~~
 
