@@ -2,3 +2,5 @@ run,level,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,area_um2,cells,note
 wedge_synth_1,clu_wedge,7e8959d,synth,,,,,8668,38568,first synthesis at full size; 6250 flops; 11 macros; Liberty area incl. macros
 wedge_place_1,clu_wedge,7e8959d,place,-74.1,-9523,-13.2,,5758,40076,scan_en paths timed at the core clock dominate; 636 violators
 wedge_place_2,clu_wedge,7e8959d,place,-35.4,-779,-15.3,1.84% tiles (GPL estimate),5771,40300,scan_en multicycle; no repair_timing yet; SLVT 14.4%
+ci_local_1,clu_wedge,b5496ed,place,-45.1,-2312,-15.0,,,32552,12 seeds on 74.736 x 216 um; 53.9% starting utilization; SLVT 12.0%; 31159 cells after synthesis
+ci_local_1,clu_top,b5496ed,synth,,,,,,38065,synthesized against the placed partition's views
