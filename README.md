@@ -11,7 +11,8 @@ the clusters onto one 64-bit valid/ready output, the APB registers on their own
 100 MHz clock and the power controller with the partition clamps.
 
 The design is not signed off. This is the trial netlist: the full-size RTL
-passes its testbench and mutant checks, and both levels are placed. Clock
+passes its testbench and mutant checks, the partition is placed within the
+timing target, and the top is synthesized against the partition's views. Clock
 trees, routing, GDS and the full sign-off are the next work.
 
 ![Placed partition](runs/wedge_place.png)
@@ -22,14 +23,16 @@ trees, routing, GDS and the full sign-off are the next work.
 | --- | --- | --- | --- |
 | Event interval, peak workload | at most 478 cycles | 478 | function_1b, 8ec08ae |
 | Last input cell to first cluster out | at most 600 cycles | 342 | function_1b, 8ec08ae |
-| Testbench on the RTL, both levels | every run passes | 12 of 12 | function_1b, 8ec08ae |
-| Mutants (top-level draw over all modules) | 26 of 30 and 14 of 20 | passed, 3 survivors, one since caught | function_1b, 8ec08ae |
-| Partition cells, first synthesis, 16 seeds | planned 24,000 | 38,568 | wedge_synth_1, 7e8959d |
-| Partition cells, 12 seeds | planned 24,000 | 31,159 | ci_local_1, 94c55e6 |
-| Top cells, synthesis | planned 15,000 | see runs/runs.csv | top_place runs |
-| Partition placed WNS at SS, scan flops, OCV | about -47 ps or better | -35.4 ps (16-seed RTL) | wedge_place_2, 7e8959d |
-| SLVT share, partition | at most 32% | 14.4% | wedge_place_2, 7e8959d |
-| Static IR drop, channel widths, clock skew, DRC, LVS | see the specification | not run yet | |
+| Testbench on the RTL, both levels | every run passes | 12 of 12 | ci_local_1, b5496ed |
+| Mutants, top-level draw over all modules | 26 of 30 and 14 of 20 caught | passed, 3 survivors, one since caught | function_1b, 8ec08ae |
+| Partition cells, first synthesis at 16 seeds | planned 24,000 | 38,568 | wedge_synth_1, 7e8959d |
+| Partition cells at 12 seeds | planned 24,000 | 31,159 | ci_local_1, b5496ed |
+| Top cells, synthesis | planned 15,000 | 38,065 | ci_local_1, b5496ed |
+| Partition starting utilization | 54% | 53.9% | ci_local_1, b5496ed |
+| Partition placed WNS at SS, scan flops, OCV | about -47 ps or better | -45.1 ps | ci_local_1, b5496ed |
+| SLVT share, partition | at most 32% | 12.0% | ci_local_1, b5496ed |
+| Top placed WNS at SS | about -47 ps or better | not run on the resized partitions | |
+| Static IR drop, channels, clock skew, DRC, LVS | see the specification | not run yet | |
 
 The partition and top figures at placement rest on typical-only SRAM views
 with derates, so they are estimates. The top's placed timing rests on views of
@@ -69,15 +72,20 @@ used as installed. Nothing else is installed by CI.
 
 Closed in this state: the interface specification, the reference model, the
 full RTL at `NUM_SEEDS` = 12, the testbench with its twelve runs, mutants in
-CI, constraints for the func, shift and cl_off modes, and placement at both
-levels.
+CI, constraints for the func, shift and cl_off modes, the partition's
+placement and the top's floorplan.
 
 Open, each listed in `signoff/pending` where sign-off reports it:
 
 - Both levels are over their planned size. The partition has 31,159 cells at
   12 seeds against 24,000 planned, the seed finder's line buffers and the
-  distance units being most of it, so its floorplan is larger than the
-  plan's, and so is the die. The function is kept whole.
+  distance units being most of it, and the top has 38,065 against 15,000,
+  most of it the FIFOs and merge buffers. The partition is 74.736 x 216 um
+  and the die 411.264 x 454.68 um, against the plan's 70 x 185 and 393 x
+  393. The function is kept whole. The locked cell counts (48,000 and
+  30,000) are twice the requirements' estimates.
+- The top was placed only on the earlier, wider partitions; its placement
+  on the resized ones is not run yet.
 - The scan ports have a ten-cycle multicycle path in the functional modes.
   It rests on scan_en changing only at the 10 ns shift clock, which the scan
   shift simulation on the final netlist must assert; that simulation is not
