@@ -15,7 +15,7 @@ passes its testbench and mutant checks, the partition is placed within the
 timing target, and the top is synthesized against the partition's views. Clock
 trees, routing, GDS and the full sign-off are the next work.
 
-![Placed partition](runs/wedge_place.png)
+![Placed partition, 74.736 x 216 um, run ci_local_1](runs/wedge_place.png)
 
 ## Targets and results
 
