@@ -36,7 +36,7 @@ First review
      - A 128-cycle init sweep of the histogram SRAMs after every partition
        reset, a ready flag, clamps opened only after every wedge is ready,
        first-touch bits for the records, clock-gate enables forced on in reset.
-     - bench ``core_reset``, ``both_resets``, ``power_cycle``, four-state
+     - bench ``resets_alone``, ``resets_both``, ``power_cycle``, four-state
        reset simulation, power-cycle simulation on the final netlist
    * - R3
      - A cut while event N is half sent, for example after two words of a
@@ -185,7 +185,7 @@ Their fixes are part of the interface specification.
      - high
      - A separate always-on enable flop for the ready clamps, opened after the
        partition reset cycles.
-     - bench ``power_cycle``, ``core_reset``, power-cycle simulation on the
+     - bench ``power_cycle``, ``resets_alone``, power-cycle simulation on the
        final netlist
    * - S6
      - A configuration change took effect as each register was written, so
@@ -194,4 +194,4 @@ Their fixes are part of the interface specification.
      - medium
      - All settings are committed together through a handshake, sampled when
        an event opens and carried with it to every wedge.
-     - bench ``config_change``, ``apb_reset``
+     - bench ``config_change``, ``resets_alone``, ``resets_both``
