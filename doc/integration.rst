@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``clu_top`` is a hard block of 393 x 393 um in ASAP7 that takes the trigger
+``clu_top`` is a hard block of 411.264 x 454.68 um in ASAP7 that takes the trigger
 cells of one endcap sector and sends out its clusters. It contains eight
 hardened ``clu_wedge`` partitions on a switchable supply (VDD_CL) and a top
 level on an always-on supply (VDD_AON). Its functional behavior at the ports
@@ -41,9 +41,9 @@ Views
      - ``clu_top``
      - the two domains, isolation and power states
 
-The Makefile rebuilds every level from a clean checkout (``make signoff``).
-The hand-off target that collects these views is not in place yet and is
-listed under open items. Timing figures that depend on the SRAMs rest on the
+The flow reaches placement at both levels so far. The full rebuild to GDS
+(``make signoff``) and the hand-off target that collects these views are not
+in place yet and are listed under open items. Timing figures that depend on the SRAMs rest on the
 kit's typical-only SRAM views and are estimates.
 
 Pins and port timing
@@ -305,7 +305,7 @@ trailer). For example, an event with two clusters in wedge 3 and none
 elsewhere gives 15 words: the trailers of wedges 0 to 2, six cluster words and
 the trailer of wedge 3, the trailers of wedges 4 to 7, and the event trailer.
 
-An event gives at most 393 words, and events arrive every 478 cycles, so the
+An event gives at most 297 words at 12 seeds (393 at 16), and events arrive every 478 cycles, so the
 receiver should hold ``clu_ready`` high in most cycles. When it stalls for
 long, the block refuses new events, which then give no output. Every trailer
 carries the event number, so a refused event shows as a gap. After a VDD_CL
