@@ -305,8 +305,8 @@ trailer). For example, an event with two clusters in wedge 3 and none
 elsewhere gives 15 words: the trailers of wedges 0 to 2, six cluster words and
 the trailer of wedge 3, the trailers of wedges 4 to 7, and the event trailer.
 
-An event gives at most 297 words at 12 seeds (393 at 16), and events arrive every 478 cycles, so the
-receiver should hold ``clu_ready`` high in most cycles. When it stalls for
+An event gives at most 297 words at 12 seeds (393 at 16), and events
+arrive every 478 cycles, so the receiver should hold ``clu_ready`` high in most cycles. When it stalls for
 long, the block refuses new events, which then give no output. Every trailer
 carries the event number, so a refused event shows as a gap. After a VDD_CL
 cut, every event still owed by a wedge ends with a flagged wedge trailer,
