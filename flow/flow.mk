@@ -45,7 +45,7 @@ WEDGE_SDC := $(ROOT_DIR)/flow/clu_wedge/clu_wedge.sdc $(ROOT_DIR)/flow/clu_wedge
 
 .PHONY: wedge-synth wedge-floorplan wedge-place wedge-check wedge-report wedge-views \
         wedge-picture wedge-ci-place top-synth top-floorplan top-place top-check top-report \
-        top-picture wedge-check-cases
+        top-picture wedge-check-cases top-check-cases wedge-congestion top-congestion
 
 # Partition
 wedge-synth:
@@ -68,6 +68,10 @@ wedge-check: wedge-place
 wedge-report: wedge-place
 	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=report_placed REPORT_ODB=$(WEDGE)/results/3_place.odb)
+
+wedge-congestion: wedge-place
+	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/route_estimate.tcl \
+	  RUN_LOG_NAME_STEM=route_estimate ROUTE_ODB=$(WEDGE)/results/3_place.odb)
 
 # Views of the placed partition for the top, each corner in a session of its own
 wedge-views: wedge-place
@@ -98,7 +102,7 @@ wedge-ci-place:
 	$(call check_placed,clu_wedge,$(CI),$(CI)/results/3_3_place_gp.odb,$(word 1,$(WEDGE_SDC)),1,1)
 	$(call check_placed,clu_wedge,$(CI),$(CI)/results/3_3_place_gp.odb,$(word 2,$(WEDGE_SDC)),0,1)
 	$(call orfs,clu_wedge,$(CI),run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py \
-	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CI)/results/3_3_place_gp.odb)
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CI)/results/3_3_place_gp.odb CHECK_LEGAL=0)
 
 # Each check seen to fail on a faulty input: CASE:CHECK:WORDS, where CHECK is
 # placed (check_placed.tcl with the functional SDC), floorplan
@@ -150,13 +154,36 @@ top-place: top-floorplan
 
 TOP_SDC := $(foreach mode,clu_top clu_top_shift clu_top_cl_off,$(ROOT_DIR)/flow/clu_top/$(mode).sdc)
 
+# In shift and cl_off some clock gates have a constant input, so OpenSTA
+# passes no clock through them and their registers look unclocked: those
+# modes are checked for unmatched names, macros and supplies alone.
 top-check: top-place
 	$(call check_logs,$(TOP))
 	$(call check_placed,clu_top,$(TOP),$(TOP)/results/3_place.odb,$(word 1,$(TOP_SDC)),1,0)
 	$(call check_placed,clu_top,$(TOP),$(TOP)/results/3_place.odb,$(word 2,$(TOP_SDC)),0,0)
-	$(call check_placed,clu_top,$(TOP),$(TOP)/results/3_place.odb,$(word 3,$(TOP_SDC)),1,0)
+	$(call check_placed,clu_top,$(TOP),$(TOP)/results/3_place.odb,$(word 3,$(TOP_SDC)),0,0)
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP)/results/3_place.odb)
+
+TOP_CASES_DIR := $(BUILD_DIR)/cases/clu_top
+TOP_CASES := partition_orient:not_MX keepout_open:PLL_keep-out clock_pin:clk
+
+top-check-cases: top-place
+	set -e; for entry in $(TOP_CASES); do \
+	  IFS=: read -r name words <<< "$$entry"; \
+	  CASE=$$name CASE_IN=$(TOP)/results/3_place.odb CASE_DIR=$(TOP_CASES_DIR) \
+	    openroad -no_init -exit $(ROOT_DIR)/tests/cases/flow_bad_top.tcl > /dev/null; \
+	  if $(call orfs,clu_top,$(TOP_CASES_DIR)/$$name,run,RUN_SCRIPT=$(SCRIPTS)/check_floorplan.py \
+	      RUN_LOG_NAME_STEM=check CHECK_ODB=$(TOP_CASES_DIR)/$$name/3_place.odb) \
+	      > $(TOP_CASES_DIR)/$$name.log 2>&1; then echo "MISSED $$name"; exit 1; fi; \
+	  grep -q "CHECK FAIL.*$${words//_/ }" $(TOP_CASES_DIR)/$$name.log || \
+	    { echo "MISSED $$name: no '$${words//_/ }'"; exit 1; }; \
+	  echo "caught $$name"; \
+	done
+
+top-congestion: top-place
+	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/route_estimate.tcl \
+	  RUN_LOG_NAME_STEM=route_estimate ROUTE_ODB=$(TOP)/results/3_place.odb)
 
 top-picture: top-place
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=write_def \

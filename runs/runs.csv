@@ -4,3 +4,6 @@ wedge_place_1,clu_wedge,7e8959d,place,-74.1,-9523,-13.2,,5758,40076,scan_en path
 wedge_place_2,clu_wedge,7e8959d,place,-35.4,-779,-15.3,1.84% tiles (GPL estimate),5771,40300,scan_en multicycle; no repair_timing yet; SLVT 14.4%
 ci_local_1,clu_wedge,b5496ed,place,-45.1,-2312,-15.0,,,32552,12 seeds on 74.736 x 216 um; 53.9% starting utilization; SLVT 12.0%; 31159 cells after synthesis
 ci_local_1,clu_top,b5496ed,synth,,,,,,38065,synthesized against the placed partition's views
+top_synth_1,clu_top,df6cd8a,synth,,,,,5689,38146,first synthesis; 10976 flops; 196 clock gates; 8 partitions from placed views not counted in cells or area
+top_place_1,clu_top,df6cd8a,place,39.1,0,-0.6,9906 zero-capacity + 187 spine gcell overflow (GR estimate),6408,37657,estimate on placed-partition views; scan ports multicycled; cells also in the channels
+top_place_2,clu_top,df6cd8a,place,-27.3,-295,-0.7,not measured (GR stopped after 30 min),6454,38013,estimate on placed-partition views; channels blocked beyond 30 um of the spine

@@ -196,20 +196,23 @@ def check_wedge():
             if master == "fakeregfile_32x46" and (orient != "R0" or box.yMin() != core.yMin()):
                 fail(f"record macro {inst.getName()} is {orient} at y {um(block, box.yMin())}, not R0 on the south edge")
 
-    # Keep-outs: no cell within the halo of a macro
+    # Keep-outs: no row, and once legalized no cell, within the halo of a
+    # macro. Before legalization (CHECK_LEGAL = 0) cells may still overlap.
     zones = []
     for inst in macros:
         box = inst.getBBox()
         zones.append(odb.Rect(box.xMin() - int(halo_x * dbu) + 1, box.yMin() - int(halo_y * dbu) + 1,
                               box.xMax() + int(halo_x * dbu) - 1, box.yMax() + int(halo_y * dbu) - 1))
-    for inst in insts:
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
-        for zone in zones:
-            if overlaps(box, zone):
+    for row in block.getRows():
+        if any(overlaps(row.getBBox(), zone) for zone in zones):
+            fail(f"row {row.getName()} reaches into a macro keep-out")
+    if os.environ.get("CHECK_LEGAL", "1") == "1":
+        for inst in insts:
+            if inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
+            box = inst.getBBox()
+            if any(overlaps(box, zone) for zone in zones):
                 fail(f"{inst.getName()} lies in a macro keep-out")
-                break
 
     # Pins: all signal pins on M5 at the south edge, which faces the spine
     for bterm in block.getBTerms():

@@ -46,6 +46,25 @@ dict for {wedge name} $partitions {
   [$block findInst $name] setPlacementStatus LOCKED
 }
 
+# Channels between partitions: over a partition the top has only M7, which
+# runs north-south, so cells far up a channel can reach each other only
+# around the partitions. Cells stay out of the channels except within
+# channel_reach of the spine, and the channels keep their tracks for the
+# north-south wires.
+set channel_reach 30.0
+set master_width [ord::dbu_to_microns [$master getWidth]]
+set spine_low [expr {$lower_y + $partition_height}]
+set spine_high $upper_y
+for {set column 0} {$column < 3} {incr column} {
+  set x1 [expr {$west_strip + $column * $column_pitch + $master_width}]
+  set x2 [expr {$west_strip + ($column + 1) * $column_pitch}]
+  foreach {y1 y2} [list $lower_y [expr {$spine_low - $channel_reach}] \
+                        [expr {$spine_high + $channel_reach}] [expr {$upper_y + $partition_height}]] {
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  }
+}
+
 # PLL keep-out, 60 x 60 um in the north-east corner
 set keepout [list [expr {$die_width - 60}] [expr {$die_height - 60}] $die_width $die_height]
 lassign [lmap value $keepout {ord::microns_to_dbu $value}] x1 y1 x2 y2
