@@ -111,7 +111,8 @@ CASES_DIR := $(BUILD_DIR)/cases/clu_wedge
 WEDGE_CASES := macro_outside:placed:outside macro_overlap:placed:overlap \
   macro_offgrid:placed:off_the_site macro_rotated:placed:rotated supply_open:placed:unconnected \
   macro_rotated:floorplan:not_R0 keepout_cell:floorplan:keep-out pin_side:floorplan:south_edge \
-  plain_flop:floorplan:not_a_scan_flop utilization:floorplan:starting_utilization
+  plain_flop:floorplan:not_a_scan_flop utilization:floorplan:starting_utilization \
+  slvt_share:floorplan:above_32% chain_end:floorplan:does_not_end
 
 wedge-check-cases: wedge-place
 	set -e; for entry in $(WEDGE_CASES); do \
@@ -166,7 +167,7 @@ top-check: top-place
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP)/results/3_place.odb)
 
 TOP_CASES_DIR := $(BUILD_DIR)/cases/clu_top
-TOP_CASES := partition_orient:not_MX keepout_open:PLL_keep-out clock_pin:clk
+TOP_CASES := partition_orient:not_MX keepout_open:PLL_keep-out clock_pin:clk wide_channel:channel_of
 
 top-check-cases: top-place
 	set -e; for entry in $(TOP_CASES); do \

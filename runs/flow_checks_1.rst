@@ -53,6 +53,12 @@ of wedge_place_2 and the top of top_place_2.
    * - MAX_ROUTING_LAYER set to M7 for the partition
      - floorplan
      - MAX_ROUTING_LAYER is M7, not M6
+   * - two cells in five moved to SLVT
+     - floorplan
+     - SLVT share ...%, above 32%
+   * - scan_out[0] taken off the end of chain 0
+     - floorplan
+     - chain 0 does not end on scan_out[0]
    * - lower-row partition left at R0
      - floorplan (top)
      - lower partition u_wedge1 is R0, not MX
@@ -62,11 +68,13 @@ of wedge_place_2 and the top of top_place_2.
    * - clk moved to the west edge
      - floorplan (top)
      - clk is not on the east edge
+   * - second column moved 2 um east
+     - floorplan (top)
+     - channel of 13.66 um between ...
 
-All fifteen were caught. The clean databases pass every check, and
+All eighteen were caught. The clean databases pass every check, and
 ``signoff run --early`` passed the top's placed database in all three modes
 (lock, placement, exceptions, constrained and sdc).
 
-Not covered by a case: the chain-fork and chain-end messages, the SLVT share
-and the channel and spine widths at the top, whose code paths ran only on
-passing inputs.
+Not covered by a case: the chain-fork message and the spine width at the
+top, whose code paths ran only on passing inputs.

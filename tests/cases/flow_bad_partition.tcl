@@ -101,6 +101,22 @@ switch $::env(CASE) {
     }
   }
 
+  slvt_share {
+    # Two cells in five moved to their SLVT twins
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem] && [incr count] % 5 < 2} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+      }
+    }
+  }
+  chain_end {
+    # scan_out[0] taken off the end of chain 0
+    set port [$block findBTerm {scan_out[0]}]
+    $port disconnect
+    $port connect [odb::dbNet_create $block scan_out_open]
+  }
   utilization {
     # Cells, taps and macros over the core at 50% instead of 54%: the floorplan
     # database loses cells

@@ -32,6 +32,16 @@ switch $::env(CASE) {
       }
     }
   }
+  wide_channel {
+    # The second column moved 2 um east, so its west channel is 13.7 um
+    foreach name {u_wedge2 u_wedge3} {
+      set inst [$block findInst $name]
+      set box [$inst getBBox]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[$box xMin] + 2000}] [$box yMin]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   clock_pin {
     # clk moved to the west edge
     set pin [lindex [[$block findBTerm clk] getBPins] 0]
