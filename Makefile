@@ -44,8 +44,8 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function: model-check cases-check
-	signoff run signoff/clu_wedge.toml --only lock,design,bench -j 3 --out build/signoff/ci_clu_wedge
-	signoff run signoff/clu_top.toml --only lock,design,bench,mutants -j 5 --out build/signoff/ci_clu_top
+	signoff run signoff/clu_wedge.toml --only lock,design,bench,coverage -j 3 --out build/signoff/ci_clu_wedge
+	signoff run signoff/clu_top.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci_clu_top
 
 ci-flow:
 	$(MAKE) -j1 -f flow/flow.mk wedge-views-place WEDGE=$(abspath $(CI_WEDGE))

@@ -437,7 +437,10 @@ changes nothing; a read then returns 0.
 
 The counters behind the snapshots saturate at 65535 and live in the ``clk``
 domain. Snapshot registers are read when ``STATUS[0]`` is low; while it is
-high they can be in the middle of an update. STATUS [5:3] gives the power state: 0 off, 1 settle, 2 partition
+high they can be in the middle of an update. A core reset (``rst_n``) clears
+them at any time, whatever ``STATUS[0]`` shows, so a read that meets a core
+reset can return a mix of old and cleared bits: software reads the counters
+only while the core is out of reset. STATUS [5:3] gives the power state: 0 off, 1 settle, 2 partition
 reset, 3 wait for ready, 4 run.
 
 Settings

@@ -502,9 +502,13 @@ partition in the top, next to the column tap. Every clock gate is a
 ``clu_clock_gate`` with its test enable on ``scan_en``.
 
 ``pclk`` enters on the east edge and clocks only the APB block in the east
-strip, through a small tree of its own. The two clocks meet only in
-two-flop synchronizers (``clu_sync``) behind the commit and snapshot
-handshakes.
+strip, through a small tree of its own. The commit and snapshot requests
+and their acknowledge cross in two-flop synchronizers (``clu_sync``). The
+held settings and the snapshot registers cross as buses without
+synchronizers: the held settings are stable while the request is high and
+are taken in the first cycle of the synchronized request, and the snapshot
+registers are read only while ``STATUS[0]`` is low, by the rule of the
+interface specification, with nothing in hardware to enforce it.
 
 The latency from the ``clk`` pin to the mean of the port registers, which the
 chip team needs for its own budgets, will come from the clock-tree run of the

@@ -16,3 +16,10 @@ wedge_route_3,clu_wedge,d2cf287,GDS,+18.3,0,+9.6 (CTS),0 (23.8% usage M2-M6),579
 signoff_wedge_2,clu_wedge,d2cf287,sign-off,+18.3,0,-3.2,,5799,44068,hold FF -3.2 ps on 2 SRAM inputs; port skew 48.5 ps (1 chain-end flop); IR 0.60/0.64% at sign-off's SRAM power (tool row); electrical passed
 wedge_eco_1,clu_wedge,d2cf287,GDS,+21.0,0,+4.5,0 (after ECO),5802,44111,43 hold buffers ahead of SRAM inputs in the global-routed database then detailed route again; 0 DRT violations
 signoff_wedge_3,clu_wedge,d2cf287,sign-off,+21.0,0,+4.5,,5802,44111,25 checks passed; clocks failed (port skew 48.7 ps one chain-end flop); ir open (tool row; own check 0.20/0.34%); recorded in runs/signoff.csv
+top_place_3a,clu_top,faafc0d,place,-104.1,-2490,-0.6,not finished (GR stopped after 32 min),6452,37982,74.736 um placed-partition views on 411.264 um die; channels closed beyond 30 um as top_place_2; merge stages spill into the east strip
+top_place_3b,clu_top,faafc0d,place,+13.9,0,-0.6,40887 (10 rounds; 9384 over partitions at zero capacity; 1685 spine),6415,37696,74.736 um placed-partition views; channels open to 100 um; margins closed; 111 of 373 cross-partition nets are scan chain links
+top_place_3c,clu_top,faafc0d,place,-1495.3,-577413,-0.6,not run,7395,41851,74.736 um placed-partition views; dbRegion fences per channel half; cells shared between fences pushed to the strips; dropped
+top_place_3d,clu_top,faafc0d,place,+38.5,0,-0.5,23096 (10 rounds; 9022 over partitions; 2459 spine),6414,37687,74.736 um placed-partition views; as 3b with scan chains along channels and spine and M2/M4/M6 derates 0.40/0.10/0.05
+top_place_3,clu_top,11e4a7e,place,+14.3,0,-0.5,15915 (30 rounds; 9870 over partitions at zero capacity by 139 nets; 234 spine),6414,37692,routed 78.192 um partition views on 425.088 um die; settings of 3d; top-check and top-check-cases passed
+top_place_3,clu_top,11e4a7e,place,-48.3,-183,-0.6,not run again,6431,37825,second run after the scan_en bound to pclk; 8 endpoints in merge stage 1; the database that the clock tree run uses
+top_cts_1,clu_top,11e4a7e,cts,+0.9,0,-150.8,,,52355,own trunk and column taps; leaves balanced to partition pins plus 302 ps insertion (top mean 678 ps at SS); 14063 hold buffers; 688 hold violators at FF

@@ -18,15 +18,23 @@ set_clock_uncertainty -setup 28 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # Test mode
+if {![info exists ::scan_held]} {
+  set ::scan_held 0
+}
 if {$::sdc_mode eq "shift"} {
   # Shift: scan_mode is static high in test, and scan_en high loads every
   # flop from its scan input and opens the clamps and clock gates.
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # Functional modes: scan_mode is static low. scan_en stays free, so the
-  # flow also times and repairs the shift paths at the core clock.
+  # Functional modes: scan_mode is static low. The flow leaves scan_en
+  # free, so that it also times and repairs the shift paths at the core
+  # clock.
   set_case_analysis 0 [get_ports scan_mode]
+  if {$::scan_held} {
+    # Sign-off's functional modes hold scan_en low, as in operation.
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # VDD_CL off
@@ -78,7 +86,7 @@ set_output_delay {*}$pclk_ports -min 0 $apb_outputs
 # Scan ports. They switch at the shift clock, so in the functional modes
 # they get a quarter of the period, enough for the flow to time the chains
 # without letting them steer repair. Chain 36 is the pclk chain. scan_en is
-# given on clk alone; its paths into pclk flops fall under the crossing bound.
+# given on clk alone; its paths into pclk flops have a bound of their own.
 set scan_budget [expr {0.25 * $::clk_period}]
 set clk_scan_inputs [get_ports {scan_en scan_mode}]
 set clk_scan_outputs {}
@@ -120,16 +128,30 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $::clk_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# scan_en stays free in the functional modes, so that the flow times and
-# repairs the scan paths. The scan ports change and are sampled only between
-# shift and capture or during shift, with the clocks at the 10 ns shift
-# period, so their own paths get ten core cycles and keep their hold check on
-# the launch edge. Shift mode times them at 10 ns.
-if {$::sdc_mode ne "shift"} {
+# Unless sign-off holds it, scan_en stays free in the functional modes, so
+# that the flow times and repairs the scan paths. The scan ports change and
+# are sampled only between shift and capture or during shift, with the
+# clocks at the 10 ns shift period, so their own paths get ten core cycles
+# and keep their hold check on the launch edge. Shift mode times them at
+# 10 ns.
+if {$::sdc_mode ne "shift" && !$::scan_held} {
   set scan_inputs [get_ports {scan_en scan_in[*]}]
   set scan_outputs [get_ports {scan_out[*]}]
   set_multicycle_path -setup 10 -from $scan_inputs
   set_multicycle_path -hold 9 -from $scan_inputs
   set_multicycle_path -setup 10 -to $scan_outputs
   set_multicycle_path -hold 9 -to $scan_outputs
+
+  # scan_en is timed on clk, so its paths into the pclk registers would
+  # otherwise take the one-core-cycle crossing bound above, counted from
+  # the port registers' mean clock arrival once the tree is built. It
+  # changes only at the shift clock, so it gets one pclk period instead.
+  set_max_delay -ignore_clock_latency $::pclk_period -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
+# With scan_en held low, scan_out carries only the last chain flop's
+# functional value or a clamped partition chain, which nothing samples
+# outside shift mode, where it is timed at 10 ns.
+if {$::sdc_mode ne "shift" && $::scan_held} {
+  set_false_path -to [get_ports {scan_out[*]}]
 }

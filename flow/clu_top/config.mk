@@ -54,10 +54,40 @@ export PDN_TCL             = $(FLOW_DIR)/scripts/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
-export PLACE_DENSITY ?= 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+# Placement. The channels take cells up to 100 um north and south of the
+# spine, so that each column's FIFOs and merge stage fit beside their
+# partition pins rather than spilling into the strips. The scan chains
+# follow the channels and the spine (top_scan_stitch.tcl).
+export PLACE_DENSITY ?= 0.65
+export TOP_CHANNEL_REACH = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_post_global_place.tcl
+# Repair buffers on nets that cross a partition land over it, up to 40 um
+# from the nearest row across and 108 um along, so legalization may move
+# them that far
+export DETAIL_PLACEMENT_ARGS = -max_displacement {50 120}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 export SCAN_CHAINS = clk {32 33 34 35} pclk {36}
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree: own trunk and taps, the tree builder below them. Timing is
+# repaired only after the constraints are read again with the tree built;
+# SDC_FILE is unset by then, so its path is passed as TOP_CLOCK_SDC.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_post_cts.tcl
+export TOP_CLOCK_SDC          = $(FLOW_DIR)/clu_top/clu_top.sdc
+
+# Routing. The spine's horizontal tracks are all taken by the nets that
+# must cross a column, and about 140 nets keep horizontal route over the
+# partitions, where only M7 is free; the global route is kept with that
+# overflow and the detailed router takes those segments on M7 (see the run
+# record top_route_1).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -allow_congestion
+
+# Finish: drop analysis of both supplies on the mesh
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
+export PWR_NETS_VOLTAGES    = VDD_AON 0.63 VDD_CL 0.63
+export GND_NETS_VOLTAGES    = VSS 0.0

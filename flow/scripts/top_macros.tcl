@@ -48,10 +48,9 @@ dict for {wedge name} $partitions {
 
 # Channels between partitions: over a partition the top has only M7, which
 # runs north-south, so cells far up a channel can reach each other only
-# around the partitions. Cells stay out of the channels except within
-# channel_reach of the spine, and the channels keep their tracks for the
-# north-south wires.
-set channel_reach 30.0
+# around the partitions. Cells stay out of the channels beyond
+# TOP_CHANNEL_REACH of the spine.
+set channel_reach $::env(TOP_CHANNEL_REACH)
 set master_width [ord::dbu_to_microns [$master getWidth]]
 set spine_low [expr {$lower_y + $partition_height}]
 set spine_high $upper_y
@@ -65,6 +64,15 @@ for {set column 0} {$column < 3} {incr column} {
   }
 }
 
+# North and south margins between the strips: the rows there lie 216 um
+# from the spine, so they are closed to cells as well
+set west_x $west_strip
+set east_x [expr {$west_strip + 3 * $column_pitch + $master_width}]
+foreach {y1 y2} [list 0 $lower_y [expr {$upper_y + $partition_height}] $die_height] {
+  odb::dbBlockage_create $block [ord::microns_to_dbu $west_x] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $y2]
+}
+
 # PLL keep-out, 60 x 60 um in the north-east corner
 set keepout [list [expr {$die_width - 60}] [expr {$die_height - 60}] $die_width $die_height]
 lassign [lmap value $keepout {ord::microns_to_dbu $value}] x1 y1 x2 y2
@@ -74,3 +82,21 @@ foreach layer [$tech getLayers] {
     odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
   }
 }
+
+# Partition outputs reach the always-on logic only through their clamps, so
+# repair must not put a buffer between a partition pin and its clamp: such a
+# buffer would sit on VDD_AON with a floating input while VDD_CL is off
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "clu_wedge"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+utl::info FLW 62 "$kept partition output nets kept from repair"

@@ -35,6 +35,62 @@ if {$stage eq "place"} {
 write_timing_model -scene $corner -library_name clu_wedge_$suffix -cell_name clu_wedge \
   $views/clu_wedge_$suffix.lib
 
+# Abstract: M1 to M5 closed whole, M6 with its real shapes, so that the top
+# can run horizontal M6 wires between the partition's straps and its few
+# M6 signal wires; over a partition the top otherwise has only M7, which
+# runs north-south
+proc obstruction_layers {path} {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set layers {}
+  set inside 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      dict set layers $layer {}
+    } elseif {$inside && [regexp {^\s*RECT} $line]} {
+      dict lappend layers $layer $line
+    }
+  }
+  return [list $lines $layers]
+}
+
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/clu_wedge.lef
+  write_abstract_lef -bloat_occupied_layers $views/clu_wedge_closed.lef
+  write_abstract_lef $views/clu_wedge_exact.lef
+  lassign [obstruction_layers $views/clu_wedge_closed.lef] closed_lines closed
+  lassign [obstruction_layers $views/clu_wedge_exact.lef] - exact
+  if {![dict exists $exact M6] || [llength [dict get $exact M6]] == 0} {
+    error "no M6 shapes in the exact abstract"
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    if {![dict exists $closed $layer] || [llength [dict get $closed $layer]] != 1} {
+      error "closed abstract lacks a single $layer obstruction"
+    }
+  }
+  set output {}
+  set layer ""
+  set inside 0
+  foreach line $closed_lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$inside && $layer eq "M6" && [regexp {^\s*RECT} $line]} {
+      lappend output {*}[dict get $exact M6]
+      continue
+    }
+    lappend output $line
+  }
+  set stream [open $views/clu_wedge.lef w]
+  puts -nonewline $stream [join $output "\n"]
+  close $stream
+  file delete $views/clu_wedge_closed.lef $views/clu_wedge_exact.lef
+  utl::info FLW 80 "abstract: [llength [dict get $exact M6]] M6 obstruction shapes"
 }

@@ -1,0 +1,174 @@
+# clu_top clock trunk, built before clock tree synthesis. clk enters on the
+# east edge below the PLL keep-out. The trunk runs down the east strip to
+# the spine and along it to the midpoint between columns 1 and 2, then
+# splits twice into one tap per partition column, on the spine under the
+# partitions' clock pins. Each tap drives the clock gates of its two
+# partitions directly and a leaf root for the column's top registers. The
+# east strip gets a branch of the same depth from the spine's east end.
+# The tree builder then buffers only the leaf nets and pclk, which are
+# listed in CTS_ARGS; the clock gates drive their registers directly.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# Columns and spine, from the partitions
+set upper {}
+set lower_top 0
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "clu_wedge"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > $middle_y} {
+    lappend upper [list [$box xMin] $inst]
+  } else {
+    set lower_top [expr {max($lower_top, [$box yMax])}]
+  }
+}
+set columns [lmap item [lsort -integer -index 0 $upper] {lindex $item 1}]
+set partition_master [[lindex $columns 0] getMaster]
+set clock_offset [[[$partition_master findMTerm clk] getBBox] xCenter]
+set taps_x [lmap inst $columns {expr {[[$inst getBBox] xMin] + $clock_offset}}]
+set east_edge [[[lindex $columns end] getBBox] xMax]
+set spine_y [expr {($lower_top + [[[lindex $columns 0] getBBox] yMin]) / 2}]
+
+# A buffer on the row grid at (x, y), driven from input_net; returns its
+# output net
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y [[$block getCoreArea] yMin]
+  set inst [odb::dbInst_create $block $master $name]
+  set y [expr {$core_y + $row_height * round(double($y - $core_y) / $row_height)}]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Sinks of clk: registers, the top's clock gates and the partitions' gates
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+}
+
+# Trunk: pin, spine's east end, midpoint, two branch points, four taps
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {[$pin_box xMin] - [ord::microns_to_dbu 4.0]}]
+set pin_y [$pin_box yCenter]
+set east_end [expr {$east_edge + [ord::microns_to_dbu 4.0]}]
+set midpoint [expr {([lindex $taps_x 1] + [lindex $taps_x 2]) / 2}]
+set west_branch [expr {([lindex $taps_x 0] + [lindex $taps_x 1]) / 2}]
+set east_branch [expr {([lindex $taps_x 2] + [lindex $taps_x 3]) / 2}]
+
+set root_net [clock_buffer clock_root $trunk_master $pin_x $pin_y $clock_net]
+set spine_net [clock_buffer clock_spine $trunk_master $east_end $spine_y $root_net]
+set middle_net [clock_buffer clock_middle $trunk_master $midpoint $spine_y $spine_net]
+set branch_nets [list \
+  [clock_buffer clock_branch_west $trunk_master $west_branch $spine_y $middle_net] \
+  [clock_buffer clock_branch_east $trunk_master $east_branch $spine_y $middle_net]]
+set tap_nets {}
+set leaf_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $taps_x $column]
+  set tap_net [clock_buffer clock_tap$column $tap_master $x $spine_y \
+    [lindex $branch_nets [expr {$column / 2}]]]
+  lappend tap_nets $tap_net
+  lappend leaf_nets [clock_buffer clock_leaf$column $leaf_master \
+    [expr {$x + [ord::microns_to_dbu 3.0]}] $spine_y $tap_net]
+}
+
+# East strip branch: as many stages as the spine path from its east end
+set east_x [expr {$east_end + [ord::microns_to_dbu 12.0]}]
+set east_net [clock_buffer clock_east_1 $trunk_master $east_x $spine_y $spine_net]
+set east_net [clock_buffer clock_east_2 $trunk_master $east_x $spine_y $east_net]
+set east_net [clock_buffer clock_east_tap $tap_master $east_x $spine_y $east_net]
+set east_leaf [clock_buffer clock_leaf_east $leaf_master $east_x $spine_y $east_net]
+
+# Partition clock gates next to their tap; every other sink on the leaf of
+# its column, the west strip on column 0 and the east strip on its branch
+set gates 0
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set partition_gate 0
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "clu_wedge"} {
+        set partition_gate 1
+        regexp {(\d)$} [[$load getInst] getName] -> wedge
+      }
+    }
+  }
+  if {$partition_gate} {
+    set column [expr {$wedge / 2}]
+    $iterm connect [lindex $tap_nets $column]
+    set side [expr {$wedge % 2 ? 1 : -1}]
+    $inst setLocation [expr {[lindex $taps_x $column] - [ord::microns_to_dbu 3.0]}] \
+      [expr {$spine_y + $side * [ord::microns_to_dbu 1.5]}]
+    incr gates
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x > $east_edge} {
+    $iterm connect $east_leaf
+    continue
+  }
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $taps_x $column]) < abs($x - [lindex $taps_x $nearest])} {
+      set nearest $column
+    }
+  }
+  $iterm connect [lindex $leaf_nets $nearest]
+}
+if {$gates != 8} {
+  utl::error FLW 60 "found $gates partition clock gates, expected 8"
+}
+global_connect
+
+# The tree builder builds a tree below each of the top's clock gates as well
+# as on the leaves; the gated groups are balanced against their leaf after
+# the tree (top_post_cts.tcl). With one ICGx5 driving each gate's 40 to 66
+# registers instead, the registers behind one gate spread over 175 ps at FF.
+set tree_nets [lmap net [concat $leaf_nets $east_leaf] {$net getName}]
+set gated 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^ICGx[0-9p]+(DC)?_(ASAP7_75t_\w+)$} $name -> dc flavor]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set partition_gate 0
+  foreach load [$output getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "clu_wedge"} {
+      set partition_gate 1
+    }
+  }
+  if {!$partition_gate} {
+    $inst swapMaster [$db findMaster ICGx2_$flavor]
+    lappend tree_nets [$output getName]
+    incr gated
+  }
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+utl::info FLW 61 "clock trunk built; the tree builder gets [llength $tree_nets] nets, $gated behind clock gates"
+
+set_wire_rc -clock -layer M5
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]

@@ -1,0 +1,4 @@
+# After global placement: scan chains along the top's channels and spine,
+# then supplies for the port and repair buffers that placement added
+source [file join [file dirname [info script]] top_scan_stitch.tcl]
+global_connect

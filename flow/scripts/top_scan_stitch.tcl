@@ -1,0 +1,168 @@
+# clu_top scan chains, stitched by location after global placement. Over
+# a partition the top has only north-south wiring, so a chain must never
+# step from one channel or strip to another at the same height, as an
+# ordering by rows would. The flops of each clock are ordered along one
+# walk from west to east: up and down the west strip, along the spine, up
+# and down each channel where it meets the spine, and row by row through
+# the east strip. The walk is then cut into the clock's chains (SCAN_CHAINS,
+# for example "clk {32 33 34 35}"), so that each chain covers one group of
+# columns. SDFH has only QN, so every stage inverts; the shift test
+# accounts for that.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Clock port of a flop: back through buffers and clock gates to a port
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set next [$cell findITerm $input]
+    if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Columns and spine, from the partitions. The flow sources this file
+# inside a procedure, so what walk_key reads is declared global.
+global column_x column_width spine_low spine_high spine_middle east_strip
+set column_x {}
+set spine_low 0
+set spine_high [$core yMax]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "clu_wedge"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > $middle_y} {
+    lappend column_x [$box xMin]
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  } else {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  }
+}
+set column_x [lsort -integer $column_x]
+set column_width [[[$block findInst u_wedge0] getMaster] getWidth]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set east_strip [expr {[lindex $column_x end] + $column_width}]
+
+# Place of a flop on an excursion north and south of the spine through a
+# strip or channel from west_x to east_x: up its west half, down its east
+# half, down its west half again and back up its east half
+proc excursion {x y west_x east_x spine_middle} {
+  set east_half [expr {2 * $x > $west_x + $east_x}]
+  if {$y >= $spine_middle} {
+    return [expr {$east_half ? [list 1 [expr {-$y}]] : [list 0 $y]}]
+  }
+  return [expr {$east_half ? [list 3 $y] : [list 2 [expr {-$y}]]}]
+}
+
+# Key of a flop along the walk: {segment part position}
+proc walk_key {inst} {
+  global column_x column_width spine_low spine_high spine_middle east_strip
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x >= $east_strip} {
+    set bin [expr {$y / [ord::microns_to_dbu 2.0]}]
+    return [list 9 $bin [expr {$bin % 2 ? -$x : $x}]]
+  }
+  if {$x < [lindex $column_x 0]} {
+    return [list 0 {*}[excursion $x $y 0 [lindex $column_x 0] $spine_middle]]
+  }
+  for {set column 0} {$column < 4} {incr column} {
+    set west [lindex $column_x $column]
+    set east [expr {$west + $column_width}]
+    if {$x < $east} {
+      return [list [expr {2 * $column + 1}] 0 $x]
+    }
+    set next [expr {$column < 3 ? [lindex $column_x [expr {$column + 1}]] : $east_strip}]
+    if {$x < $next} {
+      if {$y > $spine_low && $y < $spine_high} {
+        return [list [expr {2 * $column + 1}] 0 $x]
+      }
+      return [list [expr {2 * $column + 2}] {*}[excursion $x $y $east $next $spine_middle]]
+    }
+  }
+  return [list 9 0 $x]
+}
+
+set flops_of {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend flops_of [clock_root $inst] $inst
+  }
+}
+
+set stitched 0
+dict for {clock chains} $::env(SCAN_CHAINS) {
+  if {![dict exists $flops_of $clock]} {
+    utl::error FLW 20 "no scan flop is clocked from $clock"
+  }
+  set keyed [lmap inst [dict get $flops_of $clock] {list {*}[walk_key $inst] $inst}]
+  foreach index {2 1 0} {
+    set keyed [lsort -integer -index $index $keyed]
+  }
+  set walk [lmap item $keyed {lindex $item 3}]
+  set total [llength $walk]
+  set count [llength $chains]
+
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * $total / $count}]
+    set last [expr {($strip + 1) * $total / $count - 1}]
+    set order [lrange $walk $first $last]
+
+    # A chain must not end on a synchronizer's first stage
+    if {[string match *stage1* [[lindex $order end] getName]]} {
+      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+
+    set chain [lindex $chains $strip]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # The RTL ties scan_out low; the port now takes the chain's last stage
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    set loads [$tied getITerms]
+    if {[llength [$tied getBTerms]] == 0 && [llength $loads] <= 1} {
+      foreach iterm $loads {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $tied
+    }
+    incr stitched [llength $order]
+    utl::info FLW 21 "chain $chain: [llength $order] flops from $clock"
+  }
+}
+utl::info FLW 22 "$stitched flops stitched"
