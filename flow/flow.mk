@@ -89,6 +89,7 @@ wedge-final: wedge-route
 # a buffer in the globally routed database; detailed routing, fill, the
 # finish stage and the GDS then run again in a folder of their own.
 WEDGE_ECO       ?= $(BUILD_DIR)/clu_wedge_eco
+WEDGE_ECO2      ?= $(BUILD_DIR)/clu_wedge_eco2
 ECO_HOLD_MARGIN ?= 10
 ECO_SETTINGS    := ECO_RESULTS_DIR=$(WEDGE_ECO)/results ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
@@ -103,6 +104,90 @@ wedge-eco-run:
 	$(call orfs,clu_wedge,$(WEDGE),run,RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_patch \
 	  ECO_PHASE=patch $(ECO_SETTINGS))
 	$(call orfs,clu_wedge,$(WEDGE_ECO),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+
+# Clock delay ECO on the hold ECO's final database: port registers clocked
+# more than ECO_CLOCK_TRIGGER ps before the mean at SS get a chain of stock
+# buffers ahead of their clock pin, and the data inputs that this leaves
+# under ECO_HOLD_MARGIN ps of hold at FF get hold buffers. Only the nets on
+# the new cells are routed again, on M2 to M5, and the M6 shapes, which the
+# top's abstract gives exactly, are checked against the old database before
+# and after the finish stage.
+.PHONY: wedge-eco-clock wedge-eco-clock-run wedge-eco-clock-check wedge-eco-clock-check-case \
+        wedge-m6-check wedge-m6-check-case
+
+ECO_CLOCK_SETTINGS := ECO_SOURCE=$(WEDGE_ECO)/results ECO_SDC=$(ROOT_DIR)/flow/clu_wedge/clu_wedge.sdc \
+  ECO_CLOCK_TRIGGER=35 ECO_CLOCK_TARGET=35 ECO_CLOCK_STAGES=2 \
+  ECO_ROUTE_HALO=-1 ECO_ROUTE_SPACING= ECO_ROUTE_PASSES=20 \
+  'ECO_CLOCK_BUFFERS=BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R' \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SETUP_FLOOR=15 ECO_HOLD_FLOOR=3
+
+# The router does not hold new routes to the corner spacing rules against
+# the held nets' special wiring. ECO_ROUTE_HALO (um) also routes again the
+# nets with wires over the new cells, and ECO_ROUTE_SPACING (LAYER:um) gives
+# the routed nets a spacing rule in the route session. Both are off: the
+# halo of 0.1 um routed 17 more nets and gave four corner spacing errors
+# instead of one, and 0.02 um on M2 and M3 stalled at 20 router violations.
+
+# eco_clock PHASE [VARIABLES]
+define eco_clock
+$(call orfs,clu_wedge,$(WEDGE_ECO2),run,RUN_SCRIPT=$(SCRIPTS)/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_$(1) \
+  ECO_PHASE=$(1) $(ECO_CLOCK_SETTINGS) $(2))
+endef
+
+# check_m6 OLD_ODB NEW_ODB FOLDER
+define check_m6
+mkdir -p $(3) && \
+M6_PHASE=dump M6_ODB=$(1) M6_SHAPES=$(3)/m6_old.txt \
+  openroad -no_init -exit -threads $(NUM_CORES) $(SCRIPTS)/check_m6.tcl > $(3)/m6_old.log && \
+M6_PHASE=dump M6_ODB=$(2) M6_SHAPES=$(3)/m6_new.txt \
+  openroad -no_init -exit -threads $(NUM_CORES) $(SCRIPTS)/check_m6.tcl > $(3)/m6_new.log && \
+M6_PHASE=compare M6_OLD=$(3)/m6_old.txt M6_NEW=$(3)/m6_new.txt \
+  openroad -no_init -exit $(SCRIPTS)/check_m6.tcl 2>&1 | tee $(3)/m6_compare.log
+endef
+
+wedge-eco-clock: wedge-eco
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) wedge-eco-clock-run
+
+wedge-eco-clock-run:
+	mkdir -p $(WEDGE_ECO2)/results $(WEDGE_ECO2)/logs $(WEDGE_ECO2)/reports $(WEDGE_ECO2)/objects
+	$(call eco_clock,find)
+	$(call eco_clock,hold)
+	$(call eco_clock,patch)
+	$(call eco_clock,route)
+	$(call eco_clock,splice)
+	$(call check_m6,$(WEDGE_ECO)/results/6_final.odb,$(WEDGE_ECO2)/results/5_2_route.odb,$(WEDGE_ECO2)/m6_route)
+	$(call orfs,clu_wedge,$(WEDGE_ECO2),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) wedge-m6-check wedge-eco-clock-check
+
+# Setup at SS and hold at FF on the final database, one corner a session
+wedge-eco-clock-check:
+	$(call eco_clock,check,ECO_CORNER=slow ECO_CHECK_RESULTS=$(WEDGE_ECO2)/results RUN_LOG_NAME_STEM=eco_clock_check_slow)
+	$(call eco_clock,check,ECO_CORNER=fast ECO_CHECK_RESULTS=$(WEDGE_ECO2)/results RUN_LOG_NAME_STEM=eco_clock_check_fast)
+
+# The timing check seen to fail on the hold ECO's database, whose chain-end
+# flop is still 48.7 ps early
+wedge-eco-clock-check-case:
+	if $(call eco_clock,check,ECO_CORNER=slow ECO_CHECK_RESULTS=$(WEDGE_ECO)/results \
+	    RUN_LOG_NAME_STEM=eco_clock_check_case) > $(WEDGE_ECO2)/eco_clock_check_case.log 2>&1; then \
+	  echo "MISSED: the clock ECO's check passed on the hold ECO's database"; exit 1; fi
+	grep -q "ECO CHECK FAIL: port registers spread" $(WEDGE_ECO2)/eco_clock_check_case.log || \
+	  { echo "MISSED: no spread failure on the hold ECO's database"; exit 1; }
+	echo "caught the hold ECO's clock spread"
+
+wedge-m6-check:
+	$(call check_m6,$(WEDGE_ECO)/results/6_final.odb,$(WEDGE_ECO2)/results/6_final.odb,$(WEDGE_ECO2)/m6_final)
+
+# The M6 check seen to fail on a database with one M6 wire added
+M6_CASE := $(WEDGE_ECO2)/cases/m6_added_wire
+
+wedge-m6-check-case:
+	mkdir -p $(M6_CASE)
+	CASE_IN=$(WEDGE_ECO)/results/6_final.odb CASE_OUT=$(M6_CASE)/6_final.odb \
+	  openroad -no_init -exit $(ROOT_DIR)/tests/cases/m6_added_wire.tcl > $(M6_CASE)/make.log
+	if ( $(call check_m6,$(WEDGE_ECO)/results/6_final.odb,$(M6_CASE)/6_final.odb,$(M6_CASE)) ) \
+	    > $(M6_CASE)/check.log 2>&1; then echo "MISSED m6_added_wire: the M6 check passed"; exit 1; fi
+	grep -q "M6 CHECK FAIL" $(M6_CASE)/check.log || { echo "MISSED m6_added_wire: no M6 CHECK FAIL"; exit 1; }
+	echo "caught m6_added_wire"
 
 # Views of the partition for the top, each corner in a session of its own:
 # wedge-views from the routed database, wedge-views-place from the placed

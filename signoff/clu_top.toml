@@ -8,7 +8,7 @@ wedge_views = "build/flow/clu_wedge/views"
 
 [files]
 synth = "build/flow/clu_top/results/1_synth.v"
-odb = "build/flow/clu_top/results/3_place.odb"
+odb = "build/flow/clu_top/results/6_final.odb"
 gds = "build/flow/clu_top/results/6_final.gds"
 
 [[macro]]

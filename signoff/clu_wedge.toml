@@ -4,8 +4,8 @@ design = "designs/clu_wedge.json"
 
 [files]
 synth = "build/flow/clu_wedge/results/1_synth.v"
-odb = "build/flow/clu_wedge_eco/results/6_final.odb"
-gds = "build/flow/clu_wedge_eco/results/6_final.gds"
+odb = "build/flow/clu_wedge_eco2/results/6_final.odb"
+gds = "build/flow/clu_wedge_eco2/results/6_final.gds"
 
 # kit macro; the project's model matches the kit's once its ORed write is corrected
 [[macro]]

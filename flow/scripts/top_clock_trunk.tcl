@@ -123,6 +123,21 @@ foreach iterm $sinks {
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  # A clock gate goes on the leaf of its registers, wherever the placer put
+  # the gate itself: one across a channel from its registers was clocked
+  # from the neighbouring column through long wires (top_cts_2)
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set xs {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set load_box [[$load getInst] getBBox]
+        lappend xs [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    }
+  }
   if {$x > $east_edge} {
     $iterm connect $east_leaf
     continue

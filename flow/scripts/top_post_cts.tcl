@@ -15,33 +15,37 @@ global block delay_master stage_delay
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
-# Partition insertion delay at SS: midway between the view's shortest and
-# longest clock tree path
+# Partition insertion delay at each corner: midway between the view's
+# shortest and longest clock tree path
 set insertion {}
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {[string match *clu_wedge* $lib]} {
-    set stream [open $lib]
-    set text [read $stream]
-    close $stream
-    foreach kind {min max} {
-      if {[regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-             $text -> value]} {
-        lappend insertion $value
+foreach corner {slow fast} {
+  set values {}
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *clu_wedge* $lib]} {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      foreach kind {min max} {
+        if {[regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+               $text -> value]} {
+          lappend values $value
+        }
       }
     }
   }
+  if {[llength $values] != 2} {
+    utl::error FLW 70 "no clock tree path in the partition's $corner view"
+  }
+  dict set insertion $corner [expr {[tcl::mathop::+ {*}$values] / 2 * 1e-12}]
+  utl::info FLW 72 [format "partition insertion delay %.0f ps at %s" \
+    [expr {[dict get $insertion $corner] * 1e12}] $corner]
 }
-if {[llength $insertion] != 2} {
-  utl::error FLW 70 "no clock tree path in the partition's slow view"
-}
-set insertion [expr {[tcl::mathop::+ {*}$insertion] / 2 * 1e-12}]
-utl::info FLW 72 [format "partition insertion delay %.0f ps" [expr {$insertion * 1e12}]]
 
-# Latest arrival of a pin at SS, in seconds
-proc slow_arrival {name} {
+# Arrival of a pin at one corner, in seconds
+proc corner_arrival {name corner} {
   set pin [sta::get_port_pin_error pin $name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [dict get $found clk slow]
+  return [dict get $found clk $corner]
 }
 
 # Group of a register: the top clock gate that drives it, or its leaf's
@@ -75,19 +79,28 @@ proc clock_group {pin} {
   return ""
 }
 
-# Mean arrival at SS of each group's registers, and each group's leaf
+# Mean arrival of each group's registers at each corner, and each group's
+# leaf
 proc group_means {} {
   set sums {}
   set leaves {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set found [clock_group $pin]
-    if {$found ne "" && [dict exists $corners slow]} {
+    if {$found ne "" && [dict exists $corners slow] && [dict exists $corners fast]} {
       lassign $found group leaf
-      dict lappend sums $group [dict get $corners slow]
+      foreach corner {slow fast} {
+        dict lappend sums $group $corner [dict get $corners $corner]
+      }
       dict set leaves $group $leaf
     }
   }
-  set means [dict map {group values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set means {}
+  dict for {group values} $sums {
+    foreach corner {slow fast} {
+      set list [lmap {c v} $values {expr {$c eq $corner ? $v : [continue]}}]
+      dict set means $group $corner [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    }
+  }
   return [list $means $leaves]
 }
 
@@ -119,38 +132,54 @@ proc delay_stages {name iterm count} {
   }
 }
 
-# One target for the whole die, so that scan links and buses between
-# columns see no skew: the latest of the columns' partition clock pins plus
-# their insertion delay, and of the groups' mean arrivals. Each column's
-# partition clock gates get delay buffers up to the target. Each leaf is
-# moved as a whole, by delay buffers ahead of its root, until its latest
-# group meets it; then each group that is still early gets its own, ahead of
-# its clock gate or, for the free registers, ahead of the root of their
-# branch. The target is set once, in the first round, so that later rounds
-# only close the remaining gaps.
-set tolerance 8e-12
-set stage_delay 18e-12
-proc stage_count {delay} {
+# One target for the whole die at each corner, so that scan links and buses
+# between columns see no skew: the latest of the columns' partition clock
+# pins plus their insertion delay, and of the groups' mean arrivals. Each
+# column's partition clock gates get delay buffers up to the target. Each
+# leaf is moved as a whole, by delay buffers ahead of its root, as far as
+# its least early group needs; then each group that is still early gets its
+# own, ahead of its clock gate or, for the free registers, ahead of the root
+# of their branch. A delay buffer takes about twice as long at SS as at FF,
+# while long clock wires keep most of their delay at FF, so a group's count
+# is the mean of what each corner asks for: balanced at SS alone, the
+# groups were up to 115 ps apart at FF (top_cts_2).
+set stage_delay {slow 18e-12 fast 9e-12}
+proc stage_count {early} {
   global stage_delay
-  return [expr {max(0, min(30, int(round($delay / $stage_delay))))}]
+  set stages 0.0
+  foreach corner {slow fast} {
+    set stages [expr {$stages + [dict get $early $corner] / [dict get $stage_delay $corner] / 2}]
+  }
+  return [expr {max(0, min(30, int(round($stages))))}]
 }
 set target ""
 for {set round 0} {$round < 5} {incr round} {
   sta::worst_slack_cmd max
   set pins {}
   for {set column 0} {$column < 4} {incr column} {
-    dict set pins $column [expr {([slow_arrival u_wedge[expr {2 * $column}]/clk] +
-                                  [slow_arrival u_wedge[expr {2 * $column + 1}]/clk]) / 2 + $insertion}]
+    foreach corner {slow fast} {
+      dict set pins $column $corner [expr {([corner_arrival u_wedge[expr {2 * $column}]/clk $corner] +
+        [corner_arrival u_wedge[expr {2 * $column + 1}]/clk $corner]) / 2 + [dict get $insertion $corner]}]
+    }
   }
   lassign [group_means] means leaves
   if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $pins] {*}[dict values $means]]
-    utl::info FLW 73 [format "clock target %.0f ps at SS" [expr {$target * 1e12}]]
+    foreach corner {slow fast} {
+      set values [concat [lmap {k v} $pins {dict get $v $corner}] [lmap {k v} $means {dict get $v $corner}]]
+      dict set target $corner [tcl::mathfunc::max {*}$values]
+    }
+    utl::info FLW 73 [format "clock target %.0f ps at SS, %.0f ps at FF" \
+      [expr {[dict get $target slow] * 1e12}] [expr {[dict get $target fast] * 1e12}]]
+  }
+  proc early_of {arrival} {
+    upvar target target
+    return [dict map {corner time} $arrival {expr {[dict get $target $corner] - $time}}]
   }
   set changed 0
+  set offsets {slow {} fast {}}
   dict for {column arrival} $pins {
-    set count [stage_count [expr {$target - $arrival}]]
-    if {$target - $arrival > $tolerance && $count > 0} {
+    set count [stage_count [early_of $arrival]]
+    if {$count > 0} {
       foreach iterm [[[[$block findInst clock_tap$column] findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
           delay_stages clock_partition_delay${column}_${round}_[[$iterm getInst] getId] $iterm $count
@@ -158,8 +187,10 @@ for {set round 0} {$round < 5} {incr round} {
       }
       incr changed
     }
+    foreach corner {slow fast} {
+      dict lappend offsets $corner [expr {[dict get $arrival $corner] - [dict get $target $corner]}]
+    }
   }
-  set offsets [lmap {column arrival} $pins {expr {$arrival - $target}}]
   foreach leaf [lsort -unique [dict values $leaves]] {
     set groups {}
     dict for {g l} $leaves {
@@ -167,21 +198,18 @@ for {set round 0} {$round < 5} {incr round} {
         lappend groups $g
       }
     }
-    set latest [tcl::mathfunc::max {*}[lmap g $groups {dict get $means $g}]]
-    foreach g $groups {
-      lappend offsets [expr {[dict get $means $g] - $target}]
-    }
-    set count [stage_count [expr {$target - $latest}]]
-    set common 0
-    if {$target - $latest > $tolerance && $count > 0} {
-      delay_stages ${leaf}_delay$round [[net_driver $leaf] findITerm A] $count
-      set common [expr {$count * $stage_delay}]
+    set counts [lmap g $groups {stage_count [early_of [dict get $means $g]]}]
+    set common [tcl::mathfunc::min {*}$counts]
+    if {$common > 0} {
+      delay_stages ${leaf}_delay$round [[net_driver $leaf] findITerm A] $common
       incr changed
     }
-    foreach g $groups {
-      set early [expr {$target - [dict get $means $g] - $common}]
-      set count [stage_count $early]
-      if {$early <= $tolerance || $count == 0} {
+    foreach g $groups count $counts {
+      foreach corner {slow fast} {
+        dict lappend offsets $corner [expr {[dict get $means $g $corner] - [dict get $target $corner]}]
+      }
+      set count [expr {$count - $common}]
+      if {$count <= 0} {
         continue
       }
       if {[string match *_free $g]} {
@@ -196,9 +224,11 @@ for {set round 0} {$round < 5} {incr round} {
       incr changed
     }
   }
-  set offsets [lsort -real $offsets]
-  utl::info FLW 71 [format "round %d: %d groups and columns, %.0f to %.0f ps from target, %d changed" \
-    $round [llength $offsets] [expr {[lindex $offsets 0] * 1e12}] [expr {[lindex $offsets end] * 1e12}] $changed]
+  foreach corner {slow fast} {
+    set sorted [lsort -real [dict get $offsets $corner]]
+    utl::info FLW 71 [format "round %d, %s: %d groups and columns, %.0f to %.0f ps from target, %d changed" \
+      $round $corner [llength $sorted] [expr {[lindex $sorted 0] * 1e12}] [expr {[lindex $sorted end] * 1e12}] $changed]
+  }
   if {!$changed} {
     break
   }
@@ -213,9 +243,12 @@ read_sdc $::env(TOP_CLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Every scan link is a short flop-to-flop path, and the groups stay up to a
-# tolerance apart, so hold repair may need more buffers than the resizer's
-# default fifth of the instances.
+# Scan links are left out of hold repair here. Nearly every top register
+# has one, between neighbours whose clocks differ by up to the groups'
+# spread, and repairing them took 13,527 buffers, which crowded the spine
+# past what global routing could take (top_cts_2). Their hold is reported by
+# sign-off's shift mode.
+set_false_path -hold -to [get_pins */SI]
 repair_timing_helper -max_buffer_percent 50
 detailed_placement -max_displacement {1000 200}
 global_connect
