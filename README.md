@@ -10,14 +10,20 @@ moments. The always-on top (`clu_top`, VDD_AON) holds the router, the merge of
 the clusters onto one 64-bit valid/ready output, the APB registers on their own
 100 MHz clock and the power controller with the partition clamps.
 
-The design is not signed off. The partition is routed to GDS, through a
-hold ECO, and passes 25 sign-off checks (run signoff_wedge_3). Its static IR
-drop is open on a tool row: the sign-off command adds the specification's
+The design is not signed off. The partition is routed to GDS through a hold
+ECO and a clock ECO, and passes 25 sign-off checks (run signoff_wedge_4),
+with one M2 corner spacing error left by the clock ECO's routing. Its static
+IR drop is open on a tool row: the sign-off command adds the specification's
 SRAM power to the kit's placeholder Liberty power, and the project's own IR
-check with the specification's SRAM power stands in and passes. One
-chain-end flop misses the port-register clock spread by 1.7 ps. The top is
-placed on the routed partition's views but misses its timing target, and has
-no clock tree, routing or sign-off yet.
+check with the specification's SRAM power stands in and passes. The top is
+placed on the final partition views with +39.6 ps of setup slack at SS
+(top_place_5) and has its clock tree (top_cts_3); its routing and sign-off
+are described under Status.
+
+RTL freeze: the RTL in `rtl/` is frozen as of commit d2cf287, the last commit
+that changed it. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and CI measures line and branch coverage at
+both levels.
 
 ![Routed partition, 78.192 x 216 um, run wedge_eco_1](runs/wedge_final.png)
 
@@ -29,17 +35,21 @@ no clock tree, routing or sign-off yet.
 | Last input cell to first cluster out | at most 600 cycles | 342 | signoff_wedge_3, e66eae5 |
 | Testbench on the RTL and on both partition netlists | every run passes | 12 of 12 | signoff_wedge_3, e66eae5 |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% (five exclusions with reasons) | coverage_1, 8f16220 |
-| Mutants, partition draw | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | signoff_wedge_3, e66eae5 |
+| Mutants, partition draw | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | signoff_wedge_4, cdca5dd |
 | Mutants, top draw | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | mutants_2, f848e54 |
 | Partition cells after synthesis | planned 24,000 | 37,425 (36,100 without buffers and ties) | signoff_wedge_3, e66eae5 |
-| Top cells, placed | planned 15,000 | 38,029 | top_place_4, 62068ba |
+| Top cells, placed | planned 15,000 | 37,598 | top_place_5, 2aa6c85 |
 | Partition starting utilization | 54% | 53.9% | wedge_route_3, e66eae5 |
-| Partition setup at SS, hold at SS and FF, both modes | at least 0 | +21.0 ps, +4.5 ps | signoff_wedge_3, e66eae5 |
-| Partition port-register clock spread at SS | at most 47.05 ps | 48.7 ps, one chain-end flop | signoff_wedge_3, e66eae5 |
+| Partition setup at SS, hold at SS and FF, both modes | at least 0 | +21.0 ps, +4.5 ps | signoff_wedge_4, cdca5dd |
+| Partition port-register clock spread at SS | at most 47.05 ps | 32.0 ps | signoff_wedge_4, cdca5dd |
 | SLVT share, partition | at most 32% | 16.8% of 44,068 cells | wedge_route_3, e66eae5 |
-| Partition DRC, LVS, routing, equivalence, crossings, electrical | clean | clean | signoff_wedge_3, e66eae5 |
+| Partition DRC, LVS, equivalence, crossings, electrical | clean | clean | signoff_wedge_4, cdca5dd |
+| Partition routing rules | clean | one M2 corner spacing error from the clock ECO | signoff_wedge_4, cdca5dd |
 | Partition static IR drop, its share | at most 0.45% | 0.20% VDD, 0.34% VSS with the specification's SRAM power (own check); 0.60% and 0.64% in sign-off | wedge_eco_1, signoff_wedge_3 |
-| Top placed WNS at SS | about -47 ps or better | -172.4 ps | top_place_4, 62068ba |
+| Top placed WNS at SS | about -47 ps or better | +39.6 ps | top_place_5, 2aa6c85 |
+| Top global-route overflow at placement | none | 701 (30 rounds) | top_place_5, 2aa6c85 |
+| Top after the clock tree: setup at SS, hold at FF | at least 0 | +1.05 ps, +10.15 ps with scan inputs left out of the flow's hold repair | top_cts_3, cdca5dd |
+| Clamp check on the top's clock-tree database | no partition output unclamped | 576 of 576 clamped | top_cts_3, cdca5dd |
 | Top clock tree, routing, sign-off, flat timing, top IR | see the specification | not run | |
 
 IR maps of the partition's two rails at sign-off's power are in
@@ -86,36 +96,36 @@ Nothing else is installed by CI.
 ## Status
 
 Closed: the specification, interface and review record, the reference
-model, the full RTL at `NUM_SEEDS` = 12, the testbench (twelve runs, 100% of
-lines and branches), mutants in CI, the constraints of the three modes, and
-the partition from synthesis to GDS with its clock tree, routing, hold ECO and
-sign-off. The four-state reset simulation passes in four scenarios and the
-scan shift simulation passes through every chain of the partition's final
-netlist and of the top's placed netlist (runs/reset_x_1.rst,
-runs/scan_shift_1.rst).
+model, the full RTL at `NUM_SEEDS` = 12 (frozen, see above), the testbench
+(twelve runs, 100% of lines and branches, coverage in CI), mutants in CI, the
+constraints of the three modes with the top's crossings and inserted scan
+listed for sign-off, the partition from synthesis to GDS with its clock tree,
+routing, hold ECO, clock ECO and sign-off, and the top's placement on the
+final partition views at +39.6 ps (top_place_5). The four-state reset
+simulation passes in four scenarios and the scan shift simulation passes
+through every chain of the partition's final netlist and of the top's placed
+netlist (runs/reset_x_1.rst, runs/scan_shift_1.rst). The clamp check passes
+on the top's clock-tree database: 576 of 576 partition outputs clamped
+(top_cts_3).
 
 Open, each in `signoff/pending` with its figure:
 
 - Static IR drop of the partition (`clu_wedge:ir`). The sign-off command
   adds the specification's SRAM power to the kit's placeholder Liberty
   power (5.7 mW a register file against the specification's 0.4 to 0.8),
-  so 62 of its 71 mW are SRAMs and it reads 0.64%. This is a tool row:
-  `make -f flow/checks.mk ir-partition`, which takes each SRAM at the
-  specification's figure alone, stands in for it and passes at 0.34%.
-- The partition's port-register clock spread at SS is 48.7 ps against
-  47.05 ps for one chain-end flop (`clu_wedge:clocks`); a clock delay buffer
-  on it is the next ECO.
+  so 62 of its 71 mW are SRAMs and it reads 0.64% (signoff_wedge_4, with
+  signoff 1.6d). This is a tool row: `make -f flow/checks.mk ir-partition`,
+  which takes each SRAM at the specification's figure alone, stands in for
+  it and passes at 0.34% (wedge_eco_1).
+- One M2 corner spacing error from the clock ECO's routing
+  (`clu_wedge:routing`, signoff_wedge_4).
 - Both levels are over their planned size: 37,425 partition cells after
-  synthesis against 24,000 and about 38,000 top cells against 15,000, with
+  synthesis against 24,000 and 37,598 placed top cells against 15,000, with
   the function kept whole. The partition is 78.192 x 216 um and the die
   425.088 x 454.68 um, against the plan's 70 x 185 and 393 x 393.
-- The top misses its placed timing target by 125 ps on the pop path from
-  the event number queue into merge stage 0, which needs an RTL change, and
-  its channels leave little horizontal routing (runs/top_place_2.rst,
-  runs/top_place_4.rst). Its clock tree, routing, GDS and sign-off, flat
-  timing across the hierarchy, the top's IR maps and the power-cycle
-  simulation on the final netlist are not run.
+- The top's clock tree leaves the scan links out of the flow's hold repair
+  (runs/top_cts_3.rst): with the clock gates' groups up to 57 ps apart at SS
+  and 31 ps at FF, nearly every scan link needs hold buffers, and 13,527 of
+  them blocked global routing in the spine (top_cts_2).
 - Six mutants survive with written arguments that no legal input shows
   them, not proofs (runs/mutants_2.rst).
-- RTL freeze is not declared, because the top's timing still needs an RTL
-  change.
