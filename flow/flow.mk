@@ -113,11 +113,21 @@ wedge-eco-run:
 # top's abstract gives exactly, are checked against the old database before
 # and after the finish stage.
 .PHONY: wedge-eco-clock wedge-eco-clock-run wedge-eco-clock-check wedge-eco-clock-check-case \
-        wedge-m6-check wedge-m6-check-case
+        wedge-eco-clock-patch wedge-eco-clear-case wedge-m6-check wedge-m6-check-case
+
+# The second hold buffer (eco_clock_1_1) landed under the end of a held M2
+# wire and gave sign-off's one corner spacing error, so the patch moves it to
+# the nearest site where no held M1 or M2 corner lies within 0.03 um of its
+# pins (one row up and one site over).
+ECO_CLEAR_CELLS ?= eco_clock_1_1
+ECO_CLEAR_SITES ?= 20
+ECO_CLEAR_ROWS  ?= 2
 
 ECO_CLOCK_SETTINGS := ECO_SOURCE=$(WEDGE_ECO)/results ECO_SDC=$(ROOT_DIR)/flow/clu_wedge/clu_wedge.sdc \
   ECO_CLOCK_TRIGGER=35 ECO_CLOCK_TARGET=35 ECO_CLOCK_STAGES=2 \
   ECO_ROUTE_HALO=-1 ECO_ROUTE_SPACING= ECO_ROUTE_PASSES=20 \
+  'ECO_CLEAR_CELLS=$(ECO_CLEAR_CELLS)' ECO_CLEAR_MARGIN=0.03 ECO_CLEAR_SITES=$(ECO_CLEAR_SITES) \
+  ECO_CLEAR_ROWS=$(ECO_CLEAR_ROWS) \
   'ECO_CLOCK_BUFFERS=BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R' \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SETUP_FLOOR=15 ECO_HOLD_FLOOR=3
 
@@ -173,6 +183,22 @@ wedge-eco-clock-check-case:
 	grep -q "ECO CHECK FAIL: port registers spread" $(WEDGE_ECO2)/eco_clock_check_case.log || \
 	  { echo "MISSED: no spread failure on the hold ECO's database"; exit 1; }
 	echo "caught the hold ECO's clock spread"
+
+wedge-eco-clock-patch:
+	$(call eco_clock,patch)
+
+# The clearance step seen to fail where the buffer may not move at all
+CLEAR_CASE := $(WEDGE_ECO2)/cases/clear_no_site
+
+wedge-eco-clear-case:
+	mkdir -p $(CLEAR_CASE)/results $(CLEAR_CASE)/logs $(CLEAR_CASE)/reports $(CLEAR_CASE)/objects
+	cp $(WEDGE_ECO2)/results/eco_clock_plan.txt $(CLEAR_CASE)/results
+	if $(MAKE) -f $(lastword $(MAKEFILE_LIST)) wedge-eco-clock-patch WEDGE_ECO2=$(CLEAR_CASE) \
+	    ECO_CLEAR_SITES=0 ECO_CLEAR_ROWS=0 > $(CLEAR_CASE)/make.log 2>&1; then \
+	  echo "MISSED clear_no_site: the buffer stayed under the held wire"; exit 1; fi
+	grep -q "no clear site for eco_clock_1_1" $(CLEAR_CASE)/make.log || \
+	  { echo "MISSED clear_no_site: no clearance failure"; exit 1; }
+	echo "caught clear_no_site"
 
 wedge-m6-check:
 	$(call check_m6,$(WEDGE_ECO)/results/6_final.odb,$(WEDGE_ECO2)/results/6_final.odb,$(WEDGE_ECO2)/m6_final)

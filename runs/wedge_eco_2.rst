@@ -91,3 +91,59 @@ still adds the specification's SRAM power to the kit's Liberty power. The
 run's figures were recorded in ``runs/signoff.csv``; cell area, power and
 wire length moved by less than 0.01%. The project's own IR check was not run
 again on this database.
+
+Corner spacing repair and fifth sign-off
+----------------------------------------
+
+The error sat at the input pin of the second hold buffer on the scan input
+(``eco_clock_1_1``), which legalization had put at (30.996, 2.700) um with the
+end of the held ``middle[5]`` wire 9 nm below its pin. The patch step now
+moves each cell named in ``ECO_CLEAR_CELLS`` to the nearest free site, up to
+20 sites along its row or two rows away, where no held M1 or M2 corner lies
+within 0.03 um of its signal pins. Only this buffer is named, because two of
+the other three buffers also have held corners that close to their output
+pins and they routed clean, so applying the rule to every new cell would have
+moved cells that had no error. The buffer had 13 such corners and went one
+row up and one site over, to (31.050, 2.970) um, in that row's flipped
+orientation. The other buffers stay where legalization put them, and the
+same six nets are routed with every other net held, as before. The router
+again ended with 0 violations, and both M6 comparisons passed with the 6,414
+shapes unchanged. ``make -f flow/flow.mk wedge-eco-clear-case`` shows the
+step failing when the buffer is not allowed to move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff_wedge_4
+     - signoff_wedge_5
+   * - Routing rule errors
+     - 1 (M2 corner spacing)
+     - 0
+   * - Port registers' clock spread at SS (limit 47.05 ps)
+     - 32.0 ps
+     - 32.0 ps
+   * - ``oldest[5]`` against the mean at SS (own check)
+     - +2.6 ps
+     - +2.6 ps
+   * - Setup at SS, own check (sign-off)
+     - +20.4 ps (+21.0 ps)
+     - +20.4 ps (+21.0 ps)
+   * - Hold at FF, own check (sign-off)
+     - +4.5 ps (+4.5 ps)
+     - +4.5 ps (+4.5 ps)
+   * - M6 shapes
+     - 6,414
+     - 6,414, none moved or added
+
+A sign-off run on routing, DRC, LVS, clocks and slack alone
+(``signoff run signoff/clu_wedge.toml --only routing,drc,lvs,clocks,slack -j 4
+--out build/signoff/wedge_5a``) found no routing rule error and failed
+``routing`` only on the pending row, which had nothing left to cover. The row
+was then taken out of ``signoff/pending``. signoff_wedge_5 (``signoff run
+signoff/clu_wedge.toml -j 4 --out build/signoff/wedge_5 --record``, signoff
+1.6d, 25 minutes) passed 26 checks, ``routing`` among them with 0 violations,
+0 opens and 0 shorts. ``ir`` stays open on its tool row at 0.60% and 0.64%.
+Wire length (222,906 um), cell area and the other recorded figures are as in
+signoff_wedge_4. The DRC deck ran on 36 of the die's 176 windows, as in every
+partition sign-off.

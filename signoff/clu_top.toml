@@ -14,7 +14,7 @@ gds = "build/flow/clu_top/results/6_final.gds"
 [[macro]]
 name = "clu_wedge"
 lef = "$wedge_views/clu_wedge.lef"
-gds = "build/flow/clu_wedge_eco/results/6_final.gds"
+gds = "build/flow/clu_wedge_eco2/results/6_final.gds"
 lib = { slow = "$wedge_views/clu_wedge_ss.lib", typical = "$wedge_views/clu_wedge_tt.lib", fast = "$wedge_views/clu_wedge_ff.lib" }
 
 # kit macro; the project's model matches the kit's once its ORed write is corrected

@@ -80,6 +80,117 @@ proc buffer_chain {pin cell count prefix} {
   return $names
 }
 
+# Metal of one pin of a placed cell, on rows of orientation R0 or MX
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set height [[$inst getMaster] getHeight]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set x1 [expr {[$box xMin] + [$geometry xMin]}]
+      set x2 [expr {[$box xMin] + [$geometry xMax]}]
+      switch [$inst getOrient] {
+        R0 {
+          set y1 [expr {[$box yMin] + [$geometry yMin]}]
+          set y2 [expr {[$box yMin] + [$geometry yMax]}]
+        }
+        MX {
+          set y1 [expr {[$box yMin] + $height - [$geometry yMax]}]
+          set y2 [expr {[$box yMin] + $height - [$geometry yMin]}]
+        }
+        default {
+          error "[$inst getName]: orientation [$inst getOrient] is not handled"
+        }
+      }
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  return $boxes
+}
+
+# Held M1 and M2 shapes, wires and via metal, that touch a window
+proc held_shapes {def_path window} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  lassign $window wx1 wy1 wx2 wy2
+  set shapes {}
+  dict for {name text} [def_net_wiring $def_path] {
+    foreach shape [def_wiring_shapes $text $tech $block] {
+      if {[lindex $shape 0] eq "VIA"} {
+        lassign $shape - via_name x y
+        if {$x < $wx1 || $x > $wx2 || $y < $wy1 || $y > $wy2} continue
+        set via [find_via $tech $block $via_name]
+        foreach layer_name {M1 M2} {
+          foreach box [via_boxes $via $x $y $layer_name] {
+            lappend shapes $box
+          }
+        }
+      } else {
+        lassign $shape layer_name x1 y1 x2 y2
+        if {$layer_name ni {M1 M2} || $x2 < $wx1 || $x1 > $wx2 || $y2 < $wy1 || $y1 > $wy2} continue
+        lappend shapes [lrange $shape 1 end]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Held shapes with a corner within margin of a signal pin of inst
+proc pin_hazards {inst shapes margin} {
+  set hazards {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    foreach pin [pin_boxes $iterm] {
+      lassign $pin px1 py1 px2 py2
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        foreach {x y} [list $x1 $y1 $x1 $y2 $x2 $y1 $x2 $y2] {
+          if {$x > $px1 - $margin && $x < $px2 + $margin && $y > $py1 - $margin && $y < $py2 + $margin} {
+            lappend hazards [list [[$iterm getMTerm] getName] $shape]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $hazards
+}
+
+# Sites of every row within reach, nearest first, as {distance x y orient}
+proc nearby_sites {inst reach_sites reach_rows} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set sites {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set origin_x [$row_box xMin]
+    set origin_y [$row_box yMin]
+    set dy [expr {$origin_y - [$box yMin]}]
+    if {abs($dy) > $reach_rows * ([$row_box yMax] - $origin_y)} continue
+    set pitch [$row getSpacing]
+    set first [expr {($origin_x > [$box xMin] - $reach_sites * $pitch) ? $origin_x : \
+      $origin_x + (([$box xMin] - $reach_sites * $pitch - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    for {set x $first} {$x <= [$box xMin] + $reach_sites * $pitch} {incr x $pitch} {
+      if {$x + $width > [$row_box xMax]} break
+      set distance [expr {abs($x - [$box xMin]) + abs($dy)}]
+      lappend sites [list $distance $x $origin_y [$row getOrient]]
+    }
+  }
+  return [lsort -integer -index 0 $sites]
+}
+
+proc overlaps {box others} {
+  lassign $box x1 y1 x2 y2
+  foreach other $others {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Net names without DEF's escapes
 proc plain {name} {
   return [string map {\\ {}} $name]
@@ -284,6 +395,74 @@ if {$phase eq "patch"} {
   }
   close $stream
   puts "ECO: [dict size $touched] nets to route"
+
+  write_def $patched_def
+
+  # Clearance from held wiring. The route session holds every other net as
+  # special wiring, and the router does not keep a new route's corner
+  # spacing against it, so a held line end next to a new cell's pin can
+  # give a corner spacing error that only sign-off sees. Each cell named in
+  # ECO_CLEAR_CELLS moves to the nearest free site, within ECO_CLEAR_SITES
+  # sites and ECO_CLEAR_ROWS rows, where no held M1 or M2 corner lies within
+  # ECO_CLEAR_MARGIN um of its signal pins.
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::env(ECO_CLEAR_MARGIN) * $dbu)}]
+  set reach_sites $::env(ECO_CLEAR_SITES)
+  set reach_rows $::env(ECO_CLEAR_ROWS)
+  set clear {}
+  foreach pattern $::env(ECO_CLEAR_CELLS) {
+    set matches [lsearch -all -inline -regexp [lmap inst $added { $inst getName }] "^${pattern}\\d+\$"]
+    if {[llength $matches] != 1} {
+      error "ECO_CLEAR_CELLS: $pattern matches [llength $matches] new cells"
+    }
+    lappend clear [$block findInst [lindex $matches 0]]
+  }
+
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  foreach inst $clear {
+    set box [$inst getBBox]
+    set reach_x [expr {($reach_sites + $padding) * $site_width + $margin}]
+    set reach_y [expr {$reach_rows * $row_height + $margin}]
+    set window [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    set shapes [held_shapes $patched_def $window]
+    set hazards [pin_hazards $inst $shapes $margin]
+    puts "ECO: [$inst getName] at [$inst getLocation] [$inst getOrient], [llength $hazards] held corners near its pins"
+    if {![llength $hazards]} continue
+
+    lassign $window wx1 wy1 wx2 wy2
+    set others {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $wx1 || [$other_box xMin] > $wx2 || [$other_box yMax] < $wy1 || [$other_box yMin] > $wy2} continue
+      lappend others [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+    }
+
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set pad [expr {$padding * $site_width}]
+    set found 0
+    foreach site [nearby_sites $inst $reach_sites $reach_rows] {
+      lassign $site distance x y orient
+      set candidate [list [expr {$x - $pad}] $y [expr {$x + $width + $pad}] [expr {$y + $height}]]
+      if {[overlaps $candidate $others]} continue
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      if {![llength [pin_hazards $inst $shapes $margin]]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "no clear site for [$inst getName] within $reach_sites sites and $reach_rows rows"
+    }
+    $inst setPlacementStatus PLACED
+    puts "ECO: [$inst getName] moved to [$inst getLocation] [$inst getOrient]"
+  }
+  check_placement -verbose
 
   write_db [file join $objects eco_clock_patched.odb]
   write_def $patched_def

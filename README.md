@@ -11,14 +11,13 @@ the clusters onto one 64-bit valid/ready output, the APB registers on their own
 100 MHz clock and the power controller with the partition clamps.
 
 The design is not signed off. The partition is routed to GDS through a hold
-ECO and a clock ECO, and passes 25 sign-off checks (run signoff_wedge_4),
-with one M2 corner spacing error left by the clock ECO's routing. Its static
-IR drop is open on a tool row: the sign-off command adds the specification's
-SRAM power to the kit's placeholder Liberty power, and the project's own IR
-check with the specification's SRAM power stands in and passes. The top is
-placed on the final partition views with +39.6 ps of setup slack at SS
-(top_place_5) and has its clock tree (top_cts_3); its routing and sign-off
-are described under Status.
+ECO and a clock ECO and passes 26 sign-off checks (run signoff_wedge_5). Its
+static IR drop is open on a tool row: the sign-off command adds the
+specification's SRAM power to the kit's placeholder Liberty power, and the
+project's own IR check with the specification's SRAM power stands in and
+passes. The top is placed on the final partition views with +39.6 ps of
+setup slack at SS (top_place_5) and has its clock tree (top_cts_3); its
+routing and sign-off are described under Status.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d2cf287, the last commit
 that changed it. From here on an RTL change needs a reason from a report, a
@@ -35,16 +34,15 @@ both levels.
 | Last input cell to first cluster out | at most 600 cycles | 342 | signoff_wedge_3, e66eae5 |
 | Testbench on the RTL and on both partition netlists | every run passes | 12 of 12 | signoff_wedge_3, e66eae5 |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% (five exclusions with reasons) | coverage_1, 8f16220 |
-| Mutants, partition draw | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | signoff_wedge_4, cdca5dd |
+| Mutants, partition draw | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | signoff_wedge_5, ca6ba99 |
 | Mutants, top draw | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | mutants_2, f848e54 |
 | Partition cells after synthesis | planned 24,000 | 37,425 (36,100 without buffers and ties) | signoff_wedge_3, e66eae5 |
 | Top cells, placed | planned 15,000 | 37,598 | top_place_5, 2aa6c85 |
 | Partition starting utilization | 54% | 53.9% | wedge_route_3, e66eae5 |
-| Partition setup at SS, hold at SS and FF, both modes | at least 0 | +21.0 ps, +4.5 ps | signoff_wedge_4, cdca5dd |
-| Partition port-register clock spread at SS | at most 47.05 ps | 32.0 ps | signoff_wedge_4, cdca5dd |
+| Partition setup at SS, hold at SS and FF, both modes | at least 0 | +21.0 ps, +4.5 ps | signoff_wedge_5, ca6ba99 |
+| Partition port-register clock spread at SS | at most 47.05 ps | 32.0 ps | signoff_wedge_5, ca6ba99 |
 | SLVT share, partition | at most 32% | 16.8% of 44,068 cells | wedge_route_3, e66eae5 |
-| Partition DRC, LVS, equivalence, crossings, electrical | clean | clean | signoff_wedge_4, cdca5dd |
-| Partition routing rules | clean | one M2 corner spacing error from the clock ECO | signoff_wedge_4, cdca5dd |
+| Partition DRC, LVS, routing, equivalence, crossings, electrical | clean | clean | signoff_wedge_5, ca6ba99 |
 | Partition static IR drop, its share | at most 0.45% | 0.20% VDD, 0.34% VSS with the specification's SRAM power (own check); 0.60% and 0.64% in sign-off | wedge_eco_1, signoff_wedge_3 |
 | Top placed WNS at SS | about -47 ps or better | +39.6 ps | top_place_5, 2aa6c85 |
 | Top global-route overflow at placement | none | 701 (30 rounds) | top_place_5, 2aa6c85 |
@@ -100,7 +98,7 @@ model, the full RTL at `NUM_SEEDS` = 12 (frozen, see above), the testbench
 (twelve runs, 100% of lines and branches, coverage in CI), mutants in CI, the
 constraints of the three modes with the top's crossings and inserted scan
 listed for sign-off, the partition from synthesis to GDS with its clock tree,
-routing, hold ECO, clock ECO and sign-off, and the top's placement on the
+routing, hold ECO, clock ECO and sign-off (26 checks pass, signoff_wedge_5), and the top's placement on the
 final partition views at +39.6 ps (top_place_5). The four-state reset
 simulation passes in four scenarios and the scan shift simulation passes
 through every chain of the partition's final netlist and of the top's placed
@@ -113,12 +111,10 @@ Open, each in `signoff/pending` with its figure:
 - Static IR drop of the partition (`clu_wedge:ir`). The sign-off command
   adds the specification's SRAM power to the kit's placeholder Liberty
   power (5.7 mW a register file against the specification's 0.4 to 0.8),
-  so 62 of its 71 mW are SRAMs and it reads 0.64% (signoff_wedge_4, with
+  so 62 of its 71 mW are SRAMs and it reads 0.64% (signoff_wedge_5, with
   signoff 1.6d). This is a tool row: `make -f flow/checks.mk ir-partition`,
   which takes each SRAM at the specification's figure alone, stands in for
   it and passes at 0.34% (wedge_eco_1).
-- One M2 corner spacing error from the clock ECO's routing
-  (`clu_wedge:routing`, signoff_wedge_4).
 - Both levels are over their planned size: 37,425 partition cells after
   synthesis against 24,000 and 37,598 placed top cells against 15,000, with
   the function kept whole. The partition is 78.192 x 216 um and the die
