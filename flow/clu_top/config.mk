@@ -84,8 +84,14 @@ export TOP_CLOCK_SDC          = $(FLOW_DIR)/clu_top/clu_top.sdc
 # overflow and the detailed router takes those segments on M7 (see the run
 # record top_route_1).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
+# Repair after global routing reroutes each repaired net at once: on this
+# top it went through 2,000 of 42,592 nets in 3 minutes, after a global
+# route of 58 minutes whose rounds 10 to 30 took overflow only from 2,702
+# to 1,188 (top_route_1). The repairs of the clock-tree stage stand, and
+# the detailed router takes the remaining overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finish: drop analysis of both supplies on the mesh
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

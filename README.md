@@ -34,16 +34,16 @@ both levels.
 | Last input cell to first cluster out | at most 600 cycles | 342 | signoff_wedge_3, e66eae5 |
 | Testbench on the RTL and on both partition netlists | every run passes | 12 of 12 | signoff_wedge_3, e66eae5 |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% (five exclusions with reasons) | coverage_1, 8f16220 |
-| Mutants, partition draw | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | signoff_wedge_5, ca6ba99 |
+| Mutants, partition draw | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | signoff_wedge_5, 36de979 |
 | Mutants, top draw | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | mutants_2, f848e54 |
 | Partition cells after synthesis | planned 24,000 | 37,425 (36,100 without buffers and ties) | signoff_wedge_3, e66eae5 |
 | Top cells, placed | planned 15,000 | 37,598 | top_place_5, 2aa6c85 |
 | Partition starting utilization | 54% | 53.9% | wedge_route_3, e66eae5 |
-| Partition setup at SS, hold at SS and FF, both modes | at least 0 | +21.0 ps, +4.5 ps | signoff_wedge_5, ca6ba99 |
-| Partition port-register clock spread at SS | at most 47.05 ps | 32.0 ps | signoff_wedge_5, ca6ba99 |
+| Partition setup at SS, hold at SS and FF, both modes | at least 0 | +21.0 ps, +4.5 ps | signoff_wedge_5, 36de979 |
+| Partition port-register clock spread at SS | at most 47.05 ps | 32.0 ps | signoff_wedge_5, 36de979 |
 | SLVT share, partition | at most 32% | 16.8% of 44,068 cells | wedge_route_3, e66eae5 |
-| Partition DRC, LVS, routing, equivalence, crossings, electrical | clean | clean | signoff_wedge_5, ca6ba99 |
-| Partition static IR drop, its share | at most 0.45% | 0.20% VDD, 0.34% VSS with the specification's SRAM power (own check); 0.60% and 0.64% in sign-off | wedge_eco_1, signoff_wedge_3 |
+| Partition DRC, LVS, routing, equivalence, crossings, electrical | clean | clean | signoff_wedge_5, 36de979 |
+| Partition static IR drop, its share | at most 0.45% | 0.20% VDD, 0.34% VSS with the specification's SRAM power (own check); 0.60% and 0.64% in sign-off | wedge_eco_2, signoff_wedge_5 |
 | Top placed WNS at SS | about -47 ps or better | +39.6 ps | top_place_5, 2aa6c85 |
 | Top global-route overflow at placement | none | 701 (30 rounds) | top_place_5, 2aa6c85 |
 | Top after the clock tree: setup at SS, hold at FF | at least 0 | +1.05 ps, +10.15 ps with scan inputs left out of the flow's hold repair | top_cts_3, cdca5dd |
@@ -114,7 +114,8 @@ Open, each in `signoff/pending` with its figure:
   so 62 of its 71 mW are SRAMs and it reads 0.64% (signoff_wedge_5, with
   signoff 1.6d). This is a tool row: `make -f flow/checks.mk ir-partition`,
   which takes each SRAM at the specification's figure alone, stands in for
-  it and passes at 0.34% (wedge_eco_1).
+  it and passes at 0.20% (VDD) and 0.34% (VSS) on the final database
+  (wedge_eco_2, with signoff_wedge_5's instance power).
 - Both levels are over their planned size: 37,425 partition cells after
   synthesis against 24,000 and 37,598 placed top cells against 15,000, with
   the function kept whole. The partition is 78.192 x 216 um and the die
