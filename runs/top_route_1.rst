@@ -44,3 +44,28 @@ and the detailed router takes the remaining overflow. Slew and load limits
 on the routed wires are then left to sign-off's electrical check.
 
 Wire length after 30 rounds was 664,915 um, and 41,725 nets were routed.
+
+Global route by the project's stage script
+------------------------------------------
+
+The flow's own stage, with its repairs skipped, still routes again once at
+the end without ``-allow_congestion``, and stopped there on GRT-0116. The
+stage is now ``top_global_route_stage.tcl`` (``make -f flow/flow.mk
+top-route-run``): pin access, one global route with the flow's arguments,
+guides and database, then the flow's detailed route. After 10 rounds it
+left 2,454 overflows (run top_route_2, commit of this record's commit).
+
+Timing with global-route parasitics, in that stage's log::
+
+    worst slack max -311.2
+    worst slack min -269.8
+
+The clock trunk was balanced with M5's wire resistance for every clock
+wire (``set_wire_rc -clock -layer M5``), but the global router puts the
+trunk's long wires on whatever layers are free: ``clock_middle`` and
+``clock_branch_west`` take 89.8 and 98.6 ps at SS there, against about 35 ps
+in the tree stage, and the columns' and the east strip's arrivals no longer
+match. The worst setup path is an input port whose budget counts from a
+register picked at the clock tree stage. Holding the trunk and the leaves'
+upper levels to M5 to M7 in global routing (``set_routing_layers -clock``)
+is the next change; it is not made.
