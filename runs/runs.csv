@@ -29,3 +29,5 @@ top_place_5,clu_top,2aa6c85,place,+39.6,0,-0.5,701 (30 rounds; M7 426 M6 170 M4 
 top_cts_2,clu_top,2aa6c85,cts,+0.6,0,-37.1,38884 to 74830 (GR rounds 5 to 25; stopped),,,trunk of top_cts_1 with a tree under each clock gate; groups balanced at SS to one target (752 ps; -9 to +7 ps); 9140 hold endpoints before repair; 13527 hold buffers
 top_cts_3,clu_top,cdca5dd,cts,+1.1,0,+10.2 (scan inputs left out),,,,gates on their registers' leaf; balanced at both corners (SS -8 to +49 ps; FF -26 to +5 ps); flow hold repair leaves SI pins out; 873 hold buffers
 signoff_wedge_5,clu_wedge,d2cf287,sign-off,+21.0,0,+4.5,,5802,44115,26 checks passed incl. routing (0 rule errors) and clocks (port skew 32.0 ps at SS); clock ECO rebuilt with its second hold buffer moved one row up and one site over, clear of a held M2 line end; M6 shapes unchanged (6414); ir open (tool row); recorded in runs/signoff.csv
+top_route_1,clu_top,cdca5dd,global route,,,,"1188 (30 rounds, 58 min; M7 733 M6 332); 9213 after 15 rounds with clock NDRs, stopped",,,clock nets' double-spacing rule taken off (398 nets); repair after global routing stopped (rerouting each net; 2000 of 42592 nets in 3 min)
+top_route_2,clu_top,a8a77ee,detailed route,-311.2 (GR parasitics),,-269.8 (GR parasitics),2454 (10 rounds) then 24276 DRT markers after round 0,,,global route by top_global_route_stage.tcl; detailed route on 12 threads held to 6 rounds; round 0 took 16 min; not finished within the session

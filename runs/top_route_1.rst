@@ -53,7 +53,7 @@ the end without ``-allow_congestion``, and stopped there on GRT-0116. The
 stage is now ``top_global_route_stage.tcl`` (``make -f flow/flow.mk
 top-route-run``): pin access, one global route with the flow's arguments,
 guides and database, then the flow's detailed route. After 10 rounds it
-left 2,454 overflows (run top_route_2, commit of this record's commit).
+left 2,454 overflows (run top_route_2, commit a8a77ee).
 
 Timing with global-route parasitics, in that stage's log::
 
@@ -69,3 +69,15 @@ match. The worst setup path is an input port whose budget counts from a
 register picked at the clock tree stage. Holding the trunk and the leaves'
 upper levels to M5 to M7 in global routing (``set_routing_layers -clock``)
 is the next change; it is not made.
+
+Detailed routing
+----------------
+
+Detailed routing of that global route (run top_route_2, commit a8a77ee,
+12 threads, held to six rounds by ``DETAILED_ROUTE_END_ITERATION``) ended
+its first round after 16 minutes with 24,276 markers; the second round ran
+at about the same pace. The run had not finished when this record was
+written, so the top has no routed database, GDS or sign-off figures yet.
+Before the next attempt, the spine's overflow and the trunk's layers above
+come first: a detailed route that starts from 2,454 overflows in the spine
+spends most of its rounds there.

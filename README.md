@@ -16,8 +16,8 @@ static IR drop is open on a tool row: the sign-off command adds the
 specification's SRAM power to the kit's placeholder Liberty power, and the
 project's own IR check with the specification's SRAM power stands in and
 passes. The top is placed on the final partition views with +39.6 ps of
-setup slack at SS (top_place_5) and has its clock tree (top_cts_3); its
-routing and sign-off are described under Status.
+setup slack at SS (top_place_5) and has its clock tree (top_cts_3); it is
+not routed yet (see Status).
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d2cf287, the last commit
 that changed it. From here on an RTL change needs a reason from a report, a
@@ -48,7 +48,8 @@ both levels.
 | Top global-route overflow at placement | none | 701 (30 rounds) | top_place_5, 2aa6c85 |
 | Top after the clock tree: setup at SS, hold at FF | at least 0 | +1.05 ps, +10.15 ps with scan inputs left out of the flow's hold repair | top_cts_3, cdca5dd |
 | Clamp check on the top's clock-tree database | no partition output unclamped | 576 of 576 clamped | top_cts_3, cdca5dd |
-| Top clock tree, routing, sign-off, flat timing, top IR | see the specification | not run | |
+| Top global-route overflow after the clock tree | none | 2,454 (10 rounds) | top_route_2, a8a77ee |
+| Top detailed routing, GDS, sign-off, flat timing, top IR | see the specification | not finished: 24,276 markers after the first round | top_route_2, a8a77ee |
 
 IR maps of the partition's two rails at sign-off's power are in
 `runs/ir_wedge_vdd.png` and `runs/ir_wedge_vss.png`.
@@ -87,6 +88,7 @@ Nothing else is installed by CI.
 | `make cases` | regenerates the testbench cases from the model |
 | `make wedge-final`, `make -f flow/flow.mk wedge-eco wedge-views` | the partition to GDS, its hold ECO, and its views for the top, one session a corner |
 | `make top-place` | the top through placement |
+| `make -f flow/flow.mk top-cts top-route` | the top's clock tree (own trunk, groups balanced at both corners) and routing (the project's global-route stage, then the flow's detailed route) |
 | `signoff run signoff/clu_wedge.toml` | the partition's sign-off, on the ECO's database |
 | `make -f flow/checks.mk ir-partition clamps flat-timing ir-maps` | the project's own checks: partition IR at the specification's SRAM power, clamps, flat timing, IR maps |
 | `make -f tb/sim.mk reset-x scan-wedge scan-top` | four-state reset simulation in Icarus, scan shift through every chain |
@@ -124,5 +126,14 @@ Open, each in `signoff/pending` with its figure:
   (runs/top_cts_3.rst): with the clock gates' groups up to 57 ps apart at SS
   and 31 ps at FF, nearly every scan link needs hold buffers, and 13,527 of
   them blocked global routing in the spine (top_cts_2).
+- The top is not routed. Global routing after the clock tree leaves 2,454
+  overflows in the spine between columns 1 and 3 (10 rounds, top_route_2;
+  1,188 after 30 rounds and 58 minutes, top_route_1), and the first round of
+  detailed routing left 24,276 markers; that run had not finished. With
+  global-route parasitics the clock trunk, balanced with M5's wire
+  resistance, is up to 60 ps slower per long wire, and timing reads -311 ps
+  setup and -270 ps hold (runs/top_route_1.rst). So the top's GDS, its
+  sign-off, flat timing across the hierarchy, the top's IR maps, the scan
+  shift and power-cycle simulations on the top's final netlist are not run.
 - Six mutants survive with written arguments that no legal input shows
   them, not proofs (runs/mutants_2.rst).
