@@ -31,3 +31,4 @@ top_cts_3,clu_top,cdca5dd,cts,+1.1,0,+10.2 (scan inputs left out),,,,gates on th
 signoff_wedge_5,clu_wedge,d2cf287,sign-off,+21.0,0,+4.5,,5802,44115,26 checks passed incl. routing (0 rule errors) and clocks (port skew 32.0 ps at SS); clock ECO rebuilt with its second hold buffer moved one row up and one site over, clear of a held M2 line end; M6 shapes unchanged (6414); ir open (tool row); recorded in runs/signoff.csv
 top_route_1,clu_top,cdca5dd,global route,,,,"1188 (30 rounds, 58 min; M7 733 M6 332); 9213 after 15 rounds with clock NDRs, stopped",,,clock nets' double-spacing rule taken off (398 nets); repair after global routing stopped (rerouting each net; 2000 of 42592 nets in 3 min)
 top_route_2,clu_top,a8a77ee,detailed route,-311.2 (GR parasitics),,-269.8 (GR parasitics),2454 (10 rounds) then 24276 DRT markers after round 0,,,global route by top_global_route_stage.tcl; detailed route on 12 threads held to 6 rounds; round 0 took 16 min; not finished within the session
+top_final_1,clu_top,2775f39,GDS and sign-off checks (partial),-342.3,-16880,-299.4,556 router markers,,41824,signoff --only in two parts (top_1a top_1b): routing lvs parasitics slack clocks electrical fail; power errors on a name shared by a clock buffer and its net; drc not finished

@@ -16,8 +16,8 @@ static IR drop is open on a tool row: the sign-off command adds the
 specification's SRAM power to the kit's placeholder Liberty power, and the
 project's own IR check with the specification's SRAM power stands in and
 passes. The top is placed on the final partition views with +39.6 ps of
-setup slack at SS (top_place_5) and has its clock tree (top_cts_3); it is
-not routed yet (see Status).
+setup slack at SS (top_place_5); its clock tree, routing and GDS exist but
+fail most sign-off checks (see Status).
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d2cf287, the last commit
 that changed it. From here on an RTL change needs a reason from a report, a
@@ -25,6 +25,8 @@ review finding or a failing test, and CI measures line and branch coverage at
 both levels.
 
 ![Routed partition, 78.192 x 216 um, run wedge_eco_1](runs/wedge_final.png)
+
+![Routed top, 425.088 x 454.68 um, run top_route_2](runs/top_route.png)
 
 ## Targets and results
 
@@ -49,7 +51,9 @@ both levels.
 | Top after the clock tree: setup at SS, hold at FF | at least 0 | +1.05 ps, +10.15 ps with scan inputs left out of the flow's hold repair | top_cts_3, cdca5dd |
 | Clamp check on the top's clock-tree database | no partition output unclamped | 576 of 576 clamped | top_cts_3, cdca5dd |
 | Top global-route overflow after the clock tree | none | 2,454 (10 rounds) | top_route_2, a8a77ee |
-| Top detailed routing, GDS, sign-off, flat timing, top IR | see the specification | not finished: 24,276 markers after the first round | top_route_2, a8a77ee |
+| Top detailed routing | clean | 560 markers after six rounds | top_route_2, a8a77ee |
+| Top sign-off checks on the GDS (two partial runs) | pass | 7 pass; routing, lvs, parasitics, power, slack (setup -342.3 ps, hold -299.4 ps), clocks, electrical fail; drc not finished | top_final_1, 2775f39 |
+| Flat timing, top IR maps | see the specification | not run | |
 
 IR maps of the partition's two rails at sign-off's power are in
 `runs/ir_wedge_vdd.png` and `runs/ir_wedge_vss.png`.
@@ -126,14 +130,15 @@ Open, each in `signoff/pending` with its figure:
   (runs/top_cts_3.rst): with the clock gates' groups up to 57 ps apart at SS
   and 31 ps at FF, nearly every scan link needs hold buffers, and 13,527 of
   them blocked global routing in the spine (top_cts_2).
-- The top is not routed. Global routing after the clock tree leaves 2,454
-  overflows in the spine between columns 1 and 3 (10 rounds, top_route_2;
-  1,188 after 30 rounds and 58 minutes, top_route_1), and the first round of
-  detailed routing left 24,276 markers; that run had not finished. With
-  global-route parasitics the clock trunk, balanced with M5's wire
-  resistance, is up to 60 ps slower per long wire, and timing reads -311 ps
-  setup and -270 ps hold (runs/top_route_1.rst). So the top's GDS, its
-  sign-off, flat timing across the hierarchy, the top's IR maps, the scan
-  shift and power-cycle simulations on the top's final netlist are not run.
+- The top is routed to GDS but far from clean (runs/top_route_1.rst,
+  runs/top_final_1.rst). Global routing after the clock tree leaves 2,454
+  overflows in the spine between columns 1 and 3, and detailed routing,
+  held to six rounds, ends with 560 markers. Partial sign-off runs fail
+  routing, LVS (61 shorts), parasitics and power (an instance and a net of
+  one name in the clock trunk), slack (setup -342.3 ps, hold -299.4 ps on the
+  scan links), clock slew and electrical, each a `clu_top:` row in
+  `signoff/pending`. The full sign-off, flat timing across the hierarchy,
+  the top's IR maps and the scan shift and power-cycle simulations on the
+  top's final netlist are not run.
 - Six mutants survive with written arguments that no legal input shows
   them, not proofs (runs/mutants_2.rst).
