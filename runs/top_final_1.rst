@@ -62,3 +62,13 @@ Causes found
 The flow's own final report read WNS -196.6 ps and 321 hold violations
 with its constraints, which leave the scan inputs out of hold.
 Picture of the routed top: ``runs/top_route.png``.
+
+Clamp check
+-----------
+
+``make -f flow/checks.mk clamps`` on ``results/6_final.odb``::
+
+    Partition outputs: 576
+    Clamped outputs: 576
+    Unclamped partition outputs: 0
+    CHECK PASS: clamps: 576 partition outputs, each into exactly one clamp

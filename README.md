@@ -49,7 +49,7 @@ both levels.
 | Top placed WNS at SS | about -47 ps or better | +39.6 ps | top_place_5, 2aa6c85 |
 | Top global-route overflow at placement | none | 701 (30 rounds) | top_place_5, 2aa6c85 |
 | Top after the clock tree: setup at SS, hold at FF | at least 0 | +1.05 ps, +10.15 ps with scan inputs left out of the flow's hold repair | top_cts_3, cdca5dd |
-| Clamp check on the top's clock-tree database | no partition output unclamped | 576 of 576 clamped | top_cts_3, cdca5dd |
+| Clamp check on the top's final database | no partition output unclamped | 576 of 576 clamped | top_final_1, 2775f39 |
 | Top global-route overflow after the clock tree | none | 2,454 (10 rounds) | top_route_2, a8a77ee |
 | Top detailed routing | clean | 560 markers after six rounds | top_route_2, a8a77ee |
 | Top sign-off checks on the GDS (two partial runs) | pass | 7 pass; routing, lvs, parasitics, power, slack (setup -342.3 ps, hold -299.4 ps), clocks, electrical fail; drc not finished | top_final_1, 2775f39 |
@@ -109,8 +109,8 @@ final partition views at +39.6 ps (top_place_5). The four-state reset
 simulation passes in four scenarios and the scan shift simulation passes
 through every chain of the partition's final netlist and of the top's placed
 netlist (runs/reset_x_1.rst, runs/scan_shift_1.rst). The clamp check passes
-on the top's clock-tree database: 576 of 576 partition outputs clamped
-(top_cts_3).
+on the top's final database: 576 of 576 partition outputs clamped
+(top_final_1, `make -f flow/checks.mk clamps`).
 
 Open, each in `signoff/pending` with its figure:
 
