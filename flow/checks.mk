@@ -1,7 +1,7 @@
-# Project checks beside sign-off: clamps, flat timing, IR maps and the
-# partition's own IR drop, and the faulty inputs that each must fail on.
-# Called from the repository root:
-#   make -f flow/checks.mk clamps flat-timing ir-maps ir-partition
+# Project checks beside sign-off: clamps, flat timing, IR maps, the
+# partition's own IR drop and the top's, and the faulty inputs that each must
+# fail on. Called from the repository root:
+#   make -f flow/checks.mk clamps flat-timing ir-maps ir-partition ir-top
 #   make -f flow/checks.mk check-cases
 
 SHELL := /bin/bash
@@ -22,8 +22,8 @@ WEDGE_VIEWS ?= $(ROOT_DIR)/build/flow/clu_wedge/views
 SIGNOFF_TOP   ?= $(ROOT_DIR)/build/signoff/clu_top
 SIGNOFF_WEDGE ?= $(ROOT_DIR)/build/signoff/clu_wedge
 
-.PHONY: clamps flat-timing flat-timing-early ir-maps ir-partition top-bumps check-cases clamp-cases flat-cases ir-cases bump-cases \
-        ir-partition-cases
+.PHONY: clamps flat-timing flat-timing-early ir-maps ir-partition ir-top top-bumps check-cases clamp-cases flat-cases ir-cases bump-cases \
+        ir-partition-cases ir-top-cases
 
 # Clamps: a database, or a Verilog netlist read with the kit's LEFs and the
 # partition's abstract
@@ -114,6 +114,35 @@ ir-partition:
 	$(call report_ir,$(IR_ODB),$(IR_DIR),$(IR_LIMIT_PCT)) | tee $(IR_DIR)/ir.log
 	grep -q '^IR PASS' $(IR_DIR)/ir.log
 
+# Static drop of the top, fed at the bump sites of the specification, with
+# each partition's power spread evenly over the contacts of the top grid on
+# its supply pins. Cell power comes from a top sign-off folder's workload
+# table. Its macro power, which holds the partitions, is shared out equally
+# between them, unless IR_TOP_PARTITION_MW gives each one's figure.
+TOP_LIMITS       := $(ROOT_DIR)/signoff/clu_top.limits.toml
+IR_TOP_ODB       ?= $(ROOT_DIR)/build/flow/clu_top/results/6_final.odb
+IR_TOP_SIGNOFF   ?= $(ROOT_DIR)/build/signoff/top_final_2a
+IR_TOP_BUMPS     ?= $(ROOT_DIR)/signoff/clu_top.bumps.toml
+IR_TOP_LIMIT_PCT ?= $(shell $(PYTHON) -c 'import tomllib; \
+  print(tomllib.load(open("$(TOP_LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
+IR_TOP_DIR       ?= $(CHECKS_DIR)/ir_top
+IR_TOP_PARTITION_MW ?=
+top_figure = $(shell $(PYTHON) -c 'import json; \
+  print(json.load(open("$(IR_TOP_SIGNOFF)/report.json"))["figures"]["$(1)"])')
+IR_TOP_SOURCES = $(shell $(PYTHON) -c 'import tomllib; \
+  sources = tomllib.load(open("$(IR_TOP_BUMPS)", "rb"))["power"]["sources"]; \
+  print(" ".join("%s %s %s %s" % (net, *point) for net, points in sources.items() for point in points))')
+
+ir-top:
+	mkdir -p $(IR_TOP_DIR)
+	IR_TOP_ODB=$(IR_TOP_ODB) IR_TOP_POWER=$(IR_TOP_SIGNOFF)/power/instances.tsv \
+	  IR_TOP_POWER_MW=$(call top_figure,power_mw) IR_TOP_MACRO_MW=$(call top_figure,macro_power_mw) \
+	  IR_TOP_PARTITION_MW=$(IR_TOP_PARTITION_MW) IR_TOP_SOURCES="$(IR_TOP_SOURCES)" \
+	  IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) \
+	  IR_OUT=$(IR_TOP_DIR) IR_THREADS=$(THREADS) \
+	  openroad -no_init -exit $(SCRIPTS)/top_ir.tcl | tee $(IR_TOP_DIR)/ir.log
+	grep -q '^IR PASS' $(IR_TOP_DIR)/ir.log
+
 # Faulty inputs. Each run must fail, and with the expected words.
 # expect_fail LOG WORDS COMMAND
 define expect_fail
@@ -197,7 +226,7 @@ bump-cases:
 	  BUMP_ODB=$(BUMP_CASE_ODB) BUMP_TOML=$(CASE_DIR)/bumps_no_grid.toml \
 	    openroad -no_init -exit $(SCRIPTS)/top_bumps.tcl)
 
-check-cases: clamp-cases flat-cases ir-cases ir-partition-cases bump-cases
+check-cases: clamp-cases flat-cases ir-cases ir-partition-cases ir-top-cases bump-cases
 
 # A partition copy without the VSS pins, and one without its core M5 straps
 # of VDD in the east half. The straps case runs both copies at 1.5 %, since
@@ -218,3 +247,29 @@ ir-partition-cases:
 	  || { echo "MISSED: the intact partition fails at $(IR_CASE_LIMIT_PCT) %"; exit 1; }
 	@$(call expect_fail,$(CASE_DIR)/ir_east_straps.log,IR FAIL: worst drop,\
 	  $(call report_ir,$(CASE_DIR)/ir_east_straps.odb,$(CASE_DIR)/ir_east_straps,$(IR_CASE_LIMIT_PCT)))
+
+# Faulty inputs of the top's check: the bump file without the VDD_AON
+# sources, a database copy without the M7 straps over u_wedge3, and the bump
+# file without the VDD_CL sources east of x = 200 um. The last runs both the
+# intact top and the faulty bumps at 15 %, about twice the intact top's
+# 7.2 % (top_route_3) and a third of the faulty one's 43.7 %. The intact top
+# must pass there and the faulty bumps must fail.
+IR_TOP_CASE_LIMIT_PCT := 15
+IR_TOP_CASE = $(MAKE) --no-print-directory -f $(ROOT_DIR)/flow/checks.mk ir-top
+
+ir-top-cases:
+	mkdir -p $(CASE_DIR)
+	$(PYTHON) $(CASES)/ir_top_bumps.py $(IR_TOP_BUMPS) $(CASE_DIR)/ir_top_no_aon.toml --net VDD_AON
+	$(PYTHON) $(CASES)/ir_top_bumps.py $(IR_TOP_BUMPS) $(CASE_DIR)/ir_top_east_bumps.toml --net VDD_CL --east-of 200
+	CASE_IN=$(IR_TOP_ODB) CASE_OUT=$(CASE_DIR)/ir_top_no_straps.odb CASE_PARTITION=u_wedge3 \
+	  openroad -no_init -exit $(CASES)/ir_top_bad_grid.tcl > $(CASE_DIR)/ir_top_no_straps.make.log
+	@$(call expect_fail,$(CASE_DIR)/ir_top_no_aon.log,IR FAIL: no bump source for VDD_AON,\
+	  $(IR_TOP_CASE) IR_TOP_BUMPS=$(CASE_DIR)/ir_top_no_aon.toml IR_TOP_DIR=$(CASE_DIR)/ir_top_no_aon)
+	@$(call expect_fail,$(CASE_DIR)/ir_top_no_straps.log,IR FAIL: u_wedge3/.* has no contact with the .* grid,\
+	  $(IR_TOP_CASE) IR_TOP_ODB=$(CASE_DIR)/ir_top_no_straps.odb IR_TOP_DIR=$(CASE_DIR)/ir_top_no_straps)
+	$(IR_TOP_CASE) IR_TOP_LIMIT_PCT=$(IR_TOP_CASE_LIMIT_PCT) IR_TOP_DIR=$(CASE_DIR)/ir_top_intact \
+	  > $(CASE_DIR)/ir_top_intact.log 2>&1 \
+	  || { echo "MISSED: the intact top fails at $(IR_TOP_CASE_LIMIT_PCT) %"; exit 1; }
+	@$(call expect_fail,$(CASE_DIR)/ir_top_east_bumps.log,IR FAIL: worst drop,\
+	  $(IR_TOP_CASE) IR_TOP_LIMIT_PCT=$(IR_TOP_CASE_LIMIT_PCT) IR_TOP_BUMPS=$(CASE_DIR)/ir_top_east_bumps.toml \
+	    IR_TOP_DIR=$(CASE_DIR)/ir_top_east_bumps)

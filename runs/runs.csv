@@ -36,3 +36,4 @@ top_cts_4,clu_top,58abb70,cts,+1.3,0,+9.9 (scan inputs in),,,52444,trunk and del
 top_route_3,clu_top,58abb70,detailed route and GDS,-203.9 (GR parasitics); -138.0 (flow final report),,-164.4 (GR parasitics); -170.2 (flow final report),2718 (10 rounds) then 37 DRT markers after 30 rounds,,55141,detailed route 1 h 30 min on 12 threads; 4 nets renamed that kept a scan_out port's name; clock groups spread 799-972 ps at SS and 492-704 ps at FF on GR parasitics (trial script)
 top_final_2,clu_top,593ae3c,sign-off (two parts; drc alone),-412.5,-19320,-173.6,44 router markers,7419,42694,19 checks pass; routing lvs slack clocks electrical ir fail; ir 6.30% VDD_CL at bump sites; flat timing setup -138.0 ps hold -173.6 ps; power 580.3 mW; drc (separate part) M6.W.2 590 and V7.M7.EN.1 105 markers in 396 of 1978 windows
 scan_shift_2,clu_top,593ae3c,scan shift simulation,,,,,,,top final netlist of top_route_3 with the final partition; 37 chains (32 to 35: 2712 and 2713 stages); SCAN PASS; pwr_cl_iso low at 5467 of 5467 strobes; about 76 min on one thread
+wedge_ir_6,clu_wedge,d2cf287,sign-off (ir alone),,,,,,,"the ir tool row tried again (signoff 1.6d, --only ir, database of wedge_eco_2): 0.60% VDD and 0.64% VSS against 0.45%, as in signoff_wedge_5; the row stays"
