@@ -366,10 +366,13 @@ top-route: top-cts
 
 # Global route by the project's own stage script, then the flow's detailed
 # route and fill
-top-route-run:
+top-route-run: top-global-route
+	$(call orfs,clu_top,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+.PHONY: top-global-route
+top-global-route:
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_global_route_stage.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt)
-	$(call orfs,clu_top,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route
 	$(call orfs,clu_top,$(TOP),finish)

@@ -35,7 +35,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 16.2 -offset 2
   -nets {VDD_AON VDD_CL VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stack from M5 to M8 is held to four rows of cuts: across a whole
+# 1.6 um M8 strap its M6 pad is 1.5 um tall, over the 640 nm that M6 allows,
+# and its M7 pad leaves the end cuts of V7 without enclosure
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: M7 straps onto their M6 supply pins, joined to the mesh on M8.

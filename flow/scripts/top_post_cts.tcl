@@ -114,6 +114,42 @@ proc net_driver {name} {
   }
 }
 
+# Clock cells: clock gates and every cell that drives a clock net
+proc clock_cells {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+          [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+# Legalization with the given cells held where they stand. Unheld, the
+# legalizer moved a leaf buffer 80 um away from its registers to make room
+# for hold buffers (top_route_3).
+proc legalize_around {held args} {
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement {*}$args
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Delay buffers ahead of one input pin, next to its instance
 proc delay_stages {name iterm count} {
   global block delay_master
@@ -143,6 +179,8 @@ proc delay_stages {name iterm count} {
 # while long clock wires keep most of their delay at FF, so a group's count
 # is the mean of what each corner asks for: balanced at SS alone, the
 # groups were up to 115 ps apart at FF (top_cts_2).
+set tree_cells [clock_cells]
+utl::info FLW 75 "[llength $tree_cells] clock cells from the tree stage"
 set stage_delay {slow 18e-12 fast 9e-12}
 proc stage_count {early} {
   global stage_delay
@@ -234,7 +272,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
   estimate_parasitics -placement
 }
-detailed_placement
+legalize_around $tree_cells
 global_connect
 
 # Scan chains again, by clock group (top_scan_stitch.tcl)
@@ -259,8 +297,16 @@ foreach pin [get_pins -hierarchical */SI] {
   }
 }
 utl::info FLW 74 "$si_misses scan inputs miss hold before repair"
+
+# Slew and length on the nets that the chains made new (a scan input port
+# straight to a partition's scan input 400 um away stayed unbuffered in
+# top_route_3)
+repair_design_helper
+legalize_around [clock_cells]
+estimate_parasitics -placement
+
 repair_timing_helper -max_buffer_percent 50
-detailed_placement -max_displacement {1000 200}
+legalize_around [clock_cells] -max_displacement {1000 200}
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max
