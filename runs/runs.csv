@@ -37,3 +37,10 @@ top_route_3,clu_top,58abb70,detailed route and GDS,-203.9 (GR parasitics); -138.
 top_final_2,clu_top,593ae3c,sign-off (two parts; drc alone),-412.5,-19320,-173.6,44 router markers,7419,42694,19 checks pass; routing lvs slack clocks electrical ir fail; ir 6.30% VDD_CL at bump sites; flat timing setup -138.0 ps hold -173.6 ps; power 580.3 mW; drc (separate part) M6.W.2 590 and V7.M7.EN.1 105 markers in 396 of 1978 windows
 scan_shift_2,clu_top,593ae3c,scan shift simulation,,,,,,,top final netlist of top_route_3 with the final partition; 37 chains (32 to 35: 2712 and 2713 stages); SCAN PASS; pwr_cl_iso low at 5467 of 5467 strobes; about 76 min on one thread
 wedge_ir_6,clu_wedge,d2cf287,sign-off (ir alone),,,,,,,"the ir tool row tried again (signoff 1.6d, --only ir, database of wedge_eco_2): 0.60% VDD and 0.64% VSS against 0.45%, as in signoff_wedge_5; the row stays"
+top_place_6,clu_top,cbf260a,place,+33.9,,,,6406,37603,grid with the M5-to-M8 stacks held to four rows of cuts; synthesis again on the views of wedge_eco_2
+top_cts_5,clu_top,cbf260a,cts,-5.2,,+9.7,,7422,42647,"repair_design after the chains are stitched again (24 nets, 52 buffers); clock cells held in place through legalization; 1651 hold buffers; trials of repair and clock balance in the global route stage not kept"
+top_route_4a,clu_top,cbf260a,detailed route (stopped),-210.9 (GR parasitics),,-158.2 (GR parasitics),4309 (10 rounds) then 1328 DRT markers after round 6,,,M6 keep-out over the partitions' first 25 um from the spine; the spine's overflow and the router's convergence got worse; stopped and dropped
+top_route_4b,clu_top,cbf260a,detailed route and GDS,-178.3 (GR parasitics); -152.5 (flow final report),,-170.4 (GR parasitics); -125.2 (flow final report),2691 (10 rounds) then 27 DRT markers after 30 rounds,7422,42647,no keep-out; 84 min 30 s on 7 threads; markers on four nets over partitions 4 and 5; route ECO of those nets stopped twice on DRT-1231 (not kept)
+top_final_3,clu_top,cbf260a,sign-off (two parts; drc alone),-413.7,-14080,-127.0,34 router markers,7422,42647,21 checks pass; drc no marker in 396 of 1978 windows (stale row removed); routing lvs slack clocks electrical ir open; ir 6.30/3.82/5.15%; flat timing setup -141.5 ps hold -127.0 ps
+ir_top_1,clu_top,50ccfe6,own IR check,,,,,,,make -f flow/checks.mk ir-top on top_route_3's database with top_final_2's power: VDD_CL 7.18% VDD_AON 2.92% VSS 5.41%; with the specification's SRAM power 1.63/2.92/2.42%
+ir_top_2,clu_top,cbf260a,own IR check,,,,,,,ir-top on top_route_4's database with top_final_3's power: VDD_CL 7.19% VDD_AON 3.72% VSS 5.42%; IR FAIL

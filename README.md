@@ -16,9 +16,10 @@ static IR drop is open on a tool row: the sign-off command adds the
 specification's SRAM power to the kit's placeholder Liberty power, and the
 project's own IR check with the specification's SRAM power stands in and
 passes. The top is placed on the final partition views with +39.6 ps of
-setup slack at SS (top_place_5), and routed to GDS (top_route_3); its
-sign-off ran in full (top_final_2) and 19 checks pass, but routing, LVS,
-DRC, slack, clocks, electrical and IR drop fail (see Status).
+setup slack at SS (top_place_5), and routed to GDS (top_route_4); its
+sign-off ran in full (top_final_3): 21 checks pass and DRC finds no
+marker in the windows that it ran, but routing, LVS, slack, clocks,
+electrical and IR drop fail (see Status).
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d2cf287, the last commit
 that changed it. From here on an RTL change needs a reason from a report, a
@@ -27,7 +28,7 @@ both levels.
 
 ![Routed partition, 78.192 x 216 um, run wedge_eco_1](runs/wedge_final.png)
 
-![Routed top, 425.088 x 454.68 um, run top_route_3](runs/top_route.png)
+![Routed top, 425.088 x 454.68 um, run top_route_4](runs/top_route.png)
 
 ## Targets and results
 
@@ -45,25 +46,25 @@ both levels.
 | Partition setup at SS, hold at SS and FF, both modes | at least 0 | +21.0 ps, +4.5 ps | signoff_wedge_5, 36de979 |
 | Partition port-register clock spread at SS | at most 47.05 ps | 32.0 ps | signoff_wedge_5, 36de979 |
 | SLVT share, partition | at most 32% | 16.8% of 44,068 cells | wedge_route_3, e66eae5 |
-| SLVT share, top (final database, taps and fill aside) | at most 32% | 3.0% of 42,694 cells | top_route_3, 58abb70 |
+| SLVT share, top (final database, taps and fill aside) | at most 32% | 3.1% of 42,647 cells | top_route_4, cbf260a |
 | Partition DRC, LVS, routing, equivalence, crossings, electrical | clean | clean | signoff_wedge_5, 36de979 |
 | Partition static IR drop, its share | at most 0.45% | 0.20% VDD, 0.34% VSS with the specification's SRAM power (own check); 0.60% and 0.64% in sign-off | wedge_eco_2, signoff_wedge_5 |
-| Top placed WNS at SS | about -47 ps or better | +39.6 ps | top_place_5, 2aa6c85 |
+| Top placed WNS at SS | about -47 ps or better | +39.6 ps; +33.9 ps on the grid with four-row stacks | top_place_5, 2aa6c85; top_place_6, cbf260a |
 | Top global-route overflow at placement | none | 701 (30 rounds) | top_place_5, 2aa6c85 |
-| Top after the clock tree: setup at SS, hold at FF (estimated wires) | at least 0 | +1.28 ps, +9.92 ps, scan inputs in; 158 scan inputs failing before repair with the chains stitched by clock group | top_cts_4, 58abb70 |
-| Clamp check on the top's final database | no partition output unclamped | 576 of 576 clamped | top_final_1, 2775f39 |
-| Top global-route overflow after the clock tree | none | 2,718 (10 rounds) | top_route_3, 58abb70 |
-| Top detailed routing | clean | 37 markers after 30 rounds | top_route_3, 58abb70 |
-| Top sign-off, all checks (drc in a run of its own) | pass | 19 pass; routing (44 markers), lvs (1 short), slack, clocks, electrical, ir, drc (2 rules, at the grid's M5-to-M8 via stacks) fail | top_final_2, 593ae3c |
-| Top setup at SS, hold at FF (sign-off) | at least 0 | -412.5 ps (a 400 um scan_in net left unbuffered), -173.6 ps | top_final_2, 593ae3c |
-| Top static IR drop at the specification's bump sites | at most 1.75% | 6.30% VDD_CL, 3.02% VDD_AON, 5.15% VSS | top_final_2, 593ae3c |
+| Top after the clock tree: setup at SS, hold at FF (estimated wires) | at least 0 | -5.24 ps, +9.69 ps, scan inputs in | top_cts_5, cbf260a |
+| Clamp check on the top's final database | no partition output unclamped | 576 of 576 clamped | top_final_3, cbf260a |
+| Top global-route overflow after the clock tree | none | 2,691 (10 rounds) | top_route_4, cbf260a |
+| Top detailed routing | clean | 27 markers after 30 rounds | top_route_4, cbf260a |
+| Top sign-off, all checks (drc in a run of its own) | pass | 21 pass; drc finds no marker in its 396 of 1,978 windows and failed only on its old pending row, now removed; routing (34 markers), lvs (2 shorts), slack, clocks, electrical, ir open | top_final_3, cbf260a |
+| Top setup at SS, hold at FF (sign-off) | at least 0 | -413.7 ps (a scan port that the flow's functional constraints give ten cycles), -127.0 ps | top_final_3, cbf260a |
+| Top static IR drop at the specification's bump sites | at most 1.75% | 6.30% VDD_CL, 3.82% VDD_AON, 5.15% VSS in sign-off; 7.19%, 3.72%, 5.42% in the own check with each partition's current at its grid contacts | top_final_3, cbf260a |
 | Scan shift through all 37 chains of the top's final netlist | every chain, `pwr_cl_iso` low | PASS, low at 5,467 of 5,467 strobes | scan_shift_2, 593ae3c |
-| Flat timing of the hierarchy, func at SS and FF | at least 0 | setup -138.0 ps (SS), hold -173.6 ps (FF) | top_final_2, 593ae3c |
+| Flat timing of the hierarchy, func at SS and FF | at least 0 | setup -141.5 ps (SS), hold -127.0 ps (FF) | top_final_3, cbf260a |
 
 IR maps of the partition's two rails at sign-off's power are in
 `runs/ir_wedge_vdd.png` and `runs/ir_wedge_vss.png`, and of the top's three
 rails in `runs/ir_top_vdd_cl.png`, `runs/ir_top_vdd_aon.png` and
-`runs/ir_top_vss.png` (top_final_2).
+`runs/ir_top_vss.png` (top_final_3).
 
 Timing figures that involve the SRAMs rest on the kit's typical-only SRAM
 views with the specification's derates, so they are estimates.
@@ -131,35 +132,43 @@ Open, each in `signoff/pending` with its figure:
 - Static IR drop of the partition (`clu_wedge:ir`). The sign-off command
   adds the specification's SRAM power to the kit's placeholder Liberty
   power (5.7 mW a register file against the specification's 0.4 to 0.8),
-  so 62 of its 71 mW are SRAMs and it reads 0.64% (signoff_wedge_5, with
-  signoff 1.6d). This is a tool row: `make -f flow/checks.mk ir-partition`,
-  which takes each SRAM at the specification's figure alone, stands in for
-  it and passes at 0.20% (VDD) and 0.34% (VSS) on the final database
-  (wedge_eco_2, with signoff_wedge_5's instance power).
+  so 62 of its 71 mW are SRAMs and it reads 0.64% (signoff_wedge_5, and
+  again in wedge_ir_6, a run of that check alone with signoff 1.6d). This
+  is a tool row: `make -f flow/checks.mk ir-partition`, which takes each
+  SRAM at the specification's figure alone, stands in for it and passes at
+  0.20% (VDD) and 0.34% (VSS) on the final database (wedge_eco_2, with
+  signoff_wedge_5's instance power).
 - Both levels are over their planned size: 37,425 partition cells after
-  synthesis against 24,000 and 37,598 placed top cells against 15,000, with
+  synthesis against 24,000 and 37,603 placed top cells against 15,000, with
   the function kept whole. The partition is 78.192 x 216 um and the die
   425.088 x 454.68 um, against the plan's 70 x 185 and 393 x 393.
-- The top is routed to GDS but not clean (runs/top_route_3.rst,
-  runs/top_final_2.rst), each miss a `clu_top:` row in `signoff/pending`:
-  - Routing and LVS: 37 markers from the router after 30 rounds (44 in
-    sign-off's own check), all M6 shorts and V6 spacing where the top's wires pass over partitions 4 and 5 beside the
-    spine; global routing leaves 2,718 overflows in the spine.
-  - Slack: the clock groups were balanced on estimated wires (spread 64 ps
-    at SS); on the global route's parasitics they spread over 173 ps at SS
-    and 212 ps at FF, and hold misses by up to 173.6 ps at FF. Balancing on the
-    global route's parasitics is the next step; a trial is described in
-    runs/top_route_3.rst. Setup is -412.5 ps on one scan input net of 400 um
-    that the flow leaves unbuffered, since it skips repair after global
-    routing, which also leaves 281 slew violations (electrical).
-  - Clocks: slew at the registers up to 436 ps against 60 (the worst traced
-    to a clock buffer 80 um from its flops), port registers up to 85.8 ps
-    from their mean against 47.05.
-  - DRC: two rules fail, M6.W.2 (590 markers) and V7.M7.EN.1 (105), where
-    the top grid's M5 straps meet its M8 straps.
-  - IR: 6.30% on VDD_CL against 1.75%, concentrated at the one point where
-    sign-off puts each partition's current (runs/ir_top_vdd_cl.png); a check
-    that spreads that current over the partitions' supply pins is not
-    written.
+- The top is routed to GDS but not clean (runs/top_route_4.rst,
+  runs/top_final_3.rst), each miss a `clu_top:` row in `signoff/pending`:
+  - Routing and LVS: 27 markers from the router after 30 rounds (34 in
+    sign-off's own check, 2 traced shorts), all on four nets where the
+    top's M6 wires cross the pair of M6 supply pins 6.5 to 7.1 um inside
+    partitions 4 and 5, beside the spine. An M6 keep-out over the
+    partitions' spine side made the spine's overflow and the router's
+    convergence worse (top_route_4a), and a route ECO of the four nets
+    stopped twice on pins without an access point.
+  - Slack: setup is -413.7 ps at SS on the scan port paths into the
+    partitions, which the flow's functional constraints give ten cycles
+    (row scan_multicycle), so the flow never repairs them. Hold misses by up
+    to 127.0 ps at FF, because the clock groups, balanced on estimated
+    wires, drift apart on the routed wires (runs/top_route_3.rst and
+    runs/top_cts_5.rst describe the trials of a balance on the global
+    route's parasitics).
+  - Electrical: 298 pins over the slew limit at SS. The flow does not
+    repair after global routing, and a repair inside the incremental global
+    route rerouted each net as it went (runs/top_cts_5.rst).
+  - Clocks: slew at the registers up to 347.6 ps against 60, port registers
+    up to 74.7 ps from their mean against 47.05.
+  - IR: 6.30% on VDD_CL, 3.82% on VDD_AON and 5.15% on VSS against 1.75%.
+    The project's own check (`make -f flow/checks.mk ir-top`, each
+    partition's current at its grid contacts) reads 7.19%, 3.72% and 5.42%,
+    and puts the drop in the M9 straps next to the bump points, where each
+    site lands on one 1.6 um strap (runs/ir_top_1.rst). With the
+    specification's SRAM power in place of the kit's placeholder, VDD_CL
+    would read 1.63%, and VSS and VDD_AON still miss.
 - Six mutants survive with written arguments that no legal input shows
   them, not proofs (runs/mutants_2.rst).
