@@ -101,10 +101,10 @@ Nothing else is installed by CI.
 | `make wedge-final`, `make -f flow/flow.mk wedge-eco wedge-views` | the partition to GDS, its hold ECO, and its views for the top, one session a corner |
 | `make top-place` | the top through placement |
 | `make -f flow/flow.mk top-cts top-route` | the top's clock tree (own trunk, groups balanced at both corners) and routing (the project's global-route stage, then the flow's detailed route) |
-| `make -f flow/flow.mk top-from-place` | from the top's placed database on, each stage as the flow's own step: tree, global and detailed route, port-net names, finish and GDS (`top-cts-run`, `top-route-run`, `top-port-nets`, `top-final-run`); `top-route-picture` draws the result |
+| `make -f flow/flow.mk top-from-place` | from the top's placed database on, each stage as the flow's own step: tree, global and detailed route, port-net names, finish and GDS (`top-cts-run`, `top-global-route`, `top-route-run`, `top-port-nets`, `top-final-run`); `top-route-picture` draws the result |
 | `make -f flow/checks.mk top-bumps` | the top's bump sites from its floorplan, written as sign-off's power sources to `signoff/clu_top.bumps.toml` |
 | `signoff run signoff/clu_wedge.toml` | the partition's sign-off, on the ECO's database |
-| `make -f flow/checks.mk ir-partition clamps flat-timing ir-maps` | the project's own checks: partition IR at the specification's SRAM power, clamps, flat timing, IR maps |
+| `make -f flow/checks.mk ir-partition ir-top clamps flat-timing ir-maps` | the project's own checks: partition IR at the specification's SRAM power, top IR with each partition's current at its grid contacts, clamps, flat timing, IR maps (`check-cases` runs each on its faulty inputs) |
 | `make -f tb/sim.mk reset-x scan-wedge scan-top` | four-state reset simulation in Icarus, scan shift through every chain |
 
 ## Status
