@@ -61,3 +61,21 @@ run's databases and then left out:
   from -244.2 to -131.5 ps and setup from -306.4 to -314.2 ps. The setup
   repair after them stopped on EST-0104 ("inconsistent parasitics state"),
   as in top_route_3's trial.
+
+Scan ports timed in one cycle (placement trials)
+------------------------------------------------
+
+Sign-off's functional modes time the scan data ports in one cycle, while
+the flow's functional SDC gave them ten, so the flow never saw the
+scan-port paths that fail at sign-off (-413.7 ps, top_final_3). With the
+ten cycles kept for scan_en alone (commit after cbf260a), the placement
+from a fresh synthesis (top_place_7, 8 threads) reads WNS -74.7 ps and TNS
+-272 ps at SS, against +33.9 ps with the old SDC. The worst path runs from
+a partition's scan output into its clamp, whose net is kept from repair
+(66 fF, 852 ps of slew), and on to the scan_out port.
+
+A second trial (top_place_8) moved each of the 576 clamps next to its
+partition pin after global placement. WNS fell to -349.9 ps and TNS to
+-5,439 ps. The worst path now starts at the isolation register, whose
+enable net reaches every clamp, so that change was not kept. Neither trial
+went beyond placement, and the routed runs above used the old SDC.

@@ -129,18 +129,15 @@ set_max_delay -ignore_clock_latency $::clk_period -from [get_clocks clk] -to [ge
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Unless sign-off holds it, scan_en stays free in the functional modes, so
-# that the flow times and repairs the scan paths. The scan ports change and
-# are sampled only between shift and capture or during shift, with the
-# clocks at the 10 ns shift period, so their own paths get ten core cycles
-# and keep their hold check on the launch edge. Shift mode times them at
-# 10 ns.
+# that the flow times and repairs the scan paths. scan_en changes only
+# between shift and capture, with the clocks at the 10 ns shift period, so
+# its own paths get ten core cycles and keep their hold check on the launch
+# edge. The scan data ports are timed in one cycle, as sign-off times them:
+# with ten cycles here the flow left a 400 um scan input net unbuffered,
+# 413.7 ps short in sign-off (top_final_3).
 if {$::sdc_mode ne "shift" && !$::scan_held} {
-  set scan_inputs [get_ports {scan_en scan_in[*]}]
-  set scan_outputs [get_ports {scan_out[*]}]
-  set_multicycle_path -setup 10 -from $scan_inputs
-  set_multicycle_path -hold 9 -from $scan_inputs
-  set_multicycle_path -setup 10 -to $scan_outputs
-  set_multicycle_path -hold 9 -to $scan_outputs
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 
   # scan_en is timed on clk, so its paths into the pclk registers would
   # otherwise take the one-core-cycle crossing bound above, counted from
