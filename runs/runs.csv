@@ -44,3 +44,6 @@ top_route_4b,clu_top,cbf260a,detailed route and GDS,-178.3 (GR parasitics); -152
 top_final_3,clu_top,cbf260a,sign-off (two parts; drc alone),-413.7,-14080,-127.0,34 router markers,7422,42647,21 checks pass; drc no marker in 396 of 1978 windows (stale row removed); routing lvs slack clocks electrical ir open; ir 6.30/3.82/5.15%; flat timing setup -141.5 ps hold -127.0 ps
 ir_top_1,clu_top,50ccfe6,own IR check,,,,,,,make -f flow/checks.mk ir-top on top_route_3's database with top_final_2's power: VDD_CL 7.18% VDD_AON 2.92% VSS 5.41%; with the specification's SRAM power 1.63/2.92/2.42%
 ir_top_2,clu_top,cbf260a,own IR check,,,,,,,ir-top on top_route_4's database with top_final_3's power: VDD_CL 7.19% VDD_AON 3.72% VSS 5.42%; IR FAIL
+top_place_7,clu_top,11914c5,place,-74.7,-272,,,,,"functional SDC with the scan data ports in one cycle (ten cycles for scan_en only); worst path partition scan_out[1] through its clamp net (66 fF, 852 ps slew) to the port; not taken further"
+top_place_8,clu_top,11914c5,place,-349.9,-5440,,,,,trial: each clamp moved next to its partition pin after global placement; the isolation enable net to all clamps became the worst path; not kept
+scan_shift_3,clu_top,cbf260a,scan shift simulation,,,,,,,top final netlist of top_route_4 with the final partition; 37 chains; SCAN PASS; pwr_cl_iso low at 5467 of 5467 strobes

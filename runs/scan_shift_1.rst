@@ -83,8 +83,16 @@ Results
      - the same lengths
      - 5,466
      - PASS, about 76 min
+   * - top, final database of top_route_4 (variant 4b), with the final
+       partition of wedge_eco_2 (run scan_shift_3)
+     - the same lengths
+     - 5,466
+     - PASS, about 80 min
 
-On the top's final netlist ``pwr_cl_iso`` was low at all 5,467 strobes
+On top_route_4's final netlist ``pwr_cl_iso`` was low at all 5,467
+strobes and the isolation flop toggled 1,613 times while ``scan_en`` was
+high (scan_shift_3, the same command, ``SCAN_DIR=build/sim/scan_final3``).
+On top_route_3's final netlist ``pwr_cl_iso`` was low at all 5,467 strobes
 and the isolation flop toggled 1,622 times while ``scan_en`` was high
 (scan_shift_2, ``make -f tb/sim.mk scan-top
 TOP_DB=build/flow/clu_top/results/6_final.odb

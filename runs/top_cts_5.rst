@@ -68,7 +68,7 @@ Scan ports timed in one cycle (placement trials)
 Sign-off's functional modes time the scan data ports in one cycle, while
 the flow's functional SDC gave them ten, so the flow never saw the
 scan-port paths that fail at sign-off (-413.7 ps, top_final_3). With the
-ten cycles kept for scan_en alone (commit after cbf260a), the placement
+ten cycles kept for scan_en alone, the SDC committed from here on, the placement
 from a fresh synthesis (top_place_7, 8 threads) reads WNS -74.7 ps and TNS
 -272 ps at SS, against +33.9 ps with the old SDC. The worst path runs from
 a partition's scan output into its clamp, whose net is kept from repair

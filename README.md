@@ -58,7 +58,7 @@ both levels.
 | Top sign-off, all checks (drc in a run of its own) | pass | 21 pass; drc finds no marker in its 396 of 1,978 windows and failed only on its old pending row, now removed; routing (34 markers), lvs (2 shorts), slack, clocks, electrical, ir open | top_final_3, cbf260a |
 | Top setup at SS, hold at FF (sign-off) | at least 0 | -413.7 ps (a scan port that the flow's functional constraints give ten cycles), -127.0 ps | top_final_3, cbf260a |
 | Top static IR drop at the specification's bump sites | at most 1.75% | 6.30% VDD_CL, 3.82% VDD_AON, 5.15% VSS in sign-off; 7.19%, 3.72%, 5.42% in the own check with each partition's current at its grid contacts | top_final_3, cbf260a |
-| Scan shift through all 37 chains of the top's final netlist | every chain, `pwr_cl_iso` low | PASS, low at 5,467 of 5,467 strobes | scan_shift_2, 593ae3c |
+| Scan shift through all 37 chains of the top's final netlist | every chain, `pwr_cl_iso` low | PASS, low at 5,467 of 5,467 strobes | scan_shift_3, cbf260a |
 | Flat timing of the hierarchy, func at SS and FF | at least 0 | setup -141.5 ps (SS), hold -127.0 ps (FF) | top_final_3, cbf260a |
 
 IR maps of the partition's two rails at sign-off's power are in
@@ -119,11 +119,11 @@ final partition views at +39.6 ps (top_place_5). The four-state reset
 simulation passes in four scenarios and the scan shift simulation passes
 through every chain of the partition's final netlist and of the top's placed
 and final netlists, with `pwr_cl_iso` low at every strobe (runs/reset_x_1.rst,
-runs/scan_shift_1.rst, scan_shift_2). Sign-off's gatesim passes every bench
-run, the power cycles among them, on the top's final netlist (top_final_2). The clamp check passes
+runs/scan_shift_1.rst, scan_shift_3). Sign-off's gatesim passes every bench
+run, the power cycles among them, on the top's final netlist (top_final_3). The clamp check passes
 on the top's final database: 576 of 576 partition outputs clamped
-(top_final_1, and again on top_route_3's final database,
-`make -f flow/checks.mk clamps`). The bump sites are derived from the top's
+(top_final_3, `make -f flow/checks.mk clamps`). Sign-off's DRC finds no
+marker in the 396 of 1,978 windows that it ran on the top (top_final_3). The bump sites are derived from the top's
 floorplan (`make -f flow/checks.mk top-bumps`, which stops on a floorplan
 without its grid: `bump-cases`).
 
