@@ -451,6 +451,8 @@ top-port-nets:
 # one corner a session: setup and slew at SS, hold at FF. The result
 # becomes 5_route.odb, which top-final-run reads.
 ECO_ROUTE_ATTEMPTS ?= 4
+# Port registers more than this many ps early get delay buffers (ps)
+ECO_PORT_EARLY ?= 30
 
 # eco_report STAGE CORNER
 define eco_report
@@ -467,7 +469,7 @@ top-eco:
 	$(call eco_report,5_4_eco_in,slow)
 	$(call eco_report,5_4_eco_in,fast)
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(TOP)/objects/5_4_eco_in.spef ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
+	  ECO_SPEF=$(TOP)/objects/5_4_eco_in.spef ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY))
 	$(call eco_report,5_4_eco,slow)
 	$(call eco_report,5_4_eco,fast)
 	cp $(TOP)/results/5_4_eco.odb $(TOP)/results/5_route.odb

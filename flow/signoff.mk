@@ -26,6 +26,9 @@ SIGNOFF_TOP_CORES   ?= 11
 CHECK_THREADS       ?= 1
 FLAT_THREADS        ?= 2
 
+# Extra arguments of both sign-off runs, for example --record
+SIGNOFF_ARGS ?=
+
 WEDGE      := $(BUILD_DIR)/clu_wedge
 WEDGE_ECO  := $(BUILD_DIR)/clu_wedge_eco
 WEDGE_ECO3 := $(BUILD_DIR)/clu_wedge_eco3
@@ -53,7 +56,7 @@ SCAN_BENCH := tb/scan_shift_tb.sv tb/scan_chains.tcl tb/kit_models.py tb/models/
 # the whole level until it is listed.
 FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA SPINE_BAND_HEIGHT FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_ROW_MIN_WIDTH TAPCELL_TCL PRE_PDN_TCL PDN_TCL
-PLACE_SETTINGS := PLACE_DENSITY TOP_CHANNEL_REACH POST_GLOBAL_PLACE_TCL DETAIL_PLACEMENT_ARGS POST_DETAIL_PLACE_TCL \
+PLACE_SETTINGS := PLACE_DENSITY TOP_CHANNEL_REACH PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL DETAIL_PLACEMENT_ARGS POST_DETAIL_PLACE_TCL \
   SCAN_CHAINS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 CTS_SETTINGS := CTS_BUF_LIST PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_CLOCK_SDC TIMING_SDC
 GLOBAL_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR
@@ -233,13 +236,13 @@ signoff-wedge: wedge-synth wedge-eco-slew
 	$(call stage,$@,wedge-synth wedge-eco-slew,--inputs signoff/clu_wedge.toml \
 	  signoff/clu_wedge.limits.toml signoff/pending designs/clu_wedge.json $(TOP_RTL) $(BENCH) $(WEDGE_SDC) \
 	  --clean $(SIGNOFF_DIR)/clu_wedge --outputs $(SIGNOFF_DIR)/clu_wedge/report.json,\
-	  signoff run signoff/clu_wedge.toml -j $(SIGNOFF_WEDGE_CORES) --out $(SIGNOFF_DIR)/clu_wedge)
+	  signoff run signoff/clu_wedge.toml -j $(SIGNOFF_WEDGE_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/clu_wedge)
 
 signoff-top: top-synth top-final signoff-wedge
 	$(call stage,$@,top-synth top-final signoff-wedge,--inputs signoff/clu_top.toml \
 	  signoff/clu_top.limits.toml signoff/clu_top.bumps.toml signoff/pending designs/clu_top.json $(TOP_RTL) \
 	  $(BENCH) $(TOP_SDC) --clean $(SIGNOFF_DIR)/clu_top --outputs $(SIGNOFF_DIR)/clu_top/report.json,\
-	  signoff run signoff/clu_top.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_DIR)/clu_top)
+	  signoff run signoff/clu_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/clu_top)
 
 # Simulations
 reset-x: record

@@ -49,6 +49,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Port registers still early on the extracted wires get their own delay
+# buffers, which hold repair below then sees
+source [file join [file dirname [info script]] top_port_trim.tcl]
+trim_port_registers eco $::env(ECO_PORT_EARLY)
+
 # Repairs with the flow's margins. Nets that a repair changes are estimated
 # from placement, every other net keeps its extracted parasitics. With the
 # global route as their source, each changed net was routed again as the

@@ -38,6 +38,12 @@ set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
 report_route_timing "first route"
 
+# The tree's own cells stay where they stand. Port registers are trimmed
+# after routing (top_eco.tcl): trimmed here, between the first route's
+# estimate and the repairs, the repairs stopped on stale parasitics
+# (EST-0104, top_route_6a and 6b).
+set tree_cells [clock_cells]
+
 # Repair on the first route's parasitics. Nets that the repairs change or
 # add are estimated from placement, every other net keeps its route, so no
 # net is routed again during the repairs: routed incrementally, each
@@ -50,7 +56,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper -setup -max_buffer_percent 20 -skip_pin_swap
 repair_timing_helper -hold -max_buffer_percent 50 -skip_pin_swap
-legalize_around [clock_cells] -max_displacement {1000 200}
+legalize_around $tree_cells -max_displacement {1000 200}
 global_connect
 check_placement
 

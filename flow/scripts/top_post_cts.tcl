@@ -5,6 +5,31 @@
 # set at this stage, so the flow passes the path as TOP_CLOCK_SDC.
 source /opt/signoff/sdc.tcl
 global_connect
+
+# The tree builder clones the driver of a clock root net whose sinks lie in
+# separate clusters (clone_N_NAME), and in top_cts_7 it left the input of
+# the port leaf's clone unconnected, so that its registers had no clock.
+# Each such input takes the net of its original's pin.
+set tree_block [ord::get_db_block]
+set rejoined 0
+foreach inst [$tree_block getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$tree_block findInst $original_name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$original eq "NULL" || [[$original findITerm $pin] getNet] eq "NULL"} {
+      utl::error FLW 160 "[$inst getName]/$pin is unconnected and has no original to follow"
+    }
+    $iterm connect [[$original findITerm $pin] getNet]
+    utl::info FLW 161 "[$inst getName]/$pin joined to [[[$original findITerm $pin] getNet] getName], as $original_name/$pin"
+    incr rejoined
+  }
+}
 set_wire_rc -clock -layers {M2 M3 M4 M5}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -223,6 +248,9 @@ foreach net [$block getNets] {
   }
   set input [[$driver findITerm A] getNet]
   set master [$driver getMaster]
+  if {$input eq "NULL"} {
+    utl::error FLW 78 "clock net [$net getName] is driven by [$driver getName] ([$master getName]), whose input is unconnected"
+  }
   if {[llength $groups] > 1} {
     $driver swapMaster $square_master
     set master $square_master

@@ -203,25 +203,41 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     }
 
     # The RTL ties scan_out low; the port now takes the chain's last stage
+    # through a buffer of its own at the pin, since that stage also drives
+    # logic (without it, top_final_4 found scan_out[32] and [36] driven
+    # from logic with no port buffer). Stitched again after the clock
+    # tree, the buffer stays and takes the new last stage.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$out_port getNet]
-    $out_port disconnect
-    $out_port connect $previous
-    # Stitched again, the port was on a flop's output, which stays
-    set loads [$tied getITerms]
-    set driven 0
-    foreach iterm $loads {
-      if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        set driven 1
-      }
-    }
-    if {!$driven && [llength [$tied getBTerms]] == 0 && [llength $loads] <= 1} {
-      foreach iterm $loads {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$iterm getInst]
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    if {$buffer ne "NULL"} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $previous
+    } else {
+      set tied [$out_port getNet]
+      $out_port disconnect
+      set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+      $out_port connect $port_net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+        "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+      set margin [ord::microns_to_dbu 2.0]
+      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $margin)}]
+      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $margin)}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      # The tie cell that held the port low goes with its net
+      set loads [$tied getITerms]
+      if {[llength [$tied getBTerms]] == 0 && [llength $loads] <= 1} {
+        foreach iterm $loads {
+          if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
         }
+        odb::dbNet_destroy $tied
       }
-      odb::dbNet_destroy $tied
     }
     incr stitched [llength $order]
     utl::info FLW 21 "chain $chain: [llength $order] flops from $clock"
