@@ -2,9 +2,78 @@
 # registers on estimated wires, and top_final_4 still found four of them up
 # to 57 ps early against the mean of every register at SS, so each port
 # register more than EARLY ps early at either corner gets delay buffers at
-# its own clock pin, enough to bring it to about 10 ps early. Late ones are
-# reported only.
+# its own clock pin, enough to bring it to about 10 ps early. A port leaf
+# whose registers are late on average first loses delay stages of its own
+# chain from the tree stage: after the global route's repair, the east
+# strip's port registers stood up to 66 ps late at SS (top_route_6).
 source [file join [file dirname [info script]] top_clock_measure.tcl]
+
+# Port leaf buffer (clock_ports_*) above a register's clock pin, or NULL
+proc port_leaf_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return NULL
+    }
+    if {[string match clock_ports_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# Up to count of the tree stage's delay stages right above a port leaf
+# buffer, each driving nothing else, are taken out
+proc advance_port_leaf {leaf count} {
+  set block [ord::get_db_block]
+  set removed 0
+  set pattern "^clock_gate_delay_\\d+_[$leaf getId]_\\d+\$"
+  while {$removed < $count} {
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set stage ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set stage [$candidate getInst]
+      }
+    }
+    if {$stage eq "" || ![regexp $pattern [$stage getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set upstream [[$stage findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# Mean arrival of every register at each corner
+proc port_trim_means {arrivals} {
+  set sums {}
+  dict for {pin corners} $arrivals {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  return [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
 
 proc trim_port_registers {label early_ps} {
   set block [ord::get_db_block]
@@ -13,13 +82,48 @@ proc trim_port_registers {label early_ps} {
   set port_cells [port_path_cells]
   set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
 
-  set sums {}
+  # Late port leaves first, by the mean offset of their registers
+  set means [port_trim_means $arrivals]
+  set offsets {}
+  set leaves {}
   dict for {pin corners} $arrivals {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $port_cells [[$iterm getInst] getName]]} {
+      continue
+    }
+    set leaf [port_leaf_of $iterm]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    dict set leaves [$leaf getName] $leaf
     dict for {corner time} $corners {
-      dict lappend sums $corner $time
+      dict lappend offsets "[$leaf getName] $corner" [expr {$time - [dict get $means $corner]}]
     }
   }
-  set means [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set advanced 0
+  dict for {name leaf} $leaves {
+    set stages 0.0
+    set report {}
+    foreach corner {slow fast} {
+      set values [dict get $offsets "$name $corner"]
+      set late [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      lappend report [expr {$late * 1e12}]
+      set stages [expr {$stages + ($late - 5e-12) / [dict get $stage_delay $corner] / 2}]
+    }
+    set count [expr {int(round($stages))}]
+    if {$count < 1} {
+      continue
+    }
+    set removed [advance_port_leaf $leaf $count]
+    utl::info FLW 124 [format "port leaf %s %.1f ps late on average at SS, %.1f at FF: %d of %d delay stages taken out" \
+      $name {*}$report $removed $count]
+    incr advanced $removed
+  }
+  if {$advanced > 0} {
+    set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  }
+
+  set means [port_trim_means $arrivals]
 
   set limit [expr {$early_ps * 1e-12}]
   set trimmed 0
