@@ -45,8 +45,7 @@ First review
        first-touch bits for the records, clock-gate enables forced on in reset.
      - bench ``resets_alone``, ``resets_both``, ``power_cycle``; four-state
        reset simulation (``runs/reset_x_1.rst``); power-cycle simulation on
-       the final netlists, power_cycle_gl_1, where four cuts pass and a cut
-       without an alert in the wait for ready still fails
+       the final netlists, power_cycle_gl_1, where four cuts pass
    * - R3
      - A cut while event N is half sent, for example after two words of a
        cluster, leaves the in-order merge waiting for a wedge that was reset,
@@ -243,14 +242,24 @@ Their fixes are part of the interface specification.
        power-cycle simulations on the final netlist of the next routed run
    * - S8
      - The power-cycle simulation on the final netlists cut VDD_CL without an
-       alert in the wait-for-ready state. ``pwr_cl_iso`` is high through the
-       whole restore, so the specification allows that cut, but the ready
-       clamps are already open, and unknown ``cell_ready`` values reached
+       alert in the wait-for-ready state. ``pwr_cl_iso`` was high through the
+       whole restore, so the specification allowed that cut, but the ready
+       clamps were already open, and unknown ``cell_ready`` values reached
        the always-on registers (power_cycle_gl_1).
      - high
-     - Open. The proposed fix drops ``pwr_cl_iso`` once any clamp opens, so
-       that the regulator must raise ``pwr_cl_alert`` before every cut. It
-       changes the regulator interface, the bench and the integration notes
-       together and needs its own review. Until then the integration notes
-       require an alert before every cut.
-     - power_cycle_gl_1 (cut ``ready`` fails, the other four pass)
+     - ``pwr_cl_iso`` comes from its own always-on register (``all_clamped``)
+       and is high only while every clamp is closed. It falls when the ready
+       clamps open and rises again with them closed, within 8 cycles of an
+       alert or at a core reset. The regulator cuts VDD_CL only while
+       ``pwr_cl_iso`` is high. A review of this change found one case left
+       open: a cut that begins in the last two cycles of the partition reset
+       state reaches the controller through its synchronizer only after the
+       ready clamps have opened, and an RTL simulation of the controller
+       with one wrapper then showed ``cell_ready`` unknown for one to two
+       cycles. The fix is to lower ``pwr_cl_iso`` several cycles before the
+       ready clamps open.
+     - bench ``power_cycle`` (a latch-up with a cut halfway through the
+       sweep, a short alert in the wait for ready) and the restore-time check
+       of every bench run, which fails on the earlier RTL; power-cycle
+       simulation cuts ``ready`` and ``unwarned``, not yet run on final
+       netlists of this RTL

@@ -754,10 +754,10 @@ The board regulator and the block share three pins.
      - asynchronous, two-flop synchronizer on ``clk``
      - VDD_CL is up and stable
    * - ``pwr_cl_iso``
-     - block, from the isolation flop
+     - block, from a flop in the power controller
      - ``clk``, 380 ps output budget
-     - the partition outputs are clamped (low in the run state and
-       whenever ``scan_mode`` is high)
+     - every partition output is clamped (low in the wait for ready and the
+       run state, and whenever ``scan_mode`` is high)
 
 The power controller steps through five states, which ``STATUS[5:3]`` shows.
 The cycle counts are ``clk`` cycles with the parameters as delivered
@@ -789,7 +789,7 @@ The cycle counts are ``clk`` cycles with the parameters as delivered
      - 16 cycles have passed, when the ready clamps open and the reset is
        released
    * - 3 wait for ready
-     - high
+     - low
      - ready clamps open
      - running, each sweeping its histogram (128 cycles)
      - every wedge shows ``cell_ready``
@@ -813,17 +813,17 @@ sends the controller back to the off state. A latch-up cut runs as follows.
      - within 8 cycles closes every clamp, stops the partition clocks,
        holds the partitions in reset and raises ``pwr_cl_iso``
    * - 2
-     - with ``pwr_cl_alert`` high for at least 8 cycles and ``pwr_cl_iso``
-       high, cuts VDD_CL and lowers ``pwr_cl_good``
+     - once ``pwr_cl_iso`` is high, cuts VDD_CL and lowers ``pwr_cl_good``
      - keeps running on VDD_AON: APB works, events are refused, and events
        still owed by a wedge end with flagged wedge trailers
    * - 3
      - restores VDD_CL, raises ``pwr_cl_good`` when it is stable and
        lowers ``pwr_cl_alert``
-     - runs states 1 to 3
+     - runs states 1 and 2
    * - 4
      -
-     - opens the clamps, lowers ``pwr_cl_iso`` and admits events again
+     - opens the ready clamps, lowers ``pwr_cl_iso`` and waits for ready,
+       then opens the other clamps and admits events again
 
 In the power-cycle simulation on the final netlists of top_route_4b and
 wedge_eco_2 (run power_cycle_gl_1), the clamps opened 215 cycles after
@@ -831,22 +831,22 @@ wedge_eco_2 (run power_cycle_gl_1), the clamps opened 215 cycles after
 and 216 cycles after the core reset at power-on. The ``STATUS`` register
 shows the state, and ``CUTS`` counts the cuts.
 
-The regulator must raise ``pwr_cl_alert`` and hold it for at least 8
-``clk`` cycles (7.5 ns) before every cut of VDD_CL, in every state and also
-during a restore, when ``pwr_cl_iso`` is already high. In the wait for ready
-the ready clamps are open, so a cut there without an alert sends the
-partitions' unknown ``cell_ready`` into the always-on registers behind
-those clamps before the lost ``pwr_cl_good`` reaches the controller. In run
-power_cycle_gl_1 such a cut made up to 39 always-on flops and latches
-unknown, starting with the eight ``cell_ready`` registers, ``pwr_cl_iso``
-unknown at the pin for one cycle and the low bits of ``CUTS`` unknown until
-the next core reset. A cut 8 cycles after an alert in the same state passed,
-and so did cuts after an alert during fill and readout, and a cut without an
-alert in the partition reset state, where the ready clamps are still closed.
-This is an open item. The fix is a change of the contract, with
-``pwr_cl_iso`` low once any clamp is open, so that the regulator cuts only
-after an alert, and it must go into the interface specification, the
-testbench and a review together.
+The regulator may cut VDD_CL only while ``pwr_cl_iso`` is high. It is high
+from the off state to the partition reset state, so a cut during the first
+part of a restore needs no new alert. It falls when the ready clamps open,
+since from then on the partitions' ``cell_ready`` reaches always-on
+registers. A latch-up in the wait for ready is therefore handled like one in
+the run state: the regulator raises ``pwr_cl_alert`` and waits for
+``pwr_cl_iso`` to rise, which takes at most 8 ``clk`` cycles (7.5 ns), and
+only then cuts. A regulator that cannot watch the pin may instead hold the
+alert for 8 cycles before every cut. In run power_cycle_gl_1, with the
+earlier contract under which ``pwr_cl_iso`` stayed high through the whole
+restore, a cut without an alert in the wait for ready made up to 39
+always-on flops and latches unknown, starting with the eight ``cell_ready``
+registers. The power-cycle simulation now includes that cut, which the
+regulator model must refuse because ``pwr_cl_iso`` is low, and a latch-up
+late in the sweep, cut as soon as ``pwr_cl_iso`` rises. It has not yet run
+on final netlists built from this contract.
 
 Scan
 ----
@@ -1010,8 +1010,9 @@ The design is not signed off. The partition passes its sign-off in full
        and no top run is recorded yet
      - top_final_4
    * - Regulator contract
-     - VDD_CL lost without an alert in the wait for ready makes always-on
-       flops unknown (see Reset and power cycle)
+     - the contract is changed (``pwr_cl_iso`` low from the wait for ready
+       on), but the power-cycle simulation has not yet run on final netlists
+       of that RTL
      - power_cycle_gl_1
    * - Surviving mutant 93
      - proved equivalent in its seed-list half only

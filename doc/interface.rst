@@ -117,7 +117,7 @@ Top-level ports
      - out
      - 1
      - clk
-     - partition outputs are isolated, VDD_CL may be cut
+     - every partition output is clamped, VDD_CL may be cut
    * - ``scan_en``
      - in
      - 1
@@ -463,17 +463,27 @@ open applies from the next admitted event.
 Clusters and power
 ------------------
 
-When ``pwr_cl_alert`` rises, the power controller sets the isolation flop
-within 8 cycles, which raises ``pwr_cl_iso``. In the same cycle it clears the
-clamp enable registers of every wedge, which closes the clamps, and it stops
-the partition clocks and holds the partition reset. The regulator may then cut
-VDD_CL, and it holds ``pwr_cl_good`` low until VDD_CL is back. The controller
-waits for ``pwr_cl_good`` high and ``pwr_cl_alert`` low, waits
-``SETTLE_CYCLES``, runs the partition clocks under reset for
-``RESET_CYCLES``, opens the clamps of the wedges' ready outputs, releases the
-partition reset, waits until every wedge reports ready (after its 128-cycle
-histogram sweep) and then opens the other clamps and enters the run state.
-A core reset goes through the same sequence from the off state.
+When ``pwr_cl_alert`` rises, the power controller clears the clamp enable
+registers of every wedge within 8 cycles, which closes the clamps, and in
+the same cycle it sets the isolation flop, raises ``pwr_cl_iso``, stops the
+partition clocks and holds the partition reset. The regulator cuts VDD_CL
+only while ``pwr_cl_iso`` is high, and it holds ``pwr_cl_good`` low until
+VDD_CL is back. The controller waits for ``pwr_cl_good`` high and
+``pwr_cl_alert`` low, waits ``SETTLE_CYCLES``, runs the partition clocks
+under reset for ``RESET_CYCLES``, opens the clamps of the wedges' ready
+outputs, lowers ``pwr_cl_iso`` in the same cycle and releases the partition
+reset. It then waits until every wedge reports ready after its 128-cycle
+histogram sweep, opens the other clamps and enters the run state, 132
+cycles after ``pwr_cl_iso`` fell. A core reset goes through the same
+sequence from the off state.
+
+Outside the test modes ``pwr_cl_iso`` is high exactly while every clamp is
+closed, so it is low in the wait for ready as well as in the run state. A
+latch-up while the wedges sweep is handled like one in the run state: the
+regulator raises ``pwr_cl_alert``, the controller closes the ready clamps
+and raises ``pwr_cl_iso`` within 8 cycles, and only then may VDD_CL be cut.
+A cut while ``pwr_cl_iso`` is low would send the partitions' unknown ready
+outputs into always-on registers.
 
 At the cycle in which the clamps close, every event that was admitted and
 for which a wedge has not yet delivered its wedge trailer into the top is

@@ -28,7 +28,8 @@ Routing and copies
 ~~~~~~~~~~~~~~~~~~
 
 The input registers in the west strip pass both lanes to the router, which
-sits in the spine. A cell goes to wedge ``phi[11:9]`` and gets the local phi
+sits beside them. Its registered outputs reach the wedge FIFOs in the spine
+in a cycle of their own. A cell goes to wedge ``phi[11:9]`` and gets the local phi
 ``phi[8:0]``. A cell within ``BOUNDARY_WIDTH`` (64) units of an inner wedge
 edge is also sent to that neighbor, with its local phi moved by 512 so that
 it lands just outside the neighbor's own range. Local phi is therefore a
@@ -434,7 +435,7 @@ so the merge chain meets the wedges in order as it runs east.
      - Holds
    * - West strip
      - 15 wide
-     - input registers
+     - input registers, the router's admission and FIFO-occupancy state
    * - Partition columns
      - 4 x 70, at an 82 um pitch
      - the eight partitions
@@ -443,7 +444,7 @@ so the merge chain meets the wedges in order as it runs east.
      - routing and repeaters
    * - Spine
      - 12 tall
-     - router, wedge FIFOs, admission, settings and credits, wedge output buffers, merge chain
+     - wedge FIFOs, settings, wedge output buffers, merge chain
    * - East strip
      - 62 wide
      - PLL keep-out, APB block, power controller, last merge stage, output registers
@@ -569,8 +570,9 @@ registers of that wedge in ``clu_wedge_iso``, placed at the partition's pin
 edge beside its clamps. The ready enable covers the wedge's ``cell_ready``
 output and the clamp enable covers all the others. The power controller gives
 the next value of both, and every wedge's pair loads it in the same cycle as
-the controller's isolation flop, which drives ``pwr_cl_iso``. Each enable is
-ORed with ``scan_en`` at its wedge (see Scan and test modes).
+the controller's isolation flop and ``all_clamped``, the register behind
+``pwr_cl_iso``. Each enable is ORed with ``scan_en`` at its wedge (see Scan
+and test modes).
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +596,12 @@ ORed with ``scan_en`` at its wedge (see Scan and test modes).
      - ``u_power_ctrl``
      - 1
      - 0 to 3
-     - ``pwr_cl_iso``, ``STATUS[2]``
+     - ``STATUS[2]``
+   * - ``all_clamped``
+     - ``u_power_ctrl``
+     - 1
+     - 0 to 2
+     - ``pwr_cl_iso``, ANDed with ``scan_mode`` low
 
 The enables are per partition because one enable net to all 576 clamps cannot
 be placed well. The net from a partition output to its clamp is kept from
@@ -642,17 +649,22 @@ The power controller steps through the states that ``STATUS[5:3]`` shows.
      - ``pwr_cl_alert`` rises
 
 An alert in any of the states 1 to 3 sends the controller back to the off
-state. The isolation flop is set in every state but the run state, so
-``pwr_cl_iso`` is high and the regulator may cut VDD_CL at any point of the
-restore.
+state. ``pwr_cl_iso`` is high only while every clamp is closed, in states 0
+to 2, and it falls in the cycle in which the ready clamps open. The
+regulator cuts VDD_CL only while ``pwr_cl_iso`` is high. In the wait for
+ready the ready clamps pass each wedge's ``cell_ready`` into always-on
+registers, so a cut there must wait until an alert has closed them again.
 
-In the run state, a rising ``pwr_cl_alert`` passes a synchronizer, and within
-8 cycles the controller clears both enable registers of every wedge, raises
-``pwr_cl_iso``, stops the partition clocks and asserts the partition reset.
-The regulator may then cut VDD_CL, and it holds ``pwr_cl_good`` low until
-VDD_CL is back. A core reset enters the same sequence at the off state, so
-the partitions always go through their reset and histogram sweep before an
-event is admitted.
+In the run state or the wait for ready, a rising ``pwr_cl_alert`` passes a
+synchronizer, and within 8 cycles the controller clears both enable
+registers of every wedge, raises ``pwr_cl_iso``, stops the partition clocks
+and asserts the partition reset. For example, an alert that reaches the pin
+halfway through the sweep is seen by the state register three cycles later,
+and ``pwr_cl_iso`` rises in that same cycle. The regulator may then cut
+VDD_CL, and it holds ``pwr_cl_good`` low until VDD_CL is back. A core reset
+clears the same registers, raises ``pwr_cl_iso`` and enters the same
+sequence at the off state, so the partitions always go through their reset
+and histogram sweep before an event is admitted.
 
 The ready clamps need their own enable because the controller must see
 ``cell_ready`` before it may open the other clamps. With one enable the ready

@@ -4,7 +4,9 @@
 // clocks running, wait for every wedge's ready, and run. The ready clamps
 // open when the partition reset is released, the others when run begins.
 // The clamp enable registers stand at each partition in clu_wedge_iso and
-// load the next values given here, in the same cycle as isolate.
+// load the next values given here, in the same cycle as isolate and
+// all_clamped. pwr_cl_iso is high only while every clamp is closed, so it
+// falls when the ready clamps open.
 module clu_power_ctrl
   import clu_pkg::*;
 (
@@ -39,6 +41,7 @@ module clu_power_ctrl
   logic [6:0]   count_next;
   logic [1:0]   pins_synced;
   logic         trouble;
+  logic         all_clamped;
 
   clu_sync #(.WIDTH(2)) u_sync (
     .clk      (clk),
@@ -124,9 +127,20 @@ module clu_power_ctrl
     end
   end
 
+  // Own register for pwr_cl_iso, so the port sees a flop and no decode of
+  // the state. It loads the inverse of the ready clamp enables, since those
+  // open first and close with the others.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_clamped <= 1'b1;
+    end else begin
+      all_clamped <= (state_next != POWER_READY) && (state_next != POWER_RUN);
+    end
+  end
+
   assign state = state_q;
 
-  assign pwr_cl_iso = isolate && !scan_mode;
+  assign pwr_cl_iso = all_clamped && !scan_mode;
 
   // next values of the clamp enable registers
   assign clamp_enable_next       = (state_next == POWER_RUN);

@@ -20,7 +20,9 @@ module clu_top_tb;
   localparam int MARGIN         = 6;
   localparam int ISO_DELAY_MAX  = 8;
   localparam int SWEEP_CYCLES   = 128;
-  localparam int RECOVERY_MIN   = SETTLE_CYCLES + RESET_CYCLES + SWEEP_CYCLES;
+  localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES;
+  localparam int RUN_DELAY      = SWEEP_CYCLES + 4;
+  localparam int RECOVERY_MIN   = READY_MIN + RUN_DELAY;
   localparam int RECOVERY_SLACK = 80;
   localparam int PRESSURE_STREAK = 16;
   localparam int PRESSURE_SLOTS  = 3000;
@@ -57,6 +59,11 @@ module clu_top_tb;
   localparam logic [11:0] ADDR_REFUSED        = 12'h024;
   localparam logic [11:0] ADDR_CUTS           = 12'h028;
   localparam logic [11:0] ADDR_DROPPED        = 12'h040;
+
+  // restores of a power cut
+  localparam int RESTORE_PLAIN     = 0;
+  localparam int RESTORE_RESTARTS  = 1;
+  localparam int RESTORE_READY_CUT = 2;
 
   // ready patterns
   localparam int READY_HIGH = 0;
@@ -380,7 +387,11 @@ module clu_top_tb;
   // --------------------------------------------------------------------------
 
   function automatic void close_run_interval(int at, int doubt_before, int doubt_after);
-    if (run_open) begin
+    if (run_open && at < run_start[run_count - 1] - MARGIN) begin
+      // ended in the wait for ready, so the run state never began
+      run_count--;
+      run_open = 0;
+    end else if (run_open) begin
       run_end[run_count - 1] = at;
       run_end_before[run_count - 1] = doubt_before;
       run_end_after[run_count - 1] = doubt_after;
@@ -937,6 +948,8 @@ module clu_top_tb;
       reset_low_slots++;
       if (reset_low_slots >= 4 && clu_valid)
         report_error($sformatf("clu_valid high in cycle %0d of a core reset", reset_low_slots));
+      if (reset_low_slots >= 4 && !pwr_cl_iso)
+        report_error($sformatf("pwr_cl_iso low in cycle %0d of a core reset", reset_low_slots));
     end else begin
       if (in_reset) begin
         in_reset = 0;
@@ -978,13 +991,24 @@ module clu_top_tb;
     bit iso;
     iso = pwr_cl_iso;
 
+    // An alert with pwr_cl_iso low comes either in the run state or while
+    // the wedges sweep, and in both the clamps must close within the limit.
     if (pwr_cl_alert && !alert_previous) begin
       alert_slot = slot;
-      if (run_open && !iso) begin
-        close_run_interval(slot, MARGIN, ISO_DELAY_MAX + MARGIN);
-        cuts_in_run++;
-        cut_alerts.push_back(slot);
+      if (!iso)
         alert_waiting_iso = 1;
+      if (run_open && !iso) begin
+        if (slot >= run_start[run_count - 1] + MARGIN) begin
+          close_run_interval(slot, MARGIN, ISO_DELAY_MAX + MARGIN);
+          cuts_in_run++;
+          cut_alerts.push_back(slot);
+        end else if (slot < run_start[run_count - 1] - MARGIN) begin
+          close_run_interval(slot, 0, 0);
+        end else begin
+          report_error("the bench raised pwr_cl_alert too close to the start of the run state");
+          close_run_interval(slot, MARGIN, ISO_DELAY_MAX + MARGIN);
+          cut_alerts.push_back(slot);
+        end
       end
       expecting_recovery = 1;
       recovery_after_cut = 1;
@@ -1013,6 +1037,8 @@ module clu_top_tb;
       close_run_interval(slot, 0, MARGIN);
     end
 
+    // pwr_cl_iso falls when the ready clamps open, and the run state begins
+    // once the wedges have swept their histograms
     if (!iso && iso_previous && !in_reset) begin
       int reference;
       iso_fall_slot = slot;
@@ -1027,14 +1053,14 @@ module clu_top_tb;
         end
         if (!pwr_cl_good || pwr_cl_alert)
           report_error("pwr_cl_iso fell while pwr_cl_good was low or pwr_cl_alert high");
-        if (slot - reference < RECOVERY_MIN)
-          report_error($sformatf("clamps opened %0d cycles after the restore could start, below %0d", slot - reference, RECOVERY_MIN));
-        if (slot - reference > RECOVERY_MIN + RECOVERY_SLACK)
-          report_error($sformatf("clamps opened %0d cycles after the restore could start, above %0d", slot - reference, RECOVERY_MIN + RECOVERY_SLACK));
+        if (slot - reference < READY_MIN)
+          report_error($sformatf("pwr_cl_iso fell %0d cycles after the restore could start, below %0d", slot - reference, READY_MIN));
+        if (slot - reference > READY_MIN + RECOVERY_SLACK)
+          report_error($sformatf("pwr_cl_iso fell %0d cycles after the restore could start, above %0d", slot - reference, READY_MIN + RECOVERY_SLACK));
       end
       expecting_recovery = 0;
       if (run_count < MAX_INTERVALS) begin
-        run_start[run_count] = slot;
+        run_start[run_count] = slot + RUN_DELAY;
         run_end[run_count] = INFINITE;
         run_end_before[run_count] = 0;
         run_end_after[run_count] = 0;
@@ -1250,6 +1276,14 @@ module clu_top_tb;
       add_change(start, slot, set);
   endtask
 
+  // Waits for the sweep after pwr_cl_iso falls. The monitor sees the fall at
+  // the next falling clock edge, so one step comes first.
+  task automatic wait_run_start();
+    step();
+    while (run_open && slot < run_start[run_count - 1] + MARGIN)
+      step();
+  endtask
+
   // Waits for the clamps to open, then for STATUS to show the run state
   task automatic wait_run_state();
     logic [31:0] status;
@@ -1261,6 +1295,7 @@ module clu_top_tb;
       report_error("pwr_cl_iso never fell: the run state was not reached");
       return;
     end
+    wait_run_start();
     for (int poll = 0; poll < 20; poll++) begin
       apb_read(ADDR_STATUS, status);
       if (status[1])
@@ -1499,48 +1534,72 @@ module clu_top_tb;
       report_error($sformatf("%s: STATUS never showed the restore starting again", what));
   endfunction
 
-  // The regulator's side of a cut: isolation, VDD_CL off, back on. With
-  // restarts set, the restore is sent back to the off state three times: by a
-  // short alert in the settle state, another in the partition reset state, and
-  // a short loss of power-good while waiting for ready. Each pulse ends before
-  // the controller would leave that state, so the clamps open a full restore
-  // time after the last pulse only if every pulse restarted the sequence.
-  task automatic power_cut(string what, bit restarts = 0);
+  // The regulator's side of a latch-up: alert, and VDD_CL off only once
+  // pwr_cl_iso is high, then back on. pwr_cl_good low stands for VDD_CL off.
+  task automatic regulator_alert();
     int limit;
-    step();
     pwr_cl_alert = 1'b1;
     limit = slot + 40;
     while (!pwr_cl_iso && slot < limit)
       step();
-    poll_status = 1;
-    fork
-      status_poller();
-    join_none
+  endtask
+
+  task automatic regulator_cut();
     step(10);
-    pwr_cl_good = 1'b0;
+    if (pwr_cl_iso)
+      pwr_cl_good = 1'b0;
+    else
+      report_error("the regulator kept VDD_CL on, since pwr_cl_iso stayed low after its alert");
     step(40);
     pwr_cl_alert = 1'b0;
     step(random_range(20, 60));
     pwr_cl_good = 1'b1;
-    if (restarts) begin
+  endtask
+
+  // A cut in the run state and its restore. RESTORE_RESTARTS sends the
+  // restore back to the off state three times: by a short alert in the
+  // settle state, a short loss of power-good in the partition reset state
+  // and a short alert while waiting for ready. Each pulse ends before the
+  // controller would leave that state, so the clamps open a full restore time
+  // after the last pulse only if every pulse restarted the sequence.
+  // RESTORE_READY_CUT brings a second latch-up, with its own cut, halfway
+  // through the wedges' sweep.
+  task automatic power_cut(string what, int restore = RESTORE_PLAIN);
+    int limit;
+    step();
+    regulator_alert();
+    poll_status = 1;
+    fork
+      status_poller();
+    join_none
+    regulator_cut();
+    if (restore == RESTORE_RESTARTS) begin
       // The synchronizer takes two cycles and the state register one more.
       step(20);
       pulse_alert();
       step(3 + SETTLE_CYCLES + RESET_CYCLES / 2 - 4);
-      pulse_alert();
-      step(3 + SETTLE_CYCLES + RESET_CYCLES + SWEEP_CYCLES / 2 - 4);
       pwr_cl_good = 1'b0;
       step(4);
       pwr_cl_good = 1'b1;
+      step(3 + SETTLE_CYCLES + RESET_CYCLES + SWEEP_CYCLES / 2 - 4);
+      pulse_alert();
+    end else if (restore == RESTORE_READY_CUT) begin
+      limit = slot + READY_MIN + RECOVERY_SLACK + 200;
+      while (pwr_cl_iso && slot < limit)
+        step();
+      step(SWEEP_CYCLES / 2);
+      regulator_alert();
+      regulator_cut();
     end
     limit = slot + RECOVERY_MIN + RECOVERY_SLACK + 200;
     while (pwr_cl_iso && slot < limit)
       step();
+    wait_run_start();
     step(60);
     poll_status = 0;
     while (apb_in_use)
       step();
-    check_status_trace(what, restarts);
+    check_status_trace(what, restore != RESTORE_PLAIN);
   endtask
 
   task automatic pulse_alert();
@@ -1718,7 +1777,12 @@ module clu_top_tb;
     // during fill again, with the restore restarted from each of its states
     target = playing() + 1;
     wait_inside_window(target, 30);
-    power_cut("cut with a restarted restore", 1);
+    power_cut("cut with a restarted restore", RESTORE_RESTARTS);
+
+    // a second latch-up while the wedges sweep
+    target = playing() + 1;
+    wait_inside_window(target, 60);
+    power_cut("cut in the wait for ready", RESTORE_READY_CUT);
     wait_lines_done();
     finish_run(0);
   endtask

@@ -29,9 +29,12 @@ module clu_power_cycle_gl_tb;
   localparam logic [11:0] ADDR_COMMAND       = 12'h008;
   localparam logic [11:0] ADDR_SETTINGS      = 12'h010;
 
-  // The clamps open a restore time after the pins allow it, plus the pin
-  // synchronizers and a few register stages, which the slack covers.
-  localparam int RECOVERY_MIN   = SETTLE_CYCLES + RESET_CYCLES + SWEEP_CYCLES;
+  // The ready clamps open, and pwr_cl_iso falls, a settle and partition
+  // reset time after the pins allow it, plus the pin synchronizers and a few
+  // register stages, which the slack covers. The run state follows the sweep.
+  localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES;
+  localparam int RUN_DELAY      = SWEEP_CYCLES + 4;
+  localparam int RECOVERY_MIN   = READY_MIN + RUN_DELAY;
   localparam int RECOVERY_SLACK = 40;
 
   // Admission is decided a few register stages from the pins, so a window
@@ -321,7 +324,8 @@ module clu_power_cycle_gl_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Run state as seen at the pins: from the clamps opening to the next cut
+  // Run state as seen at the pins: from the sweep's end after pwr_cl_iso
+  // falls to the next cut
   // --------------------------------------------------------------------------
 
   int  run_start [MAX_RUNS];
@@ -336,6 +340,7 @@ module clu_power_cycle_gl_tb;
   int  alert_fall_slot = -1;
   int  good_rise_slot = -1;
   bit  waiting_iso = 0;
+  int  alert_slot = -1;
   int  restore_reference = -1;
 
   function automatic int state_at(int at);
@@ -380,19 +385,31 @@ module clu_power_cycle_gl_tb;
     if (pwr_cl_good && !good_previous)
       good_rise_slot = slot;
 
-    // a cut in the run state
-    if (trouble_rose && run_open) begin
-      run_end[run_count - 1] = slot;
-      run_open = 0;
-      cut_slots.push_back(slot);
+    // An alert in the run state is a cut. One while the wedges sweep ends
+    // the run state before it begins. Either way pwr_cl_iso must rise.
+    if (trouble_rose && !iso) begin
+      alert_slot = slot;
       waiting_iso = 1;
+    end
+    if (trouble_rose && run_open) begin
+      if (slot >= run_start[run_count - 1] + MARGIN) begin
+        run_end[run_count - 1] = slot;
+        cut_slots.push_back(slot);
+      end else if (slot < run_start[run_count - 1] - MARGIN) begin
+        run_count--;
+      end else begin
+        report_error("the testbench raised pwr_cl_alert too close to the start of the run state");
+        run_end[run_count - 1] = slot;
+        cut_slots.push_back(slot);
+      end
+      run_open = 0;
     end
     if (waiting_iso && iso) begin
       waiting_iso = 0;
-      if (slot - cut_slots[$] > ISO_DELAY_MAX)
-        report_error($sformatf("pwr_cl_iso rose %0d cycles after the cut", slot - cut_slots[$]));
-    end else if (waiting_iso && slot - cut_slots[$] > ISO_DELAY_MAX + 2) begin
-      report_error("pwr_cl_iso did not rise after the cut");
+      if (slot - alert_slot > ISO_DELAY_MAX)
+        report_error($sformatf("pwr_cl_iso rose %0d cycles after the alert", slot - alert_slot));
+    end else if (waiting_iso && slot - alert_slot > ISO_DELAY_MAX + 2) begin
+      report_error("pwr_cl_iso did not rise after the alert");
       waiting_iso = 0;
     end
     if (iso && !iso_previous && run_open) begin
@@ -401,7 +418,7 @@ module clu_power_cycle_gl_tb;
       run_open = 0;
     end
 
-    // clamps open: the restore time counts from the last of reset end, good and alert
+    // ready clamps open: the restore time counts from the last of reset end, good and alert
     if (!iso && iso_previous) begin
       int reference;
       reference = restore_reference;
@@ -411,13 +428,13 @@ module clu_power_cycle_gl_tb;
         reference = alert_fall_slot;
       if (!pwr_cl_good || pwr_cl_alert)
         report_error("pwr_cl_iso fell while pwr_cl_good was low or pwr_cl_alert high");
-      if (slot - reference < RECOVERY_MIN || slot - reference > RECOVERY_MIN + RECOVERY_SLACK)
-        report_error($sformatf("clamps opened %0d cycles after the restore could start, expected %0d to %0d",
-                               slot - reference, RECOVERY_MIN, RECOVERY_MIN + RECOVERY_SLACK));
-      $display("INFO slot %0d: clamps open, %0d cycles after the restore could start", slot, slot - reference);
+      if (slot - reference < READY_MIN || slot - reference > READY_MIN + RECOVERY_SLACK)
+        report_error($sformatf("pwr_cl_iso fell %0d cycles after the restore could start, expected %0d to %0d",
+                               slot - reference, READY_MIN, READY_MIN + RECOVERY_SLACK));
+      $display("INFO slot %0d: ready clamps open, %0d cycles after the restore could start", slot, slot - reference);
       $fflush;
       if (run_count < MAX_RUNS) begin
-        run_start[run_count] = slot;
+        run_start[run_count] = slot + RUN_DELAY;
         run_end[run_count] = INFINITE;
         run_matched[run_count] = 0;
         run_count++;
@@ -880,14 +897,34 @@ module clu_power_cycle_gl_tb;
     $display("INFO slot %0d: VDD_CL on", slot);
   endtask
 
-  // The regulator cuts VDD_CL once pwr_cl_iso is high.
+  // The regulator cuts VDD_CL only while pwr_cl_iso is high. A cut asked
+  // for while it is low is refused and VDD_CL stays on.
+  bit cut_refused = 0;
+
+  task automatic regulator_cut();
+    if (pwr_cl_iso === 1'b1) begin
+      supply_off();
+    end else begin
+      cut_refused = 1;
+      $display("INFO slot %0d: cut refused, pwr_cl_iso is %b", slot, pwr_cl_iso);
+    end
+  endtask
+
   task automatic alert_and_cut();
     int limit;
     pwr_cl_alert = 1'b1;
     limit = slot + ISO_DELAY_MAX + 4;
     while (pwr_cl_iso !== 1'b1 && slot < limit)
       step();
-    supply_off();
+    regulator_cut();
+  endtask
+
+  // pwr_cl_iso falls when the ready clamps open, and the run state begins
+  // after the sweep
+  task automatic wait_run_start();
+    step();
+    while (run_open && slot < run_start[run_count - 1] + MARGIN)
+      step();
   endtask
 
   task automatic wait_clamps_open(string what);
@@ -897,6 +934,7 @@ module clu_power_cycle_gl_tb;
       step();
     if (pwr_cl_iso !== 1'b0)
       report_error({what, ": the clamps never opened"});
+    wait_run_start();
     step(40);
     stop_polling(what);
   endtask
@@ -966,13 +1004,17 @@ module clu_power_cycle_gl_tb;
     step(3 + SETTLE_CYCLES + RESET_CYCLES / 2);
     $display("INFO slot %0d: VDD_CL lost in the partition reset state", slot);
     restart_expected = 1;
-    supply_off();
+    cut_refused = 0;
+    regulator_cut();
+    if (cut_refused)
+      report_error("restore: pwr_cl_iso low in the partition reset state");
     step(60);
     supply_on();
   endtask
 
-  // An alert while the wedges sweep, with the ready clamps open. The
-  // regulator keeps VDD_CL for the controller's isolation time.
+  // An alert early in the sweep, with the ready clamps open. This regulator
+  // does not watch pwr_cl_iso and cuts after the controller's isolation
+  // time, by which pwr_cl_iso must be high.
   task automatic cut_alert();
     cut_fill();
     wait_ready_state("alert");
@@ -980,6 +1022,8 @@ module clu_power_cycle_gl_tb;
     restart_expected = 1;
     pwr_cl_alert = 1'b1;
     step(ISO_DELAY_MAX);
+    if (pwr_cl_iso !== 1'b1)
+      report_error($sformatf("alert: pwr_cl_iso is %b %0d cycles after the alert", pwr_cl_iso, ISO_DELAY_MAX));
     supply_off();
     step(20);
     pwr_cl_alert = 1'b0;
@@ -987,15 +1031,41 @@ module clu_power_cycle_gl_tb;
     supply_on();
   endtask
 
-  // VDD_CL lost without warning while the wedges sweep, with the ready clamps open
+  // A latch-up late in the sweep, when the wedges are about to show ready.
+  // The regulator raises its alert and cuts as soon as pwr_cl_iso is high.
   task automatic cut_ready();
+    int limit;
     cut_fill();
-    wait_ready_state("ready");
-    $display("INFO slot %0d: VDD_CL lost while waiting for ready", slot);
+    limit = slot + 4 * RECOVERY_MIN;
+    while (pwr_cl_iso !== 1'b0 && slot < limit)
+      step();
+    step(SWEEP_CYCLES - 16);
+    $display("INFO slot %0d: latch-up while waiting for ready", slot);
     restart_expected = 1;
-    supply_off();
-    step(60);
+    cut_refused = 0;
+    alert_and_cut();
+    if (cut_refused)
+      report_error("ready: pwr_cl_iso did not rise after the alert, so VDD_CL stayed on");
+    step(40);
+    pwr_cl_alert = 1'b0;
+    step(30);
     supply_on();
+  endtask
+
+  // VDD_CL lost without an alert while the wedges sweep. pwr_cl_iso must be
+  // low with the ready clamps open, so the regulator refuses the cut.
+  task automatic cut_unwarned();
+    cut_fill();
+    wait_ready_state("unwarned");
+    $display("INFO slot %0d: VDD_CL cut without an alert while waiting for ready", slot);
+    cut_refused = 0;
+    regulator_cut();
+    if (!cut_refused) begin
+      report_error("unwarned: pwr_cl_iso high while waiting for ready, so VDD_CL was cut with the ready clamps open");
+      restart_expected = 1;
+      step(60);
+      supply_on();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1036,6 +1106,7 @@ module clu_power_cycle_gl_tb;
       step();
     if (pwr_cl_iso !== 1'b0)
       report_error("the clamps never opened after the core reset");
+    wait_run_start();
   endtask
 
   task automatic finish_run();
@@ -1110,6 +1181,8 @@ module clu_power_cycle_gl_tb;
           cut_alert();
         else if (cut == "ready")
           cut_ready();
+        else if (cut == "unwarned")
+          cut_unwarned();
         else
           report_error({"unknown cut ", cut});
         wait_clamps_open(cut);
