@@ -248,18 +248,25 @@ Their fixes are part of the interface specification.
        the always-on registers (power_cycle_gl_1).
      - high
      - ``pwr_cl_iso`` comes from its own always-on register (``all_clamped``)
-       and is high only while every clamp is closed. It falls when the ready
-       clamps open and rises again with them closed, within 8 cycles of an
-       alert or at a core reset. The regulator cuts VDD_CL only while
-       ``pwr_cl_iso`` is high. A review of this change found one case left
-       open: a cut that begins in the last two cycles of the partition reset
-       state reaches the controller through its synchronizer only after the
-       ready clamps have opened, and an RTL simulation of the controller
-       with one wrapper then showed ``cell_ready`` unknown for one to two
-       cycles. The fix is to lower ``pwr_cl_iso`` several cycles before the
-       ready clamps open.
+       and is high only while every clamp is closed. It falls 8 cycles before
+       the ready clamps open, in the partition reset state, and rises again
+       with them closed, within 8 cycles of an alert or at a core reset. The
+       regulator starts a cut only while it sees ``pwr_cl_iso`` high and must
+       lower ``pwr_cl_good`` or raise ``pwr_cl_alert`` within 5 cycles of
+       that. A review of the first version of this change, in which
+       ``pwr_cl_iso`` fell when the ready clamps opened, found that a cut
+       beginning in the last two cycles of the partition reset reached the
+       controller through its synchronizer only after the ready clamps had
+       opened (``cell_ready`` unknown for one to two cycles in an RTL
+       simulation of the controller with one wrapper). The early fall closes
+       that case, since the synchronizer takes at most 3 of the 8 cycles.
      - bench ``power_cycle`` (a latch-up with a cut halfway through the
-       sweep, a short alert in the wait for ready) and the restore-time check
-       of every bench run, which fails on the earlier RTL; power-cycle
-       simulation cuts ``ready`` and ``unwarned``, not yet run on final
-       netlists of this RTL
+       sweep, a short alert in the wait for ready, and cuts at the end of the
+       partition reset: an alert in each of its last 8 cycles and cuts
+       decided in the last cycle of ``pwr_cl_iso`` high), with the bench's
+       check that no cut is under way once the ready clamps may be open, and
+       two windows after the last restore that fix when the run state begins
+       (on the earlier RTL the first of them was admitted, since the ready
+       clamps opened 8 cycles earlier); power-cycle simulation cuts
+       ``ready``, ``unwarned`` and ``late``, not yet run on final netlists of
+       this RTL

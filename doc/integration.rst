@@ -756,8 +756,8 @@ The board regulator and the block share three pins.
    * - ``pwr_cl_iso``
      - block, from a flop in the power controller
      - ``clk``, 380 ps output budget
-     - every partition output is clamped (low in the wait for ready and the
-       run state, and whenever ``scan_mode`` is high)
+     - every partition output is clamped (low from the last 8 cycles of the
+       partition reset to the run state, and whenever ``scan_mode`` is high)
 
 The power controller steps through five states, which ``STATUS[5:3]`` shows.
 The cycle counts are ``clk`` cycles with the parameters as delivered
@@ -783,7 +783,7 @@ The cycle counts are ``clk`` cycles with the parameters as delivered
      - clocks stopped, in reset
      - 64 cycles have passed
    * - 2 partition reset
-     - high
+     - high, low in the last 8 cycles
      - closed
      - clocks running, in reset
      - 16 cycles have passed, when the ready clamps open and the reset is
@@ -822,8 +822,8 @@ sends the controller back to the off state. A latch-up cut runs as follows.
      - runs states 1 and 2
    * - 4
      -
-     - opens the ready clamps, lowers ``pwr_cl_iso`` and waits for ready,
-       then opens the other clamps and admits events again
+     - lowers ``pwr_cl_iso``, opens the ready clamps 8 cycles later and
+       waits for ready, then opens the other clamps and admits events again
 
 In the power-cycle simulation on the final netlists of top_route_4b and
 wedge_eco_2 (run power_cycle_gl_1), the clamps opened 215 cycles after
@@ -831,12 +831,17 @@ wedge_eco_2 (run power_cycle_gl_1), the clamps opened 215 cycles after
 and 216 cycles after the core reset at power-on. The ``STATUS`` register
 shows the state, and ``CUTS`` counts the cuts.
 
-The regulator may cut VDD_CL only while ``pwr_cl_iso`` is high. It is high
-from the off state to the partition reset state, so a cut during the first
-part of a restore needs no new alert. It falls when the ready clamps open,
-since from then on the partitions' ``cell_ready`` reaches always-on
-registers. A latch-up in the wait for ready is therefore handled like one in
-the run state: the regulator raises ``pwr_cl_alert`` and waits for
+The regulator may start a cut of VDD_CL only in a cycle in which it sees
+``pwr_cl_iso`` high. It is high from the off state until 8 cycles before
+the end of the partition reset, so a cut during the first part of a restore
+needs no new alert. Once the ready clamps open, the partitions'
+``cell_ready`` reaches always-on registers, and the controller must have
+seen any cut before then. It sees the pins through a two-flop synchronizer,
+so a regulator that starts a cut must lower ``pwr_cl_good`` or raise
+``pwr_cl_alert`` within 5 ``clk`` cycles (4.7 ns) of the last cycle in which
+it saw ``pwr_cl_iso`` high. A regulator that needs longer, and a latch-up in the last 8 cycles of
+the partition reset, in the wait for ready or in the run state, take the
+alert path: the regulator raises ``pwr_cl_alert`` and waits for
 ``pwr_cl_iso`` to rise, which takes at most 8 ``clk`` cycles (7.5 ns), and
 only then cuts. A regulator that cannot watch the pin may instead hold the
 alert for 8 cycles before every cut. In run power_cycle_gl_1, with the
@@ -844,9 +849,10 @@ earlier contract under which ``pwr_cl_iso`` stayed high through the whole
 restore, a cut without an alert in the wait for ready made up to 39
 always-on flops and latches unknown, starting with the eight ``cell_ready``
 registers. The power-cycle simulation now includes that cut, which the
-regulator model must refuse because ``pwr_cl_iso`` is low, and a latch-up
-late in the sweep, cut as soon as ``pwr_cl_iso`` rises. It has not yet run
-on final netlists built from this contract.
+regulator model must refuse because ``pwr_cl_iso`` is low, a latch-up late
+in the sweep, cut as soon as ``pwr_cl_iso`` rises, and a cut decided in the
+last cycle of ``pwr_cl_iso`` high with ``pwr_cl_good`` falling 5 cycles
+later. It has not yet run on final netlists built from this contract.
 
 Scan
 ----
@@ -1010,9 +1016,9 @@ The design is not signed off. The partition passes its sign-off in full
        and no top run is recorded yet
      - top_final_4
    * - Regulator contract
-     - the contract is changed (``pwr_cl_iso`` low from the wait for ready
-       on), but the power-cycle simulation has not yet run on final netlists
-       of that RTL
+     - the contract is changed (``pwr_cl_iso`` low from 8 cycles before the
+       ready clamps open), but the power-cycle simulation has not yet run on
+       final netlists of that RTL
      - power_cycle_gl_1
    * - Surviving mutant 93
      - proved equivalent in its seed-list half only

@@ -466,24 +466,33 @@ Clusters and power
 When ``pwr_cl_alert`` rises, the power controller clears the clamp enable
 registers of every wedge within 8 cycles, which closes the clamps, and in
 the same cycle it sets the isolation flop, raises ``pwr_cl_iso``, stops the
-partition clocks and holds the partition reset. The regulator cuts VDD_CL
-only while ``pwr_cl_iso`` is high, and it holds ``pwr_cl_good`` low until
-VDD_CL is back. The controller waits for ``pwr_cl_good`` high and
-``pwr_cl_alert`` low, waits ``SETTLE_CYCLES``, runs the partition clocks
-under reset for ``RESET_CYCLES``, opens the clamps of the wedges' ready
-outputs, lowers ``pwr_cl_iso`` in the same cycle and releases the partition
-reset. It then waits until every wedge reports ready after its 128-cycle
-histogram sweep, opens the other clamps and enters the run state, 132
+partition clocks and holds the partition reset. The regulator starts a cut
+of VDD_CL only while ``pwr_cl_iso`` is high, and it holds ``pwr_cl_good``
+low until VDD_CL is back. The controller waits for ``pwr_cl_good`` high and
+``pwr_cl_alert`` low, waits ``SETTLE_CYCLES`` and runs the partition clocks
+under reset for ``RESET_CYCLES``. It lowers ``pwr_cl_iso`` 8 cycles before
+the end of the partition reset, with every clamp still closed, and then
+opens the clamps of the wedges' ready outputs and releases the partition
+reset. It waits until every wedge reports ready after its 128-cycle
+histogram sweep, opens the other clamps and enters the run state, 140
 cycles after ``pwr_cl_iso`` fell. A core reset goes through the same
 sequence from the off state.
 
-Outside the test modes ``pwr_cl_iso`` is high exactly while every clamp is
-closed, so it is low in the wait for ready as well as in the run state. A
-latch-up while the wedges sweep is handled like one in the run state: the
-regulator raises ``pwr_cl_alert``, the controller closes the ready clamps
-and raises ``pwr_cl_iso`` within 8 cycles, and only then may VDD_CL be cut.
-A cut while ``pwr_cl_iso`` is low would send the partitions' unknown ready
-outputs into always-on registers.
+Outside the test modes ``pwr_cl_iso`` is high only while every clamp is
+closed. It is low in the last 8 cycles of the partition reset, in the wait
+for ready and in the run state. The regulator may decide to cut VDD_CL in
+any cycle in which it sees ``pwr_cl_iso`` high, and within 5 cycles of that
+cycle it must have lowered ``pwr_cl_good`` or raised ``pwr_cl_alert``. The
+controller then sees the cut through its synchronizer (at most 3 cycles)
+before the ready clamps open and returns to the off state. A regulator that
+reacts more slowly must raise ``pwr_cl_alert`` first and cut only once
+``pwr_cl_iso`` is high again. A latch-up in the last cycles of the
+partition reset or while the wedges sweep is handled like one in the run
+state: the regulator raises ``pwr_cl_alert``, the controller closes the
+ready clamps and raises ``pwr_cl_iso`` within 8 cycles, and only then may
+VDD_CL be cut. A cut decided while ``pwr_cl_iso`` is low, or one that the
+controller sees too late, would send the partitions' unknown ready outputs
+into always-on registers.
 
 At the cycle in which the clamps close, every event that was admitted and
 for which a wedge has not yet delivered its wedge trailer into the top is

@@ -600,7 +600,7 @@ and test modes).
    * - ``all_clamped``
      - ``u_power_ctrl``
      - 1
-     - 0 to 2
+     - 0, 1 and 2 up to its last 8 cycles
      - ``pwr_cl_iso``, ANDed with ``scan_mode`` low
 
 The enables are per partition because one enable net to all 576 clamps cannot
@@ -650,10 +650,26 @@ The power controller steps through the states that ``STATUS[5:3]`` shows.
 
 An alert in any of the states 1 to 3 sends the controller back to the off
 state. ``pwr_cl_iso`` is high only while every clamp is closed, in states 0
-to 2, and it falls in the cycle in which the ready clamps open. The
-regulator cuts VDD_CL only while ``pwr_cl_iso`` is high. In the wait for
-ready the ready clamps pass each wedge's ``cell_ready`` into always-on
-registers, so a cut there must wait until an alert has closed them again.
+and 1 and in state 2 until its last 8 cycles, so it falls 8 cycles before
+the ready clamps open. The regulator starts a cut of VDD_CL only in a cycle
+in which it sees ``pwr_cl_iso`` high. In the wait for ready the ready clamps
+pass each wedge's ``cell_ready`` into always-on registers, so a cut there
+must wait until an alert has closed them again.
+
+The early fall covers a cut that the regulator starts in the last cycle of
+``pwr_cl_iso`` high. The controller sees ``pwr_cl_good`` and
+``pwr_cl_alert`` only through a two-flop synchronizer, so a pin change
+reaches the state register two or three cycles later. If the regulator
+lowers ``pwr_cl_good`` or raises ``pwr_cl_alert`` within 5 cycles of the
+last cycle in which it saw ``pwr_cl_iso`` high, the controller leaves the
+partition reset for the off state before the ready clamps open. For
+example, with a cut decided at count 7 of the partition reset and
+``pwr_cl_good`` low at count 12, the synchronized pin is low by count 15 and
+the controller goes to the off state instead of the wait for ready. A
+regulator that reacts more slowly must raise ``pwr_cl_alert`` first and cut
+only once ``pwr_cl_iso`` is high again. ``all_clamped`` loads 0 when the next
+state is the partition reset with a next count of ``RESET_CYCLES`` - 8 or
+more, as well as in states 3 and 4.
 
 In the run state or the wait for ready, a rising ``pwr_cl_alert`` passes a
 synchronizer, and within 8 cycles the controller clears both enable

@@ -5,8 +5,8 @@
 // open when the partition reset is released, the others when run begins.
 // The clamp enable registers stand at each partition in clu_wedge_iso and
 // load the next values given here, in the same cycle as isolate and
-// all_clamped. pwr_cl_iso is high only while every clamp is closed, so it
-// falls when the ready clamps open.
+// all_clamped. pwr_cl_iso is high only while every clamp is closed, and it
+// falls ISO_LEAD_CYCLES before the ready clamps open.
 module clu_power_ctrl
   import clu_pkg::*;
 (
@@ -34,6 +34,11 @@ module clu_power_ctrl
     POWER_READY  = 3'd3,
     POWER_RUN    = 3'd4
   } power_state_t;
+
+  // A cut that the regulator starts on the last cycle of pwr_cl_iso high
+  // must reach the state register through the synchronizer before the ready
+  // clamps open, which leaves the regulator ISO_LEAD_CYCLES - 3 cycles.
+  localparam int ISO_LEAD_CYCLES = 8;
 
   power_state_t state_q;
   power_state_t state_next;
@@ -128,13 +133,15 @@ module clu_power_ctrl
   end
 
   // Own register for pwr_cl_iso, so the port sees a flop and no decode of
-  // the state. It loads the inverse of the ready clamp enables, since those
-  // open first and close with the others.
+  // the state. It falls in the partition reset state, ISO_LEAD_CYCLES before
+  // the ready clamps open, and rises with them closed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       all_clamped <= 1'b1;
     end else begin
-      all_clamped <= (state_next != POWER_READY) && (state_next != POWER_RUN);
+      all_clamped <= (state_next != POWER_READY) && (state_next != POWER_RUN) &&
+                     !((state_next == POWER_RESET) &&
+                       (count_next >= 7'(RESET_CYCLES - ISO_LEAD_CYCLES)));
     end
   end
 

@@ -20,8 +20,15 @@ module clu_top_tb;
   localparam int MARGIN         = 6;
   localparam int ISO_DELAY_MAX  = 8;
   localparam int SWEEP_CYCLES   = 128;
-  localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES;
-  localparam int RUN_DELAY      = SWEEP_CYCLES + 4;
+
+  // pwr_cl_iso falls ISO_LEAD cycles before the ready clamps open, and the
+  // regulator may lower pwr_cl_good up to REACTION_MAX cycles after it last
+  // saw pwr_cl_iso high. Pins reach the state register after PIN_DELAY.
+  localparam int ISO_LEAD       = 8;
+  localparam int REACTION_MAX   = ISO_LEAD - 3;
+  localparam int PIN_DELAY      = 3;
+  localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES - ISO_LEAD;
+  localparam int RUN_DELAY      = ISO_LEAD + SWEEP_CYCLES + 4;
   localparam int RECOVERY_MIN   = READY_MIN + RUN_DELAY;
   localparam int RECOVERY_SLACK = 80;
   localparam int PRESSURE_STREAK = 16;
@@ -349,6 +356,7 @@ module clu_top_tb;
   int cut_alerts [$];
   int iso_fall_slot = -1;
   int iso_rise_slot = -1;
+  bit cut_under_way = 0;
 
   // settings history: start slot, done slot and set of each change
   int change_start [MAX_CHANGES];
@@ -1017,10 +1025,22 @@ module clu_top_tb;
       alert_fall_slot = slot;
     if (pwr_cl_good && !good_previous)
       good_rise_slot = slot;
+    // A regulator that decided to cut while pwr_cl_iso was still high may
+    // lower pwr_cl_good a few cycles later, and the fall counts as an alert.
     if (!pwr_cl_good && good_previous) begin
       good_fall_slot = slot;
-      if (!iso)
-        report_error("pwr_cl_good fell while pwr_cl_iso was low");
+      if (!iso) begin
+        int last_high;
+        last_high = iso_previous ? slot - 1 : iso_fall_slot - 1;
+        if (slot - last_high > REACTION_MAX)
+          report_error($sformatf("pwr_cl_good fell %0d cycles after pwr_cl_iso was last high", slot - last_high));
+        if (!alert_waiting_iso) begin
+          alert_slot = slot;
+          alert_waiting_iso = 1;
+        end
+        expecting_recovery = 1;
+        recovery_after_cut = 1;
+      end
     end
 
     if (alert_waiting_iso && !iso && slot - alert_slot >= ISO_DELAY_MAX) begin
@@ -1037,11 +1057,16 @@ module clu_top_tb;
       close_run_interval(slot, 0, MARGIN);
     end
 
-    // pwr_cl_iso falls when the ready clamps open, and the run state begins
-    // once the wedges have swept their histograms
+    // pwr_cl_iso falls ISO_LEAD cycles before the ready clamps open, and the
+    // run state begins once the wedges have swept their histograms. An alert
+    // or a cut within PIN_DELAY of the fall is not yet seen by the
+    // controller, which must then raise pwr_cl_iso again.
     if (!iso && iso_previous && !in_reset) begin
       int reference;
+      bit late_pins;
       iso_fall_slot = slot;
+      late_pins = (pwr_cl_alert && slot - alert_slot <= PIN_DELAY) ||
+                  (!pwr_cl_good && slot - good_fall_slot <= PIN_DELAY);
       if (!expecting_recovery) begin
         report_error("pwr_cl_iso fell with no restore under way");
       end else begin
@@ -1051,14 +1076,23 @@ module clu_top_tb;
           if (reference < alert_slot)
             reference = alert_slot;
         end
-        if (!pwr_cl_good || pwr_cl_alert)
+        if (late_pins) begin
+          $display("INFO pwr_cl_iso fell with an alert or a cut under way, %0d cycles after the restore could start", slot - reference);
+        end else if (!pwr_cl_good || pwr_cl_alert) begin
           report_error("pwr_cl_iso fell while pwr_cl_good was low or pwr_cl_alert high");
-        if (slot - reference < READY_MIN)
+        end else if (slot - reference < READY_MIN) begin
           report_error($sformatf("pwr_cl_iso fell %0d cycles after the restore could start, below %0d", slot - reference, READY_MIN));
-        if (slot - reference > READY_MIN + RECOVERY_SLACK)
+        end else if (slot - reference > READY_MIN + RECOVERY_SLACK) begin
           report_error($sformatf("pwr_cl_iso fell %0d cycles after the restore could start, above %0d", slot - reference, READY_MIN + RECOVERY_SLACK));
+        end
       end
-      expecting_recovery = 0;
+      expecting_recovery = late_pins;
+      if (late_pins) begin
+        if (!pwr_cl_alert)
+          alert_slot = good_fall_slot;
+        alert_waiting_iso = 1;
+        recovery_after_cut = 1;
+      end
       if (run_count < MAX_INTERVALS) begin
         run_start[run_count] = slot + RUN_DELAY;
         run_end[run_count] = INFINITE;
@@ -1071,6 +1105,11 @@ module clu_top_tb;
 
     if (!in_reset && slot - reset_end_slot == 3 && !iso)
       report_error("pwr_cl_iso low right after a core reset");
+
+    // The ready clamps open ISO_LEAD cycles after pwr_cl_iso falls, unless
+    // the controller has gone back to the off state and raised it again.
+    if (cut_under_way && !iso && !in_reset && slot - iso_fall_slot >= ISO_LEAD)
+      report_error($sformatf("the ready clamps opened while VDD_CL was being cut, %0d cycles after pwr_cl_iso fell", slot - iso_fall_slot));
 
     iso_previous = iso;
     alert_previous = pwr_cl_alert;
@@ -1535,7 +1574,8 @@ module clu_top_tb;
   endfunction
 
   // The regulator's side of a latch-up: alert, and VDD_CL off only once
-  // pwr_cl_iso is high, then back on. pwr_cl_good low stands for VDD_CL off.
+  // pwr_cl_iso is high, then back on. pwr_cl_good low stands for VDD_CL off,
+  // and a cut is under way from the regulator's decision until it returns.
   task automatic regulator_alert();
     int limit;
     pwr_cl_alert = 1'b1;
@@ -1544,16 +1584,28 @@ module clu_top_tb;
       step();
   endtask
 
-  task automatic regulator_cut();
-    step(10);
-    if (pwr_cl_iso)
-      pwr_cl_good = 1'b0;
-    else
-      report_error("the regulator kept VDD_CL on, since pwr_cl_iso stayed low after its alert");
+  task automatic supply_off(int reaction);
+    cut_under_way = 1;
+    if (reaction > 0)
+      step(reaction);
+    pwr_cl_good = 1'b0;
+  endtask
+
+  task automatic regulator_restore();
     step(40);
     pwr_cl_alert = 1'b0;
     step(random_range(20, 60));
     pwr_cl_good = 1'b1;
+    cut_under_way = 0;
+  endtask
+
+  task automatic regulator_cut();
+    step(10);
+    if (pwr_cl_iso)
+      supply_off(0);
+    else
+      report_error("the regulator kept VDD_CL on, since pwr_cl_iso stayed low after its alert");
+    regulator_restore();
   endtask
 
   // A cut in the run state and its restore. RESTORE_RESTARTS sends the
@@ -1578,9 +1630,10 @@ module clu_top_tb;
       step(20);
       pulse_alert();
       step(3 + SETTLE_CYCLES + RESET_CYCLES / 2 - 4);
-      pwr_cl_good = 1'b0;
+      supply_off(0);
       step(4);
       pwr_cl_good = 1'b1;
+      cut_under_way = 0;
       step(3 + SETTLE_CYCLES + RESET_CYCLES + SWEEP_CYCLES / 2 - 4);
       pulse_alert();
     end else if (restore == RESTORE_READY_CUT) begin
@@ -1606,6 +1659,106 @@ module clu_top_tb;
     pwr_cl_alert = 1'b1;
     step(4);
     pwr_cl_alert = 1'b0;
+  endtask
+
+  // Steps to a cycle of the restore whose pwr_cl_good rose at the given
+  // slot. Cycle 0 is the first with pwr_cl_iso low, found in an earlier
+  // restore, and the regulator acts on what it sees there.
+  task automatic step_to_restore_cycle(int rise, int distance, int cycle);
+    while (slot < rise + distance + cycle)
+      step();
+    if (pwr_cl_iso != (cycle < 0))
+      report_error($sformatf("pwr_cl_iso %b in cycle %0d of the restore, %0d cycles after pwr_cl_good rose",
+                             pwr_cl_iso, cycle, distance + cycle));
+  endtask
+
+  // The restore ends where the next one starts, so its fall is checked first
+  task automatic late_restore(int distance, output int rise);
+    step(40);
+    pwr_cl_alert = 1'b0;
+    step(random_range(20, 60));
+    if (iso_fall_slot - good_rise_slot != distance)
+      report_error($sformatf("pwr_cl_iso fell %0d cycles after pwr_cl_good rose, %0d in the first restore",
+                             iso_fall_slot - good_rise_slot, distance));
+    pwr_cl_good = 1'b1;
+    cut_under_way = 0;
+    rise = slot;
+  endtask
+
+  // Opens an empty window at the given slot, as the monitor counts it
+  task automatic open_marker_at(int at);
+    while (slot + 2 < at)
+      step();
+    push_marker();
+    step(2);
+    if (rec_open[current_record] != at)
+      report_error($sformatf("a marker window opened at slot %0d, not %0d", rec_open[current_record], at));
+  endtask
+
+  // Cuts at the end of the partition reset state, each in its own restore:
+  // an alert in each of the ISO_LEAD cycles after pwr_cl_iso falls, with the
+  // cut as soon as pwr_cl_iso is high again; an alert in the last cycle of
+  // pwr_cl_iso high, with the cut decided there and pwr_cl_good falling
+  // REACTION_MAX cycles later; and cuts without an alert decided in that
+  // cycle, with every reaction up to REACTION_MAX. No clamp may open while
+  // any of them is under way. The ready clamps cannot be seen at the pins,
+  // so after the last restore two marker windows pin down when the run
+  // state begins, and with it when the ready clamps opened: one just before
+  // the run state may begin, which must be refused, and one after it must
+  // have begun, which must be admitted.
+  task automatic late_reset_cuts();
+    int rise;
+    int distance;
+    int limit;
+    step();
+    regulator_alert();
+    poll_status = 1;
+    fork
+      status_poller();
+    join_none
+    regulator_cut();
+    limit = slot + READY_MIN + RECOVERY_SLACK;
+    while (pwr_cl_iso && slot < limit)
+      step();
+    if (pwr_cl_iso) begin
+      report_error("pwr_cl_iso never fell after the first cut at the end of the partition reset");
+      return;
+    end
+
+    // This restore gives the distance and takes the alert in cycle 0
+    regulator_alert();
+    distance = iso_fall_slot - good_rise_slot;
+    $display("INFO pwr_cl_iso fell %0d cycles after pwr_cl_good rose", distance);
+    supply_off(0);
+    late_restore(distance, rise);
+
+    for (int cycle = -1; cycle < ISO_LEAD; cycle++) begin
+      if (cycle == 0)
+        continue;
+      step_to_restore_cycle(rise, distance, cycle);
+      regulator_alert();
+      supply_off(cycle < 0 ? REACTION_MAX : 0);
+      late_restore(distance, rise);
+    end
+
+    for (int reaction = 0; reaction <= REACTION_MAX; reaction++) begin
+      step_to_restore_cycle(rise, distance, -1);
+      supply_off(reaction);
+      late_restore(distance, rise);
+    end
+
+    limit = slot + RECOVERY_MIN + RECOVERY_SLACK + 200;
+    while (pwr_cl_iso && slot < limit)
+      step();
+    step();
+    open_marker_at(iso_fall_slot + RUN_DELAY - MARGIN - 1);
+    open_marker_at(iso_fall_slot + RUN_DELAY + MARGIN);
+    wait_run_start();
+    step(60);
+    poll_status = 0;
+    while (apb_in_use)
+      step();
+    check_status_trace("cuts at the end of the partition reset", 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1783,6 +1936,14 @@ module clu_top_tb;
     target = playing() + 1;
     wait_inside_window(target, 60);
     power_cut("cut in the wait for ready", RESTORE_READY_CUT);
+
+    // cuts at the end of the partition reset state, the first inside a
+    // window, then events again
+    wait_lines_done();
+    target = push_windows(0, 0);
+    wait_inside_window(target, 60);
+    late_reset_cuts();
+    void'(push_windows(0, file_windows - 1));
     wait_lines_done();
     finish_run(0);
   endtask

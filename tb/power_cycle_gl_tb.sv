@@ -20,6 +20,8 @@ module clu_power_cycle_gl_tb;
   localparam int          RESET_CYCLES       = 16;
   localparam int          SWEEP_CYCLES       = 128;
   localparam int          ISO_DELAY_MAX      = 8;
+  localparam int          ISO_LEAD           = 8;
+  localparam int          REACTION_MAX       = ISO_LEAD - 3;
   localparam logic [31:0] BLOCK_ID           = 32'h434C_5530;
   localparam logic [1:0]  WORD_CLUSTER       = 2'b01;
   localparam logic [1:0]  WORD_WEDGE_TRAILER = 2'b10;
@@ -29,11 +31,13 @@ module clu_power_cycle_gl_tb;
   localparam logic [11:0] ADDR_COMMAND       = 12'h008;
   localparam logic [11:0] ADDR_SETTINGS      = 12'h010;
 
-  // The ready clamps open, and pwr_cl_iso falls, a settle and partition
-  // reset time after the pins allow it, plus the pin synchronizers and a few
-  // register stages, which the slack covers. The run state follows the sweep.
-  localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES;
-  localparam int RUN_DELAY      = SWEEP_CYCLES + 4;
+  // pwr_cl_iso falls ISO_LEAD cycles before the end of the partition reset,
+  // a settle and partition reset time after the pins allow it, plus the pin
+  // synchronizers and a few register stages, which the slack covers. The
+  // ready clamps open ISO_LEAD cycles later and the run state follows the
+  // sweep.
+  localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES - ISO_LEAD;
+  localparam int RUN_DELAY      = ISO_LEAD + SWEEP_CYCLES + 4;
   localparam int RECOVERY_MIN   = READY_MIN + RUN_DELAY;
   localparam int RECOVERY_SLACK = 40;
 
@@ -339,6 +343,7 @@ module clu_power_cycle_gl_tb;
   bit  good_previous = 1'b1;
   int  alert_fall_slot = -1;
   int  good_rise_slot = -1;
+  int  iso_fall_slot = -1;
   bit  waiting_iso = 0;
   int  alert_slot = -1;
   int  restore_reference = -1;
@@ -418,9 +423,10 @@ module clu_power_cycle_gl_tb;
       run_open = 0;
     end
 
-    // ready clamps open: the restore time counts from the last of reset end, good and alert
+    // pwr_cl_iso falls: the restore time counts from the last of reset end, good and alert
     if (!iso && iso_previous) begin
       int reference;
+      iso_fall_slot = slot;
       reference = restore_reference;
       if (good_rise_slot > reference)
         reference = good_rise_slot;
@@ -431,7 +437,7 @@ module clu_power_cycle_gl_tb;
       if (slot - reference < READY_MIN || slot - reference > READY_MIN + RECOVERY_SLACK)
         report_error($sformatf("pwr_cl_iso fell %0d cycles after the restore could start, expected %0d to %0d",
                                slot - reference, READY_MIN, READY_MIN + RECOVERY_SLACK));
-      $display("INFO slot %0d: ready clamps open, %0d cycles after the restore could start", slot, slot - reference);
+      $display("INFO slot %0d: pwr_cl_iso fell, %0d cycles after the restore could start", slot, slot - reference);
       $fflush;
       if (run_count < MAX_RUNS) begin
         run_start[run_count] = slot + RUN_DELAY;
@@ -843,8 +849,9 @@ module clu_power_cycle_gl_tb;
     release INST.clu_data; \
     release INST.scan_out;
 
-  task automatic supply_off();
-    pwr_cl_good = 1'b0;
+  // The partitions go at once, and pwr_cl_good falls after the regulator's
+  // reaction.
+  task automatic supply_off(int reaction = 0);
     `PARTITION_OFF(dut.u_wedge0)
     `PARTITION_OFF(dut.u_wedge1)
     `PARTITION_OFF(dut.u_wedge2)
@@ -854,6 +861,9 @@ module clu_power_cycle_gl_tb;
     `PARTITION_OFF(dut.u_wedge6)
     `PARTITION_OFF(dut.u_wedge7)
     $display("INFO slot %0d: VDD_CL off", slot);
+    if (reaction > 0)
+      step(reaction);
+    pwr_cl_good = 1'b0;
   endtask
 
   // Back on, each flop and SRAM word at random as at power-up, or left
@@ -919,8 +929,8 @@ module clu_power_cycle_gl_tb;
     regulator_cut();
   endtask
 
-  // pwr_cl_iso falls when the ready clamps open, and the run state begins
-  // after the sweep
+  // pwr_cl_iso falls ISO_LEAD cycles before the ready clamps open, and the
+  // run state begins after the sweep
   task automatic wait_run_start();
     step();
     while (run_open && slot < run_start[run_count - 1] + MARGIN)
@@ -1068,6 +1078,42 @@ module clu_power_cycle_gl_tb;
     end
   endtask
 
+  // A cut decided in the last cycle of pwr_cl_iso high: VDD_CL goes at once
+  // and pwr_cl_good falls REACTION_MAX cycles later. The restore after a
+  // fill cut gives the distance from pwr_cl_good rising to pwr_cl_iso
+  // falling, and an alert just after that fall starts the restore in which
+  // the cut comes.
+  task automatic cut_late();
+    int rise;
+    int distance;
+    int limit;
+    cut_fill();
+    rise = slot;
+    limit = slot + 4 * RECOVERY_MIN;
+    while (pwr_cl_iso !== 1'b0 && slot < limit)
+      step();
+    distance = slot - rise;
+    step(2);
+    restart_expected = 1;
+    alert_and_cut();
+    step(40);
+    pwr_cl_alert = 1'b0;
+    step(30);
+    supply_on();
+    rise = slot;
+    while (slot < rise + distance - 1)
+      step();
+    if (pwr_cl_iso !== 1'b1)
+      report_error($sformatf("late: pwr_cl_iso is %b in the cycle before it fell in the last restore", pwr_cl_iso));
+    $display("INFO slot %0d: VDD_CL cut in the last cycle of pwr_cl_iso high", slot);
+    supply_off(REACTION_MAX);
+    if (iso_fall_slot - good_rise_slot != distance)
+      report_error($sformatf("late: pwr_cl_iso fell %0d cycles after pwr_cl_good rose, %0d in the last restore",
+                             iso_fall_slot - good_rise_slot, distance));
+    step(60);
+    supply_on();
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -1183,6 +1229,8 @@ module clu_power_cycle_gl_tb;
           cut_ready();
         else if (cut == "unwarned")
           cut_unwarned();
+        else if (cut == "late")
+          cut_late();
         else
           report_error({"unknown cut ", cut});
         wait_clamps_open(cut);

@@ -136,7 +136,7 @@ scan-top-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/clu_wedge.v $(SCAN_DIR)/clu_top.v
 
 PCYCLE_DIR  ?= $(SIM_DIR)/power_cycle_gl
 PCYCLE_CASE ?= tests/cases/power_cycle
-PCYCLE_RUNS ?= fill,readout restore,alert ready,unwarned
+PCYCLE_RUNS ?= fill,readout restore,alert ready,unwarned late
 PCYCLE_VPI  := $(PCYCLE_DIR)/power_loss.vpi $(PCYCLE_DIR)/power_cycle_gl.vpi
 PCYCLE_VVP  := vvp -M $(PCYCLE_DIR) -mpower_loss -mpower_cycle_gl
 
@@ -181,6 +181,8 @@ $(PCYCLE_DIR)/sim.vvp: $(PCYCLE_DIR)/cells.v $(PCYCLE_DIR)/clu_top.v $(PCYCLE_DI
 # Each word of PCYCLE_RUNS is one run with its cuts in order, and two runs go
 # side by side. The run ready,unwarned has a latch-up late in the wait for
 # ready, then a cut there without an alert, which the regulator must refuse.
+# The run late cuts VDD_CL in the last cycle of pwr_cl_iso high and lowers
+# pwr_cl_good five cycles later, as the regulator contract allows.
 power-cycle-gl: $(PCYCLE_DIR)/sim.vvp $(PCYCLE_VPI)
 	$(pcycle_databases)
 	@printf '%s\n' $(PCYCLE_RUNS) | xargs -P 2 -I RUN sh -c 'log=$(PCYCLE_DIR)/$$(echo RUN | tr , _).log; \
