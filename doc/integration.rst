@@ -984,7 +984,7 @@ Known limits and open items
 ---------------------------
 
 The design is not signed off. The partition passes its sign-off in full
-(signoff_wedge_6), but the top does not. Each miss stands in
+(signoff_run_1, wedge_7), but the top does not. Each miss stands in
 ``signoff/pending`` with its figure:
 
 .. list-table::
@@ -993,42 +993,33 @@ The design is not signed off. The partition passes its sign-off in full
    * - Item
      - Figure
      - Run
-   * - Routing and LVS at the top
-     - 26 M6 shorts and 5 traced shorts, where channel nets step over the
-       partitions' M6 supply straps near their channel edges
-     - top_final_4
    * - Setup at SS
-     - -104.7 ps, 232 endpoints, from the input registers to the router
-     - top_final_4
+     - -30.9 ps, 29 endpoints, the worst in the first merge stage
+     - top_final_5a
    * - Hold at FF
-     - -35.6 ps, 7 endpoints, the worst from ``cell_data[63]``
-     - top_final_4
-   * - Clocks
-     - port registers up to 57.2 ps from their mean at SS against 47.05 ps
-       (4 of 174); clock slew at the registers passes
-     - top_final_4
+     - -2.8 ps, 4 scan inputs of FIFO entry registers
+     - top_final_5a
    * - Electrical
-     - 70 pins over the slew limit at SS, and ``scan_out[32]`` and
-       ``scan_out[36]`` without a port buffer
-     - top_final_4
+     - 38 pins over the slew limit at SS, the worst on the unbuffered
+       ``scan_mode`` input net (1.36 ns)
+     - top_final_5a
    * - Sign-off levels and record
-     - the partition sign-off that this top used predates the RTL change,
-       and no top run is recorded yet
-     - top_final_4
+     - the levels check passes; no top run is recorded yet
+     - top_final_5a
    * - Regulator contract
-     - the contract is changed (``pwr_cl_iso`` low from 8 cycles before the
-       ready clamps open), but the power-cycle simulation has not yet run on
-       final netlists of that RTL
-     - power_cycle_gl_1
+     - the power-cycle simulation passes in six cuts on the final netlists
+       with the RTL of 3afc1b1; the 8-cycle lead of 45574ee is not yet in a
+       netlist
+     - power_cycle_gl_3
    * - Surviving mutant 93
      - proved equivalent in its seed-list half only
      - mutants_3
 
-The top of top_final_4 was built on the partition views of wedge_eco_2,
-before the partition's spine band. Its static IR drop passes on every rail,
-and the UPF check of the views passes on its final database (views of
-top_route_5). The clock latency and port timing figures earlier on this
-page come from top_final_3 unless a run is named.
+The top of top_final_5a (top_route_6) was built on the partition with its
+spine band, and its routing, LVS, clock checks and static IR drop pass.
+The UPF check of the views passed on top_route_5's final database and has
+not been run on top_route_6. The clock latency and port timing figures
+earlier on this page come from top_final_3 unless a run is named.
 
 Timing through the SRAMs and all power figures are estimates, since the
 kit's SRAM views are typical only (timed with a 1.5 late and 0.8 early

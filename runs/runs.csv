@@ -81,3 +81,24 @@ flat_timing_5,both,440d9dd,flat timing,-104.7,,-38.1,,,,"make -f flow/checks.mk 
 top_final_4g,clu_top,11f2092,sign-off (gatesim alone),,,,,,,"the bench with power-on-reset words not scored, on top_route_5's final netlist: gatesim 24 of 24 (every initial-state draw, RTL, synthesized and final netlists)"
 ir_top_4,clu_top,d941aa9,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_5 with top_final_4's power and each partition at 16.5 mW: VDD_CL 0.85% VDD_AON 1.19% VSS 0.75%; IR PASS"
 scan_shift_6,clu_top,d941aa9,scan shift simulation (not finished),,,,,,,"top final netlist of top_route_5 with the partition of wedge_eco_2: 37 chains traced (10,991 scan flops); 2,000 of 5,474 shifts with 0 errors when the session ended its work; not finished"
+signoff_run_1,clu_wedge,c1b24ae,make signoff (partition stages),,,,,,,"make -f flow/signoff.mk wedge-views signoff-wedge scan-wedge spine-band floorplan-wedge ir-partition reset-x in a clean clone with an empty build folder, eight threads: synthesis to views in 2 h 0 min (route 51 min, hold ECO 49 min); final database byte-identical to wedge_grid_2's ECO database and identical views; sign-off SIGNOFF PASS (29 checks, setup +13.1 ps, hold +4.7 ps, 23 min at five threads); own IR check 0.228%; spine-band, floorplan-wedge, scan-wedge and reset-x pass"
+top_place_11,clu_top,c1b24ae,place,-17.1,-39.1,,,,,"banded partition views, router free: router registers at x 190-280 um y 310-360 um; input registers to router +104.6 ps at ideal clocks; worst u_core_regs.dropped_q"
+top_cts_7,clu_top,c1b24ae,cts (failed),,,,,,,"top_place_11's tree: the tree builder cloned clock_ports_1 and left the clone's input unconnected (FLW-0078 in top_post_cts.tcl); fixed by joining such inputs to the original's net (FLW-0161), not run further"
+top_place_12,clu_top,3afc1b1,place,-44.7,-151.6,,,,,"router state and drop flags held in the west strip: input to router +208.2 ps, drop flags to the drop counters +25.9 ps, worst the core reset to a FIFO clock gate"
+top_place_13,clu_top,3afc1b1,place,,,,,141979,,"router state held in the west strip, drop flags free: input to router +210.7 ps, router to FIFOs +493.6 ps, drop flags to counters -11.9 ps, core reset to router -78.4 ps at ideal clocks"
+top_cts_8,clu_top,3afc1b1,cts,,,,,,,"no clone; groups -17 to +60 ps from a 738 ps target at SS, -30 to +9 ps from 515 ps at FF; port registers -9 to +37 ps from their mean at SS after a trim of 12"
+top_route_6a,clu_top,3afc1b1,global route (failed),,,,,,,"port register trim between the first route's estimate and the repairs: EST-0104 inconsistent parasitics state at repair_design"
+top_route_6b,clu_top,3afc1b1,global route (failed),,,,,,,"as 6a with the trimmed nets routed incrementally and the parasitics estimated again: EST-0104 again; the trim moved to the ECO stage"
+top_route_6,clu_top,3afc1b1,global route,-54.7,-405.5,-12.3,214,,,"first route -105.2 ps (71 endpoints), hold -19.2 ps (28), overflow 207; after repair 18 setup and 11 hold endpoints, 19 slew violations; port registers -31.0 to +66.2 ps from the mean at SS (72 late beyond 47.05 ps)"
+h_s8_ci,clu_top,3afc1b1,sign-off (lock design bench mutants coverage),,,,,,,"pwr_cl_iso from its own register: bench 16 of 16, coverage passes, mutants 29/30 and 19/20 (survivors 21 and 93); partition bench 15 of 15; reset-x pass; the new timing check fails on the earlier RTL (pwr_cl_iso fell 215 cycles after the restore could start)"
+ci_local_2,both,3afc1b1,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 1,144 s on a loaded machine"
+top_route_6,clu_top,3afc1b1,GDS,-30.9,-289.2,-2.8,0,,38103,"detailed route 66 min at seven threads: 20,338 violations after the first round, 0 after the thirtieth; extracted: setup -30.9 ps (29), hold -2.8 ps (3), 38 slew pins; port registers within 30 ps of the mean at both corners; no M6 short"
+top_eco_2,clu_top,3afc1b1,post-route ECO,-7.3,-15.3,+9.6,469 markers,,,"make -f flow/flow.mk top-eco on top_route_6: 14 slew buffers, 12 resizes (11 VT), 59 hold buffers, 156 nets routed again; two attempts stopped on DRT-1231 at untouched scan-enable pins, the third ended after 30 rounds with 469 markers; 12 slew pins left"
+top_eco_3a,clu_top,3afc1b1,post-route ECO (failed),,,,,,,"threshold-voltage swaps alone (repair_timing -setup -match_cell_footprint, buffering, cloning, pin swaps and downsizing skipped): segmentation fault in repair_timing"
+top_eco_3b,clu_top,3afc1b1,post-route ECO (failed),,,,,,,"as 3a without -match_cell_footprint: segmentation fault in repair_timing again; script not kept"
+wedge_7,clu_wedge,3afc1b1,sign-off,+13.1,,+4.7,,,,"signoff run signoff/clu_wedge.toml -j 5 on wedge_grid_2's ECO database at 3afc1b1 (the partition's sign-off reads the top's RTL): SIGNOFF PASS, 29 checks"
+top_final_5a,clu_top,3afc1b1,sign-off,-30.9,-289.2,-2.8,,,,"full signoff run on top_route_6 without the ECO (-j 8): routing, lvs and clocks pass (they fail only on their stale pending rows), ir 0.72% VDD_CL 0.92% VDD_AON 0.71% VSS, gatesim 24 of 24, bench 16 of 16, mutants pass; open: slack (29 setup, 4 hold endpoints), electrical (38 slew pins at SS); drc fails on 2,786 markers of M4.W.3 and M4.S.2, all inside the partitions at the M4-M5 via arrays of their SRAM grid (396 of 1,978 windows); levels passes; record open (no --record); SIGNOFF FAIL, 22 passed, 46 min"
+top_final_5b,clu_top,3afc1b1,sign-off (slack electrical clocks routing),-7.3,-15.3,,,,,"signoff --only on top_eco_2's final database: setup -7.3 ps at SS (5 endpoints, cell_ready to a ready clamp enable), hold passes, clocks pass; electrical and routing as reported below"
+clamps_6,clu_top,3afc1b1,clamp check,,,,,,,"make -f flow/checks.mk clamps on top_route_6's final database: CHECK PASS, 576 partition outputs, each into exactly one clamp"
+power_cycle_gl_3,clu_top,3afc1b1,power-cycle simulation,,,,,,,"make -f tb/sim.mk power-cycle-gl on top_route_6's final netlist with the partition's (wedge_grid_2 after its ECOs): cuts fill, readout, restore, alert, ready (latch-up in the wait for ready) and unwarned (a cut without an alert there, which the regulator refuses) pass: 6,813 cycles checked in each run, no unknown output or always-on flop, 6 events exact and 3 flagged after each pair of restores; 13 to 14 min a run; power-cycle-gl-bad caught (clamp of u_wedge5 cell_buffer_free held open)"
+wedge_drc_seed2,clu_wedge,3afc1b1,sign-off (drc alone),,,,,,,"signoff run signoff/clu_wedge.toml --only drc --seed 2 on the partition's final GDS: passes, 36 other windows of 176, no M4.W.3 or M4.S.2 marker (the SRAMs taken as their LEF pins)"

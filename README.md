@@ -10,25 +10,35 @@ moments. The always-on top (`clu_top`, VDD_AON) holds the router, the merge of
 the clusters onto one 64-bit valid/ready output, the APB registers on their own
 100 MHz clock and the power controller with the partition clamps.
 
-The design is not signed off. The partition passes its sign-off in full
-(SIGNOFF PASS, run signoff_wedge_6): it was rebuilt with an M6-free band
-along its spine edge for the top's wiring and a stronger grid, which brought
-its static IR drop to 0.33% against its 0.45% share. The top is routed to GDS
-(top_route_5) on the views of the partition before that rebuild, and its
-sign-off (top_final_4) passes its static IR drop on every rail (0.72%, 1.28%
-and 0.72% against 1.75%), its clock slew, DRC in the windows that it ran and
-the gate-level bench of the final netlist, but routing, LVS, slack, port
-skew and electrical are open (see Status). `make signoff`, which rebuilds both levels from the checkout, has not
-yet run end to end, so no release is tagged.
+The design is not signed off. The partition passes its sign-off in full:
+`make signoff` rebuilt it from a clean clone into an empty build folder
+(signoff_run_1, two hours to its views) and came out with a database
+byte-identical to the one signed off before, and its sign-off passes at
+commit 3afc1b1 (SIGNOFF PASS, 29 checks, wedge_7). The top was
+rebuilt on that partition with the router's state held beside the input
+registers (top_route_6). Its detailed route ends with no violation, and its
+sign-off (top_final_5a) passes routing, LVS, the clock checks, the levels
+check, IR drop on every rail and the gate-level bench. Setup (-30.9 ps on
+29 endpoints), hold (-2.8 ps on 4) and 38 pins over the slew limit stay
+open, and DRC finds markers inside the partitions, at the M4-M5 via arrays
+of their SRAM grid, which the partition's own sampled DRC did not reach
+(see Status). The top stages of `make signoff` have not yet run, so no
+release is tagged.
 
-RTL freeze: the RTL was frozen at d2cf287. One change followed, with its
-reason from a report and a review of its own (review row S7, commit
-1c92000): the clamp enables moved into a register pair at each partition.
-CI measures line and branch coverage at both levels.
+RTL freeze: the RTL was frozen at d2cf287. Two changes followed, each with
+its reason from a report: the clamp enables moved into a register pair at
+each partition (review row S7, commit 1c92000, reviewed), and `pwr_cl_iso`
+now comes from its own always-on register and falls 8 cycles before the
+ready clamps open, so that the regulator can cut VDD_CL only while every
+clamp is closed (review row S8). The second was reviewed at 3afc1b1, and
+the review's one finding, a cut in the last cycles of the partition reset,
+was fixed in 45574ee, which has not been reviewed again.
+top_route_6 was built with the RTL of 3afc1b1; the 8-cycle lead of 45574ee
+is not yet in a layout. CI measures line and branch coverage at both levels.
 
 ![Routed partition with its spine band at the bottom, 78.192 x 216 um, run wedge_grid_2](runs/wedge_final.png)
 
-![Routed top, 425.088 x 454.68 um, run top_route_5](runs/top_route.png)
+![Routed top, 425.088 x 454.68 um, run top_route_6](runs/top_route.png)
 
 ## Targets and results
 
@@ -38,39 +48,41 @@ CI measures line and branch coverage at both levels.
 | Last input cell to first cluster out | at most 600 cycles | 342 | signoff_wedge_6, 99db71c |
 | Testbench on the RTL at both levels | every run passes | 12 of 12 | signoff_wedge_6; top_final_4 |
 | Testbench on the partition's netlists | every run passes, every initial state | pass | signoff_wedge_6, 99db71c |
-| Testbench on the top's final netlist | every run passes, every initial state | 24 of 24, after a bench fix for words sent in the power-on reset's first cycle | top_final_4g, 11f2092 |
+| Testbench on the top's final netlist | every run passes, every initial state | 24 of 24 | top_final_5a, 3afc1b1 |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% (five exclusions with reasons) | coverage_1, 8f16220; top_final_4 |
 | Mutants, partition draw | 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | signoff_wedge_6, 99db71c |
 | Mutants, top draw | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; five survivors proved equivalent, 93 in part | mutants_4, 1c92000; mutants_3 |
 | Partition cells after synthesis | planned 37,500 (first estimate 24,000) | 37,425 | signoff_wedge_6 |
-| Top cells after synthesis | planned 38,000 (first estimate 15,000) | 38,060 | top_route_5 |
+| Top cells after synthesis | planned 38,000 (first estimate 15,000) | 38,103 | top_route_6 |
 | Partition outline, top outline | at most 17,000 and 195,000 um² | 16,889 and 193,279 um² | signoff_wedge_6; top_final_4 |
 | Partition starting utilization | 54% | 53.9% | wedge_grid_2 |
 | Partition setup at SS, hold at FF | at least 0 | +13.1 ps, +4.7 ps | signoff_wedge_6 |
 | Partition port-register clock spread | at most 47.05 ps | 38.8 ps | signoff_wedge_6 |
 | Partition static IR drop, its share | at most 0.45% | 0.33% VDD, 0.28% VSS in sign-off; 0.23% in the own check | signoff_wedge_6; ir_partition of this database |
-| Partition DRC, LVS, routing, equivalence, crossings, electrical, sign-off as a whole | clean, SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff_wedge_6, 99db71c |
+| Partition DRC, LVS, routing, equivalence, crossings, electrical, sign-off as a whole | clean, SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the database that `make signoff` rebuilt from a clean clone and at 3afc1b1 | signoff_run_1, c1b24ae; wedge_7, 3afc1b1 |
 | SLVT share | at most 32% | partition 16.7% of 44,229 cells, top 3.0% of 44,828 | floorplan check on both final databases |
-| Top placed WNS at SS | about -47 ps or better | -30.8 ps | top_place_10, 5fba2e7 |
-| Top global-route overflow before detailed routing | none | 734 (10 rounds) | top_route_5 |
-| Top detailed routing | clean | 26 M6 shorts after 30 rounds | top_route_5 |
-| Top DRC in sign-off | no marker beyond a stock block's | none in the 396 of 1,978 windows that the deck ran | top_final_4 |
-| Top setup at SS, hold at FF (sign-off) | at least 0 | -104.7 ps (232 endpoints), -35.6 ps (7) | top_final_4 |
-| Top clock slew at the registers, TT | at most 60 ps | passes | top_final_4 |
-| Top port registers from their mean | at most 47.05 ps | 57.2 ps at SS (4 of 174) | top_final_4 |
-| Top slew limit | every pin | 70 pins over at SS | top_final_4 |
-| Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 1.28% VDD_AON, 0.72% VSS in sign-off; 0.85%, 1.19%, 0.75% in the own check | top_final_4; ir_top_4 |
-| Clamp check on the top's final database | no partition output unclamped | 576 of 576 | top_route_5 |
+| Top input registers to router, placed, ideal clocks | at least 0 | +210.7 ps (+104.6 ps with the router free) | top_place_13; top_place_11 |
+| Top global-route overflow before detailed routing | none | 214 (10 rounds) | top_route_6 |
+| Top detailed routing | clean | 0 violations after 30 rounds; routing and LVS pass in sign-off | top_route_6; top_final_5a |
+| Top DRC in sign-off | no marker beyond a stock block's | 2,786 markers of two M4 rules, all inside the partitions at the M4-M5 via arrays of their SRAM grid (396 of 1,978 windows) | top_final_5a |
+| Top setup at SS, hold at FF (sign-off) | at least 0 | -30.9 ps (29 endpoints), -2.8 ps (4); after the ECO's repairs -7.3 ps and +9.6 ps, but its route left 469 markers | top_final_5a; top_eco_2 |
+| Top clock slew at the registers, TT | at most 60 ps | passes | top_final_5a |
+| Top port registers from their mean | at most 47.05 ps | passes | top_final_5a |
+| Top slew limit | every pin | 38 pins over at SS, worst the unbuffered `scan_mode` input net (1.36 ns) | top_final_5a |
+| Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.92% VDD_AON, 0.71% VSS in sign-off | top_final_5a |
+| Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_6 on top_route_6 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
-| Flat timing of the hierarchy, func | at least 0 | setup -104.7 ps at SS, hold -38.1 ps at FF; into partitions +11.2 ps and +4.5 ps | flat_timing_5 |
-| Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | four of five cuts pass, a cut without an alert in the wait for ready fails | power_cycle_gl_1; power_cycle_gl_2 on top_route_5 |
+| Flat timing of the hierarchy, func | at least 0 | setup -104.7 ps at SS, hold -38.1 ps at FF on top_route_5; not run on top_route_6 | flat_timing_5 |
+| Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | six cuts pass (fill, readout, restore, alert, ready, unwarned) on top_route_6 with RTL 3afc1b1; the cut `late` of 45574ee not yet run | power_cycle_gl_3 |
 
 IR maps of the partition's two rails (signoff_wedge_6) are in
 `runs/ir_wedge_vdd.png` and `runs/ir_wedge_vss.png`, and of the top's three
-rails (top_final_4) in `runs/ir_top_vdd_cl.png`, `runs/ir_top_vdd_aon.png`
-and `runs/ir_top_vss.png`. The top's worst points are 5.02 mV on VDD_CL at
-u_wedge3, 8.98 mV on VDD_AON at (276.0, 316.7) um in channel 2-3 and 5.07 mV
-on VSS at (275.6, 256.0) um.
+rails in `runs/ir_top_vdd_cl.png`, `runs/ir_top_vdd_aon.png` and
+`runs/ir_top_vss.png`. The top's maps are still those of top_final_4 (on
+top_route_5), whose worst points were 5.02 mV on VDD_CL at u_wedge3,
+8.98 mV on VDD_AON at (276.0, 316.7) um in channel 2-3 and 5.07 mV on VSS
+at (275.6, 256.0) um. top_final_5a reads 5.02 mV, 6.46 mV and 4.95 mV; its
+maps were not drawn.
 
 Timing figures that involve the SRAMs rest on the kit's typical-only SRAM
 views with the specification's derates, so they are estimates.
@@ -107,7 +119,7 @@ Nothing else is installed by CI.
 | `make wedge-final`, `make -f flow/flow.mk wedge-eco wedge-views` | the partition to GDS, its hold ECO, and its views for the top, one session a corner |
 | `make top-place` | the top through placement |
 | `make -f flow/flow.mk top-cts top-route` | the top's clock tree (own trunk, groups balanced at both corners) and routing (the project's global-route stage, then the flow's detailed route) |
-| `make -f flow/flow.mk top-from-place` | from the top's placed database on, each stage as the flow's own step: tree, global and detailed route, port-net names, finish and GDS (`top-cts-run`, `top-global-route`, `top-route-run`, `top-port-nets`, `top-final-run`); `top-route-picture` draws the result |
+| `make -f flow/flow.mk top-from-place` | from the top's placed database on, each stage as the flow's own step: tree, global and detailed route, port-net names, the post-route ECO with its port-register trim, finish and GDS (`top-cts-run`, `top-global-route`, `top-route-run`, `top-port-nets`, `top-eco`, `top-final-run`); `top-route-picture` draws the result |
 | `make -f flow/checks.mk top-bumps` | the top's bump sites from its floorplan, written as sign-off's power sources to `signoff/clu_top.bumps.toml` |
 | `signoff run signoff/clu_wedge.toml` | the partition's sign-off, on the ECO's database |
 | `make -f flow/checks.mk ir-partition ir-top clamps flat-timing ir-maps` | the project's own checks: partition IR at the specification's SRAM power, top IR with each partition's current at its grid contacts, clamps, flat timing, IR maps (`check-cases` runs each on its faulty inputs) |
@@ -119,40 +131,67 @@ Nothing else is installed by CI.
 ## Status
 
 Closed: the specification, interface and review record, the reference
-model, the full RTL at `NUM_SEEDS` = 12, the testbench (twelve runs, 100% of
-lines and branches, coverage in CI), mutants of both levels in CI with formal
-proofs for five of the six survivors, the constraints of the three modes, and
-the partition from synthesis to GDS with its hold and slew ECOs and its full
-sign-off (SIGNOFF PASS, signoff_wedge_6). The four-state reset simulation
-passes in four scenarios, and the scan shift simulation passes through every
-chain of the partition's final netlist (scan_shift_5). The top's static IR
-drop passes in sign-off on every rail with the grid of top_grid_1, and its
-clock slew at the registers passes with the leaves cut by location
-(top_clock_1, top_final_4). The clamp check passes on the top's final
-database (576 of 576), and the floorplan check with its SLVT share passes on
-both final databases.
+model, the full RTL at `NUM_SEEDS` = 12, the testbench (100% of lines and
+branches, coverage in CI), mutants of both levels in CI with formal proofs
+for five of the six survivors, the constraints of the three modes, and the
+partition from synthesis to GDS with its hold and slew ECOs and its full
+sign-off. `make signoff` has run the partition's stages from a clean clone
+into an empty build folder (signoff_run_1): synthesis to views in two hours
+at eight threads, a database byte-identical to the one signed off before,
+SIGNOFF PASS, and the partition's own checks (spine band, floorplan, scan
+shift, IR at 0.228%, four-state reset) all pass. The four-state reset
+simulation passes in four scenarios, and the scan shift simulation passes
+through every chain of the partition's final netlist.
+
+The top on that partition (top_route_6, sign-off top_final_5a) closes the
+classes that top_final_4 left open in routing, LVS and clocks: detailed
+routing ends with no violation, since the partition's M6-free band keeps
+the channel nets clear of its straps, and the port registers and the clock
+slew pass. With the router's state held beside the input registers, the
+input-to-router paths that failed by 104.7 ps in top_final_4 are gone from
+the reported worst paths, which now run in the first merge stage and from
+the core reset to the FIFOs' clock gates. IR drop
+passes on every rail, the gate-level bench passes 24 of 24, the clamp check
+576 of 576 (clamps_6), and the power-cycle simulation of the final netlists
+passes in six cuts, among them a new latch-up in the wait for ready and a
+cut there without an alert, which the regulator now refuses
+(power_cycle_gl_3).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's routing and LVS: 26 M6 shorts where channel nets step over the
-  partitions' M6 supply straps near their channel edges (top_route_5). The
-  run used the partition's views from before its spine band.
-- The top's slack: setup -104.7 ps at SS from the west strip's input
-  registers to the router, hold -35.6 ps at FF on 7 endpoints, and four port
-  registers up to 57.2 ps from their mean at SS. The post-route ECO stage
-  exists (`top-eco`, top_eco_1) but has not yet finished a route of the nets
-  it touches.
-- The top's electrical check: 70 pins over the slew limit, and two top scan
-  outputs without a port buffer.
-- The top's sign-off also fails its levels check, since the partition
-  sign-off that this top used predates the RTL change, and its record check,
-  since no top run is recorded yet.
-- The power-cycle simulation on the final netlists finds that a VDD_CL cut
-  without an alert in the wait-for-ready state lets unknown values into
-  always-on registers (power_cycle_gl_1, review row S8). The fix changes the
-  regulator interface and is open; until then the integration notes require
-  an alert before every cut.
+- The top's slack: setup -30.9 ps on 29 endpoints at SS (the first merge
+  stage's read pointer into its output entry) and hold -2.8 ps on 4 scan
+  inputs at FF (top_final_5a). The post-route ECO stage repairs both
+  (-7.3 ps and +9.6 ps on its extracted wires), but its route of 156 nets
+  ended with 469 markers after 30 rounds (top_eco_2), and ECOs by
+  threshold-voltage swaps alone stopped in the repair with a segmentation
+  fault (top_eco_3a, 3b).
+- The top's electrical check: 38 pins over the slew limit at SS. The worst
+  is the `scan_mode` input net (1.36 ns), which runs unbuffered from the west
+  edge to the power controller in the east strip, because the flow's port
+  buffering skips inputs under case analysis; others are partition input
+  pins driven across the channels (up to 0.52 ns).
+- DRC: top_final_5a finds 2,786 markers of M4.W.3 (an M4 width that is an
+  even multiple of the minimum) and M4.S.2 (M4 spacing), all inside the
+  partitions, at the M4 enclosures (0.404 x 0.096 um) of the M4-M5 via
+  arrays that the partition's grid puts on its SRAMs' supply bars. The top
+  reads the partitions' GDS, in which the kit's SRAMs have no layout, so
+  these enclosures stand alone there. The partition's own sign-off takes the
+  SRAMs as their LEF pins and met none of them in 36 of its 176 windows,
+  with two window draws (wedge_7, wedge_drc_seed2). Whether they lie within
+  the SRAMs' M4 bars, and so would be clean with the SRAMs' layout, has not
+  been checked; a grid whose via enclosures are legal on their own would
+  settle it.
+- The top's record check: no top run is recorded in `runs/signoff.csv`
+  yet. The levels check passes on top_final_5a with the partition's
+  sign-off at 3afc1b1 (wedge_7).
+- The top of top_route_6 has the RTL of 3afc1b1. The regulator contract's
+  8-cycle lead (45574ee) is not yet in a layout, so its power-cycle cut
+  `late` and the scan fault on `pwr_cl_iso` have not run on a netlist.
 - Mutant 93 of the top's draw is proved equivalent in its seed-list half
   only (runs/mutants_3.rst).
-- `make signoff` has not run end to end from a clean checkout, and the top
-  has not yet been built on the partition with its spine band.
+- The top stages of `make signoff` have not run, so no release is tagged.
+  The partition's stages have run, and with their stamps kept beside their
+  outputs a later `make signoff` reruns them only where their inputs'
+  content changed (the partition's sign-off reads the top's RTL, so it runs
+  again).
