@@ -47,7 +47,7 @@ foreach wedge $wedges {
     -applies_to outputs -clamp_value 0 -location parent -isolation_supply SS_AON \
     -isolation_signal $iso/ready_clamp_enable -isolation_sense low
   use_interface_cell clamp_ready_$wedge -strategy iso_ready_$wedge -domain PD_CL \
-    -lib_cells AND2x2_ASAP7_75t_R -inst $iso/u_clamp_ready/g_bit\[0\]/u_and
+    -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL} -inst $iso/u_clamp_ready/g_bit\[0\]/u_and
 
   set_isolation iso_outputs_$wedge -domain PD_CL -elements u_wedge$wedge \
     -exclude_elements u_wedge$wedge/cell_ready \
@@ -60,7 +60,7 @@ foreach wedge $wedges {
     }
   }
   use_interface_cell clamp_outputs_$wedge -strategy iso_outputs_$wedge -domain PD_CL \
-    -lib_cells AND2x2_ASAP7_75t_R -inst $clamps
+    -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL} -inst $clamps
 }
 
 # Supply states
