@@ -15,8 +15,9 @@ The views listed here were first written from the top of run top_route_4b
 and the partition of run wedge_eco_2 (views_1), and again from the top of
 run top_route_5 with the same partition (views_5, ``make -f flow/views.mk
 views`` with ``WEDGE_RESULTS`` and ``WEDGE_ABSTRACT`` pointing at that
-partition). The partition rebuilt with its spine band (wedge_grid_2) is the
-flow's default now, and no top has been built on it yet.
+partition). They were written a third time from the top of run top_route_6
+and the partition rebuilt with its spine band (wedge_grid_2 after its ECOs),
+which is the flow's default now (views_6). The table names the first run.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +199,7 @@ holds every name to the database:
   ``connect_supply_net`` is on that net, the partitions' VDD and VSS pins
   included;
 - each isolation signal is a net, each interface cell exists as an
-  ``AND2x2_ASAP7_75t_R`` whose B pin is driven from that net through buffers
+  ``AND2x2`` of a threshold flavor that the UPF lists, whose B pin is driven from that net through buffers
   alone, and whose A pin is on a partition output inside the strategy's
   elements;
 - every one of the 576 partition outputs is on exactly one clamp;
@@ -213,6 +214,16 @@ run on their own, not routed) every check passes, and so it does on the
 final database of top_route_5 (views_5)::
 
     UPF PASS: 8 partitions in PD_CL, 16 isolation strategies, 576 partition outputs each on one clamp, 2 legal supply states
+
+On top_route_6 (views_6) the check first failed on one clamp that repair
+had swapped to the SL flavor for timing, since the UPF named the R flavor
+alone::
+
+    UPF FAIL: iso_outputs_0: g_iso[0]/u_wedge_iso/u_clamp_scan/g_bit[0]/u_and is a AND2x2_ASAP7_75t_SL
+
+The three flavors of ``AND2x2`` have one function and one supply, so the
+UPF now lists all three, and the check passes on that database with the
+same line as above.
 
 ``make -f flow/views.mk views-cases`` shows each check of the target failing
 on a faulty input: the top's GDS with the partition cell emptied, the

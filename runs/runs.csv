@@ -102,3 +102,5 @@ top_final_5b,clu_top,3afc1b1,sign-off (slack electrical clocks routing),-7.3,-15
 clamps_6,clu_top,3afc1b1,clamp check,,,,,,,"make -f flow/checks.mk clamps on top_route_6's final database: CHECK PASS, 576 partition outputs, each into exactly one clamp"
 power_cycle_gl_3,clu_top,3afc1b1,power-cycle simulation,,,,,,,"make -f tb/sim.mk power-cycle-gl on top_route_6's final netlist with the partition's (wedge_grid_2 after its ECOs): cuts fill, readout, restore, alert, ready (latch-up in the wait for ready) and unwarned (a cut without an alert there, which the regulator refuses) pass: 6,813 cycles checked in each run, no unknown output or always-on flop, 6 events exact and 3 flagged after each pair of restores; 13 to 14 min a run; power-cycle-gl-bad caught (clamp of u_wedge5 cell_buffer_free held open)"
 wedge_drc_seed2,clu_wedge,3afc1b1,sign-off (drc alone),,,,,,,"signoff run signoff/clu_wedge.toml --only drc --seed 2 on the partition's final GDS: passes, 36 other windows of 176, no M4.W.3 or M4.S.2 marker (the SRAMs taken as their LEF pins)"
+views_6,clu_top,3afc1b1,hand-off views,,,,,,,"make -f flow/views.mk views from top_route_6 and the banded partition: GDS (VIEWS GDS PASS, 8 instances as in the partition's own GDS), LEF, Liberty SS/TT/FF of both levels, netlists, SPEF, SDC of every mode; the UPF check failed on a clamp swapped to AND2x2 SL, and passes with the three flavors listed (d5207ae)"
+flat_timing_6,both,3afc1b1,flat timing,-30.9,,-3.4,,,,"make -f flow/checks.mk flat-timing on top_final_5a with wedge_7: func SS setup -30.9 ps, FF hold -3.4 ps (shift -2.8 ps, cl_off -3.9 ps), all at the top; into the partitions setup +14.0 ps at SS and hold +23.5 ps at FF; FLAT FAIL on the top's own misses"

@@ -72,7 +72,7 @@ is not yet in a layout. CI measures line and branch coverage at both levels.
 | Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.92% VDD_AON, 0.71% VSS in sign-off | top_final_5a |
 | Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_6 on top_route_6 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
-| Flat timing of the hierarchy, func | at least 0 | setup -104.7 ps at SS, hold -38.1 ps at FF on top_route_5; not run on top_route_6 | flat_timing_5 |
+| Flat timing of the hierarchy, func | at least 0 | setup -30.9 ps at SS, hold -3.4 ps at FF (both at the top); into the partitions +14.0 ps and +23.5 ps | flat_timing_6 |
 | Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | six cuts pass (fill, readout, restore, alert, ready, unwarned) on top_route_6 with RTL 3afc1b1; the cut `late` of 45574ee not yet run | power_cycle_gl_3 |
 
 IR maps of the partition's two rails (signoff_wedge_6) are in
