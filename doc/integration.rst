@@ -654,40 +654,38 @@ specification's 16.5 mW.
    * - top, VDD_CL
      - 5.02 mV, 0.72%
      - 1.75%
-     - the supply point of ``u_wedge3`` at (144.1, 112.9)
-     - top_final_4
+     - the supply point of ``u_wedge3`` at (144.1, 108.2)
+     - top_final_5a
    * - top, VDD_AON
-     - 8.98 mV, 1.28%
+     - 6.46 mV, 0.92%
      - 1.75%
-     - a filler cell at (276.0, 316.7), in the channel between partition
+     - a filler cell at (275.9, 157.4), in the channel between partition
        columns 2 and 3
-     - top_final_4
+     - top_final_5a
    * - top, VSS
-     - 5.07 mV, 0.72%
+     - 4.95 mV, 0.71%
      - 1.75%
-     - a clock cell at (275.6, 256.0), in the same channel
-     - top_final_4
+     - a clock buffer at (25.9, 223.6), at the spine's west end
+     - top_final_5a
    * - partition, VDD (VDD_CL)
      - 2.34 mV, 0.33%
      - 0.45%
      - record SRAM ``u_assign.u_record_store.g_macro[3]`` at (74.7, 32.3)
-     - signoff_wedge_6
+     - wedge_7
    * - partition, VSS
      - 1.94 mV, 0.28%
      - 0.45%
      - record SRAM ``u_assign.u_record_store.g_macro[1]`` at (53.9, 31.5)
-     - signoff_wedge_6
+     - wedge_7
 
 Top positions are in um in the die, and partition positions in the
 partition's own frame, whose spine edge is y = 0. The partition's figures
 count each SRAM at the kit's placeholder power plus the specification's
 figure. For example, a cell in ``u_wedge3`` sees at most 0.72% + 0.33% =
-1.05% on VDD_CL, within the 2.24%. The top of run top_final_4 was built on
-the partition of wedge_eco_2, before the partition's spine band and its
-stronger grid, so its partition supply points are those of the older
-abstract.
+1.05% on VDD_CL, within the 2.24%. The top of top_final_5a (top_route_6) was
+built on the partition with its spine band, whose own drop is given here.
 
-The drop at each partition's supply point in the top's map (top_final_4) is:
+The drop at each partition's supply point in the top's map (top_final_5a) is:
 
 .. list-table::
    :header-rows: 1
@@ -697,28 +695,28 @@ The drop at each partition's supply point in the top's map (top_final_4) is:
      - VSS
    * - ``u_wedge0``
      - 4.93 mV, 0.70%
-     - 3.31 mV, 0.47%
+     - 3.40 mV, 0.49%
    * - ``u_wedge1``
      - 4.92 mV, 0.70%
-     - 3.34 mV, 0.48%
+     - 3.44 mV, 0.49%
    * - ``u_wedge2``
-     - 5.02 mV, 0.72%
-     - 3.39 mV, 0.48%
+     - 5.01 mV, 0.72%
+     - 3.43 mV, 0.49%
    * - ``u_wedge3``
      - 5.02 mV, 0.72%
-     - 3.39 mV, 0.48%
+     - 3.48 mV, 0.50%
    * - ``u_wedge4``
      - 4.57 mV, 0.65%
-     - 3.07 mV, 0.44%
+     - 3.08 mV, 0.44%
    * - ``u_wedge5``
-     - 4.58 mV, 0.66%
-     - 3.06 mV, 0.44%
+     - 4.59 mV, 0.66%
+     - 3.13 mV, 0.45%
    * - ``u_wedge6``
      - 4.55 mV, 0.65%
-     - 2.96 mV, 0.42%
+     - 2.99 mV, 0.43%
    * - ``u_wedge7``
-     - 4.57 mV, 0.65%
-     - 2.85 mV, 0.41%
+     - 4.59 mV, 0.66%
+     - 2.91 mV, 0.42%
 
 Sign-off's voltage map gives one supply point for each partition, so each
 figure is the drop at that point and not the spread along the partition's

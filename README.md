@@ -75,14 +75,12 @@ is not yet in a layout. CI measures line and branch coverage at both levels.
 | Flat timing of the hierarchy, func | at least 0 | setup -30.9 ps at SS, hold -3.4 ps at FF (both at the top); into the partitions +14.0 ps and +23.5 ps | flat_timing_6 |
 | Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | six cuts pass (fill, readout, restore, alert, ready, unwarned) on top_route_6 with RTL 3afc1b1; the cut `late` of 45574ee not yet run | power_cycle_gl_3 |
 
-IR maps of the partition's two rails (signoff_wedge_6) are in
-`runs/ir_wedge_vdd.png` and `runs/ir_wedge_vss.png`, and of the top's three
-rails in `runs/ir_top_vdd_cl.png`, `runs/ir_top_vdd_aon.png` and
-`runs/ir_top_vss.png`. The top's maps are still those of top_final_4 (on
-top_route_5), whose worst points were 5.02 mV on VDD_CL at u_wedge3,
-8.98 mV on VDD_AON at (276.0, 316.7) um in channel 2-3 and 5.07 mV on VSS
-at (275.6, 256.0) um. top_final_5a reads 5.02 mV, 6.46 mV and 4.95 mV; its
-maps were not drawn.
+IR maps of the partition's two rails (wedge_7) are in `runs/ir_wedge_vdd.png`
+and `runs/ir_wedge_vss.png`, and of the top's three rails (top_final_5a) in
+`runs/ir_top_vdd_cl.png`, `runs/ir_top_vdd_aon.png` and `runs/ir_top_vss.png`.
+The top's worst points are 5.02 mV on VDD_CL at u_wedge3, 6.46 mV on VDD_AON
+at (275.9, 157.4) um in channel 2-3 and 4.95 mV on VSS at (25.9, 223.6) um
+at the spine's west end.
 
 Timing figures that involve the SRAMs rest on the kit's typical-only SRAM
 views with the specification's derates, so they are estimates.
