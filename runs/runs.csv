@@ -105,3 +105,6 @@ wedge_drc_seed2,clu_wedge,3afc1b1,sign-off (drc alone),,,,,,,"signoff run signof
 views_6,clu_top,3afc1b1,hand-off views,,,,,,,"make -f flow/views.mk views from top_route_6 and the banded partition: GDS (VIEWS GDS PASS, 8 instances as in the partition's own GDS), LEF, Liberty SS/TT/FF of both levels, netlists, SPEF, SDC of every mode; the UPF check failed on a clamp swapped to AND2x2 SL, and passes with the three flavors listed (d5207ae)"
 flat_timing_6,both,3afc1b1,flat timing,-30.9,,-3.4,,,,"make -f flow/checks.mk flat-timing on top_final_5a with wedge_7: func SS setup -30.9 ps, FF hold -3.4 ps (shift -2.8 ps, cl_off -3.9 ps), all at the top; into the partitions setup +14.0 ps at SS and hold +23.5 ps at FF; FLAT FAIL on the top's own misses"
 ir_maps_6,both,3afc1b1,IR maps,,,,,,,"make -f flow/checks.mk ir-maps on top_final_5a and wedge_7: VDD_CL 5.02 mV (0.72%) at u_wedge3, VDD_AON 6.46 mV (0.92%) at (275.9, 157.4), VSS 4.95 mV (0.71%) at (25.9, 223.6); partition 2.34 and 1.94 mV; maps in runs/ir_*.png"
+s2_ci,clu_top,45574ee,sign-off (lock design bench mutants coverage),,,,,,,"pwr_cl_iso 8 cycles ahead of the ready clamps: bench 16 of 16, coverage 8 of 8 items, mutants 29/30 and 19/20 (survivors 21 and 93); the new power_cycle case fails on the RTL of 3afc1b1 (a window opened 7 cycles before the run state may begin was admitted); reset-x 4 of 4, model and case checks, equivalence proofs pass"
+s2_wedge,clu_wedge,45574ee,sign-off (lock design bench),,,,,,,"partition bench 15 of 15 with the top RTL of 45574ee"
+ci_local_3,both,45574ee,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 1,027 s"

@@ -46,12 +46,12 @@ is not yet in a layout. CI measures line and branch coverage at both levels.
 | --- | --- | --- | --- |
 | Event interval, peak workload | at most 478 cycles | 478 | signoff_wedge_6, 99db71c |
 | Last input cell to first cluster out | at most 600 cycles | 342 | signoff_wedge_6, 99db71c |
-| Testbench on the RTL at both levels | every run passes | 12 of 12 | signoff_wedge_6; top_final_4 |
+| Testbench on the RTL at both levels | every run passes | 16 of 16 at the top, 15 of 15 at the partition | s2_ci, s2_wedge, 45574ee |
 | Testbench on the partition's netlists | every run passes, every initial state | pass | signoff_wedge_6, 99db71c |
 | Testbench on the top's final netlist | every run passes, every initial state | 24 of 24 | top_final_5a, 3afc1b1 |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% (five exclusions with reasons) | coverage_1, 8f16220; top_final_4 |
 | Mutants, partition draw | 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | signoff_wedge_6, 99db71c |
-| Mutants, top draw | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; five survivors proved equivalent, 93 in part | mutants_4, 1c92000; mutants_3 |
+| Mutants, top draw | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; five survivors proved equivalent, 93 in part | s2_ci, 45574ee; mutants_3 |
 | Partition cells after synthesis | planned 37,500 (first estimate 24,000) | 37,425 | signoff_wedge_6 |
 | Top cells after synthesis | planned 38,000 (first estimate 15,000) | 38,103 | top_route_6 |
 | Partition outline, top outline | at most 17,000 and 195,000 um² | 16,889 and 193,279 um² | signoff_wedge_6; top_final_4 |
