@@ -108,3 +108,4 @@ ir_maps_6,both,3afc1b1,IR maps,,,,,,,"make -f flow/checks.mk ir-maps on top_fina
 s2_ci,clu_top,45574ee,sign-off (lock design bench mutants coverage),,,,,,,"pwr_cl_iso 8 cycles ahead of the ready clamps: bench 16 of 16, coverage 8 of 8 items, mutants 29/30 and 19/20 (survivors 21 and 93); the new power_cycle case fails on the RTL of 3afc1b1 (a window opened 7 cycles before the run state may begin was admitted); reset-x 4 of 4, model and case checks, equivalence proofs pass"
 s2_wedge,clu_wedge,45574ee,sign-off (lock design bench),,,,,,,"partition bench 15 of 15 with the top RTL of 45574ee"
 ci_local_3,both,45574ee,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 1,027 s"
+ir_top_6,clu_top,3afc1b1,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_6 with top_final_5a's power: VDD_AON 0.87%, VDD_CL 0.71% (u_wedge6); VSS did not run: PSM-0069, eight 8.5 um M6 VSS pin shapes of the banded partition's abstract (x 84-93 um in each column, 43 um from the spine edge) reach no top strap in the check's model (they join the partition's own grid inside); IR FAIL"

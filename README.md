@@ -180,6 +180,11 @@ Open, each in `signoff/pending` with its figure:
   the SRAMs' M4 bars, and so would be clean with the SRAMs' layout, has not
   been checked; a grid whose via enclosures are legal on their own would
   settle it.
+- The project's own top IR check (`make -f flow/checks.mk ir-top`) reads
+  0.87% on VDD_AON and 0.71% on VDD_CL on top_route_6 but stops on VSS
+  (PSM-0069): the banded partition's abstract has eight short M6 VSS pin
+  shapes that no top strap reaches in the check's model, although they join
+  the partition's own grid inside (ir_top_6). Sign-off's IR check passes.
 - The top's record check: no top run is recorded in `runs/signoff.csv`
   yet. The levels check passes on top_final_5a with the partition's
   sign-off at 3afc1b1 (wedge_7).
