@@ -992,15 +992,17 @@ The design is not signed off. The partition passes its sign-off in full
      - Figure
      - Run
    * - Setup at SS
-     - -30.9 ps, 29 endpoints, the worst in the first merge stage
-     - top_final_5a
-   * - Hold at FF
-     - -2.8 ps, 4 scan inputs of FIFO entry registers
-     - top_final_5a
+     - -7.3 ps, 5 endpoints, from a partition's ``cell_ready`` register to
+       another partition's ready clamp enable (hold passes)
+     - top_final_5c
    * - Electrical
-     - 38 pins over the slew limit at SS, the worst on the unbuffered
+     - 12 pins over the slew limit at SS, the worst on the unbuffered
        ``scan_mode`` input net (1.36 ns)
-     - top_final_5a
+     - top_final_5c
+   * - DRC
+     - 2,786 markers inside the partitions, at the M4-M5 via arrays of their
+       SRAM grid, which the top reads without the SRAMs' layout
+     - top_final_5c
    * - Sign-off levels and record
      - the levels check passes; no top run is recorded yet
      - top_final_5a
@@ -1013,8 +1015,9 @@ The design is not signed off. The partition passes its sign-off in full
      - proved equivalent in its seed-list half only
      - mutants_3
 
-The top of top_final_5a (top_route_6) was built on the partition with its
-spine band, and its routing, LVS, clock checks and static IR drop pass.
+The top of top_final_5c (top_route_6 after its ECO, top_eco_2) was built on
+the partition with its spine band, and its routing, LVS, clock checks, hold
+and static IR drop pass.
 The UPF check of the views passed on top_route_5's final database and has
 not been run on top_route_6. The clock latency and port timing figures
 earlier on this page come from top_final_3 unless a run is named.

@@ -98,7 +98,7 @@ top_eco_3a,clu_top,3afc1b1,post-route ECO (failed),,,,,,,"threshold-voltage swap
 top_eco_3b,clu_top,3afc1b1,post-route ECO (failed),,,,,,,"as 3a without -match_cell_footprint: segmentation fault in repair_timing again; script not kept"
 wedge_7,clu_wedge,3afc1b1,sign-off,+13.1,,+4.7,,,,"signoff run signoff/clu_wedge.toml -j 5 on wedge_grid_2's ECO database at 3afc1b1 (the partition's sign-off reads the top's RTL): SIGNOFF PASS, 29 checks"
 top_final_5a,clu_top,3afc1b1,sign-off,-30.9,-289.2,-2.8,,,,"full signoff run on top_route_6 without the ECO (-j 8): routing, lvs and clocks pass (they fail only on their stale pending rows), ir 0.72% VDD_CL 0.92% VDD_AON 0.71% VSS, gatesim 24 of 24, bench 16 of 16, mutants pass; open: slack (29 setup, 4 hold endpoints), electrical (38 slew pins at SS); drc fails on 2,786 markers of M4.W.3 and M4.S.2, all inside the partitions at the M4-M5 via arrays of their SRAM grid (396 of 1,978 windows); levels passes; record open (no --record); SIGNOFF FAIL, 22 passed, 46 min"
-top_final_5b,clu_top,3afc1b1,sign-off (slack electrical clocks routing),-7.3,-15.3,,,,,"signoff --only on top_eco_2's final database: setup -7.3 ps at SS (5 endpoints, cell_ready to a ready clamp enable), hold passes, clocks pass; electrical and routing as reported below"
+top_final_5b,clu_top,3afc1b1,sign-off (slack electrical clocks routing),-7.3,-15.3,,,,,"signoff --only on top_eco_2's final database: setup -7.3 ps at SS (5 endpoints, cell_ready to a ready clamp enable), hold passes, clocks pass, 12 slew pins at SS, routing passes"
 clamps_6,clu_top,3afc1b1,clamp check,,,,,,,"make -f flow/checks.mk clamps on top_route_6's final database: CHECK PASS, 576 partition outputs, each into exactly one clamp"
 power_cycle_gl_3,clu_top,3afc1b1,power-cycle simulation,,,,,,,"make -f tb/sim.mk power-cycle-gl on top_route_6's final netlist with the partition's (wedge_grid_2 after its ECOs): cuts fill, readout, restore, alert, ready (latch-up in the wait for ready) and unwarned (a cut without an alert there, which the regulator refuses) pass: 6,813 cycles checked in each run, no unknown output or always-on flop, 6 events exact and 3 flagged after each pair of restores; 13 to 14 min a run; power-cycle-gl-bad caught (clamp of u_wedge5 cell_buffer_free held open)"
 wedge_drc_seed2,clu_wedge,3afc1b1,sign-off (drc alone),,,,,,,"signoff run signoff/clu_wedge.toml --only drc --seed 2 on the partition's final GDS: passes, 36 other windows of 176, no M4.W.3 or M4.S.2 marker (the SRAMs taken as their LEF pins)"
@@ -109,3 +109,4 @@ s2_ci,clu_top,45574ee,sign-off (lock design bench mutants coverage),,,,,,,"pwr_c
 s2_wedge,clu_wedge,45574ee,sign-off (lock design bench),,,,,,,"partition bench 15 of 15 with the top RTL of 45574ee"
 ci_local_3,both,45574ee,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 1,027 s"
 ir_top_6,clu_top,3afc1b1,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_6 with top_final_5a's power: VDD_AON 0.87%, VDD_CL 0.71% (u_wedge6); VSS did not run: PSM-0069, eight 8.5 um M6 VSS pin shapes of the banded partition's abstract (x 84-93 um in each column, 43 um from the spine edge) reach no top strap in the check's model (they join the partition's own grid inside); IR FAIL"
+top_final_5c,clu_top,3afc1b1,sign-off,-7.3,-15.3,+2.1,,7521,38095,"full signoff run on top_eco_2's final database (-j 8): routing, lvs, clocks and levels pass (they fail only on stale pending rows) although the router counted 469 markers at the end of the ECO route; ir 0.72% VDD_CL 0.92% VDD_AON 0.71% VSS; gatesim 24 of 24; bench, mutants, equivalence pass; open: setup -7.3 ps (5 endpoints, cell_ready to a ready clamp enable), electrical (12 slew pins at SS); drc fails on the same partition-internal markers as top_final_5a; record open; SIGNOFF FAIL, 22 passed, 44 min"

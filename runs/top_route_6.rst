@@ -151,8 +151,10 @@ The repairs worked: measured again on the ECO's extracted wires, setup was
 -7.3 ps on 5 endpoints, hold +9.6 ps and 12 pins over the slew limit. The
 route did not. Two attempts stopped on scan-enable pins that the ECO had not
 touched (DRT-1231), and the third started from 1,879 violations and ended at
-its thirtieth round with 469. The routed database without the ECO is
-therefore the one signed off.
+its thirtieth round with 469. Both databases were signed off: sign-off's
+routing check, which runs the router's checker afresh, and its LVS and DRC
+find no more on the ECO's database than on the one before (top_final_5c
+against top_final_5a), so the ECO's database is the better one.
 
 Two ECOs by threshold-voltage swaps alone, which would keep every wire,
 were tried on the same database (``repair_timing -setup`` with buffering,
@@ -164,9 +166,10 @@ Sign-off
 --------
 
 ``signoff run signoff/clu_top.toml -j 8`` on the routed database without
-the ECO (top_final_5a), from a checkout at 3afc1b1 whose build folder links
-to this run's databases, and ``--only slack,electrical,clocks,routing`` on
-the ECO's database (top_final_5b)::
+the ECO (top_final_5a) and on the ECO's database (top_final_5c, after a
+first ``--only slack,electrical,clocks,routing`` run, top_final_5b), each
+from a checkout at 3afc1b1 whose build folder links to the databases.
+top_final_5a::
 
     OPEN  electrical   10 of 19 items passed, 208 s
             fail slew/func/SS: 38 pins over; worst _56121_/B 1.36 ns (at most 0.32), _44678_/Y 0.4969 ns (at most 0.32)
@@ -186,7 +189,7 @@ the ECO's database (top_final_5b)::
    * - Check
      - top_final_4 (top_route_5)
      - top_final_5a (top_route_6)
-     - top_final_5b (top_eco_2)
+     - top_final_5c (top_eco_2)
    * - setup at SS
      - -104.7 ps (232 endpoints)
      - -30.9 ps (29)
@@ -194,7 +197,7 @@ the ECO's database (top_final_5b)::
    * - hold at FF
      - -35.6 ps (7)
      - -2.8 ps (4)
-     - passes
+     - +2.1 ps
    * - clocks (port registers, clock slew)
      - 57.2 ps port spread
      - pass
@@ -206,19 +209,23 @@ the ECO's database (top_final_5b)::
    * - routing, LVS
      - 26 M6 shorts, 5 traced shorts
      - pass
-     - routing passes (the router itself reported 469 markers)
+     - pass (the router itself counted 469 markers)
    * - IR drop VDD_CL, VDD_AON, VSS
      - 0.72%, 1.28%, 0.72%
      - 0.72%, 0.92%, 0.71%
-     - (not run)
+     - 0.72%, 0.92%, 0.71%
    * - gatesim, bench, mutants, equivalence
      - pass (gatesim after the bench fix)
      - pass, gatesim 24 of 24
-     - (not run)
+     - pass, gatesim 24 of 24
    * - drc
      - no marker in 396 of 1,978 windows
      - 2,786 markers of M4.W.3 and M4.S.2 inside the partitions
-     - (not run)
+     - the same 2,786
+   * - verdict
+     - SIGNOFF FAIL, 21 passed
+     - SIGNOFF FAIL, 22 passed
+     - SIGNOFF FAIL, 22 passed
 
 The worst slew is the ``scan_mode`` input net, which runs 370 um from the
 west edge to the NOR gate that holds ``pwr_cl_iso`` low in scan, in the
@@ -226,9 +233,10 @@ east strip, with no buffer: the flow's port buffering skips inputs under
 case analysis, and ``scan_mode`` is held by case analysis in the flow's
 constraints, so no repair sees the net. The next worst are partition input
 pins driven across the channels by FIFO registers that placement put up to
-120 um from the spine. Setup misses on the first merge stage's read pointer
-and on the core reset's paths to the FIFOs' clock gates; the ECO's repairs
-mend both, but not yet with a clean route.
+120 um from the spine. Before the ECO, setup misses on the first merge
+stage's read pointer and on the core reset's paths to the FIFOs' clock
+gates. After it, five paths from one partition's ``cell_ready`` register to
+another partition's ready clamp enable miss by up to 7.3 ps.
 
 The drc markers all lie inside the partitions. A sample of 60 traced 52 to
 the M4 enclosures (0.404 x 0.096 um) of the 1 x 7 M4-M5 via arrays that the

@@ -16,13 +16,15 @@ The design is not signed off. The partition passes its sign-off in full:
 byte-identical to the one signed off before, and its sign-off passes at
 commit 3afc1b1 (SIGNOFF PASS, 29 checks, wedge_7). The top was
 rebuilt on that partition with the router's state held beside the input
-registers (top_route_6). Its detailed route ends with no violation, and its
-sign-off (top_final_5a) passes routing, LVS, the clock checks, the levels
-check, IR drop on every rail and the gate-level bench. Setup (-30.9 ps on
-29 endpoints), hold (-2.8 ps on 4) and 38 pins over the slew limit stay
-open, and DRC finds markers inside the partitions, at the M4-M5 via arrays
-of their SRAM grid, which the partition's own sampled DRC did not reach
-(see Status). The top stages of `make signoff` have not yet run, so no
+registers (top_route_6). Its detailed route ends with no violation, and the
+post-route ECO stage repairs setup, hold and slew (top_eco_2). The full
+sign-off of the ECO's database (top_final_5c) passes routing, LVS, the
+clock checks, the levels check, hold, IR drop on every rail and the
+gate-level bench. Setup (-7.3 ps on 5 endpoints) and 12 pins over the slew
+limit stay open, and DRC finds markers inside the partitions, at the M4-M5
+via arrays of their SRAM grid, which the partition's own sampled DRC did
+not reach (see Status). The database before the ECO was signed off too
+(top_final_5a). The top stages of `make signoff` have not yet run, so no
 release is tagged.
 
 RTL freeze: the RTL was frozen at d2cf287. Two changes followed, each with
@@ -63,13 +65,13 @@ is not yet in a layout. CI measures line and branch coverage at both levels.
 | SLVT share | at most 32% | partition 16.7% of 44,229 cells, top 3.0% of 44,828 | floorplan check on both final databases |
 | Top input registers to router, placed, ideal clocks | at least 0 | +210.7 ps (+104.6 ps with the router free) | top_place_13; top_place_11 |
 | Top global-route overflow before detailed routing | none | 214 (10 rounds) | top_route_6 |
-| Top detailed routing | clean | 0 violations after 30 rounds; routing and LVS pass in sign-off | top_route_6; top_final_5a |
-| Top DRC in sign-off | no marker beyond a stock block's | 2,786 markers of two M4 rules, all inside the partitions at the M4-M5 via arrays of their SRAM grid (396 of 1,978 windows) | top_final_5a |
-| Top setup at SS, hold at FF (sign-off) | at least 0 | -30.9 ps (29 endpoints), -2.8 ps (4); after the ECO's repairs -7.3 ps and +9.6 ps, but its route left 469 markers | top_final_5a; top_eco_2 |
-| Top clock slew at the registers, TT | at most 60 ps | passes | top_final_5a |
-| Top port registers from their mean | at most 47.05 ps | passes | top_final_5a |
-| Top slew limit | every pin | 38 pins over at SS, worst the unbuffered `scan_mode` input net (1.36 ns) | top_final_5a |
-| Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.92% VDD_AON, 0.71% VSS in sign-off | top_final_5a |
+| Top detailed routing | clean | 0 violations after 30 rounds; the ECO's route of 156 nets ended with 469 router markers, and sign-off's routing and LVS checks pass on both databases | top_route_6, top_eco_2; top_final_5a, top_final_5c |
+| Top DRC in sign-off | no marker beyond a stock block's | 2,786 markers of two M4 rules, all inside the partitions at the M4-M5 via arrays of their SRAM grid (396 of 1,978 windows), the same before and after the ECO | top_final_5a; top_final_5c |
+| Top setup at SS, hold at FF (sign-off) | at least 0 | -7.3 ps (5 endpoints), +2.1 ps after the ECO; -30.9 ps (29), -2.8 ps (4) before it | top_final_5c; top_final_5a |
+| Top clock slew at the registers, TT | at most 60 ps | passes | top_final_5a; top_final_5c |
+| Top port registers from their mean | at most 47.05 ps | passes | top_final_5a; top_final_5c |
+| Top slew limit | every pin | 12 pins over at SS after the ECO (38 before), worst the unbuffered `scan_mode` input net (1.36 ns) | top_final_5c; top_final_5a |
+| Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.92% VDD_AON, 0.71% VSS in sign-off | top_final_5a; top_final_5c |
 | Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_6 on top_route_6 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
 | Flat timing of the hierarchy, func | at least 0 | setup -30.9 ps at SS, hold -3.4 ps at FF (both at the top); into the partitions +14.0 ps and +23.5 ps | flat_timing_6 |
@@ -157,14 +159,17 @@ cut there without an alert, which the regulator now refuses
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's slack: setup -30.9 ps on 29 endpoints at SS (the first merge
-  stage's read pointer into its output entry) and hold -2.8 ps on 4 scan
-  inputs at FF (top_final_5a). The post-route ECO stage repairs both
-  (-7.3 ps and +9.6 ps on its extracted wires), but its route of 156 nets
-  ended with 469 markers after 30 rounds (top_eco_2), and ECOs by
-  threshold-voltage swaps alone stopped in the repair with a segmentation
-  fault (top_eco_3a, 3b).
-- The top's electrical check: 38 pins over the slew limit at SS. The worst
+- The top's setup: -7.3 ps on 5 endpoints at SS after the ECO, from a
+  partition's `cell_ready` register to another partition's ready clamp
+  enable (top_final_5c). Hold passes there. Before the ECO it was -30.9 ps
+  on 29 endpoints and hold -2.8 ps on 4 (top_final_5a). The ECO's route of
+  156 nets ended with 469 markers in the router's own count after 30
+  rounds (top_eco_2), while sign-off's routing, LVS and DRC checks find no
+  more on its database than on the one before. ECOs by threshold-voltage
+  swaps alone stopped in the repair with a segmentation fault (top_eco_3a,
+  3b).
+- The top's electrical check: 12 pins over the slew limit at SS after the
+  ECO (38 before). The worst
   is the `scan_mode` input net (1.36 ns), which runs unbuffered from the west
   edge to the power controller in the east strip, because the flow's port
   buffering skips inputs under case analysis; others are partition input
