@@ -143,14 +143,14 @@ shift, IR at 0.228%, four-state reset) all pass. The four-state reset
 simulation passes in four scenarios, and the scan shift simulation passes
 through every chain of the partition's final netlist.
 
-The top on that partition (top_route_6, sign-off top_final_5a) closes the
-classes that top_final_4 left open in routing, LVS and clocks: detailed
+The top on that partition (top_route_6 and its ECO top_eco_2, sign-off
+top_final_5a before the ECO and top_final_5c after it) closes the classes
+that top_final_4 left open in routing, LVS, clocks and hold: detailed
 routing ends with no violation, since the partition's M6-free band keeps
-the channel nets clear of its straps, and the port registers and the clock
-slew pass. With the router's state held beside the input registers, the
-input-to-router paths that failed by 104.7 ps in top_final_4 are gone from
-the reported worst paths, which now run in the first merge stage and from
-the core reset to the FIFOs' clock gates. IR drop
+the channel nets clear of its straps, the port registers and the clock
+slew pass, and hold passes after the ECO. With the router's state held
+beside the input registers, the input-to-router paths that failed by
+104.7 ps in top_final_4 are gone from the reported worst paths. IR drop
 passes on every rail, the gate-level bench passes 24 of 24, the clamp check
 576 of 576 (clamps_6), and the power-cycle simulation of the final netlists
 passes in six cuts, among them a new latch-up in the wait for ready and a
