@@ -62,6 +62,8 @@ export TAP_ROW_MIN_WIDTH  = 14
 export TAPCELL_TCL        = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/scripts/wedge_pdn.tcl
 export PRE_PDN_TCL        = $(FLOW_DIR)/scripts/wedge_band.tcl
+# pdngen's M4-M5 vias over the SRAMs' supply bars, made legal on their own
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/wedge_sram_vias.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -60,8 +60,15 @@ trim_port_registers eco $::env(ECO_PORT_EARLY)
 # repair went (1,000 nets in ten minutes, top_cts_5). repair_timing picks
 # the detailed route as its source on a fully routed database, so
 # repair_design runs first.
+# The repairs aim ECO_SLEW_MARGIN percent below the slew limit and
+# ECO_SETUP_MARGIN ps above zero setup slack, since sign-off's extraction of
+# the new wires read up to 14% more slew and 7.3 ps less slack than this
+# stage's estimate (top_final_5c). scan_mode is freed from its case
+# analysis for the slew repair, as after the clock tree.
 est::set_parasitics_src placement
-repair_design_helper
+unset_case_analysis [get_ports scan_mode]
+repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
 eco_report "after repair_design"
 if {[design_is_routed]} {
   utl::warn FLW 111 "repair_design changed no net; repair_timing estimates changed nets from the global route"
@@ -69,7 +76,7 @@ if {[design_is_routed]} {
 
 # No pin swaps: a swap on a partition clamp disconnects it from its net,
 # which is kept from repair (ODB-0372)
-repair_timing_helper -setup -skip_pin_swap -max_buffer_percent 20
+repair_timing_helper -setup -skip_pin_swap -max_buffer_percent 20 -setup_margin $::env(ECO_SETUP_MARGIN)
 eco_report "after setup repair"
 repair_timing_helper -hold -skip_pin_swap -max_buffer_percent 50
 eco_report "after hold repair"

@@ -174,6 +174,40 @@ proc place_box {inst box} {
     [expr {$x1 + [$origin xMin]}] [expr {$y1 + [$origin yMin]}]]
 }
 
+# Shapes as {layer x0 y0 x1 y1}. Boxes that touch on one layer are joined,
+# as they are in the solver.
+proc touches {a b} {
+  lassign $a layer_a ax0 ay0 ax1 ay1
+  lassign $b layer_b bx0 by0 bx1 by1
+  expr {$layer_a eq $layer_b && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+# The shapes that touch none of the anchors, directly or through other shapes
+proc unreached {shapes anchors} {
+  set frontier $anchors
+  while {$frontier ne {} && $shapes ne {}} {
+    set joined {}
+    set rest {}
+    foreach shape $shapes {
+      set hit 0
+      foreach anchor $frontier {
+        if {[touches $shape $anchor]} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend joined $shape
+      } else {
+        lappend rest $shape
+      }
+    }
+    set shapes $rest
+    set frontier $joined
+  }
+  return $shapes
+}
+
 set contacts [dict create]
 set partition_pins {}
 foreach inst $partitions {
@@ -215,6 +249,60 @@ foreach inst $partitions {
     if {$points eq {}} {
       fail "[$inst getName]/[[$iterm getMTerm] getName] has no contact with the [$net getName] grid"
     }
+
+    # Pin shapes out of reach of the top grid. Inside the partition its own
+    # grid joins them to the rest of the pin, but here they would be islands
+    # on which the solver stops (PSM-0069). They carry no current in this
+    # model, since the partition draws it at the contacts, so they are left
+    # out. A shape that touches a wire or via of the top net stays in.
+    set loose [unreached $shapes [lmap point $points {list {*}$point {*}[lrange $point 1 2]}]]
+    if {$loose ne {}} {
+      set hull [list [tcl::mathfunc::min {*}[lmap shape $loose {lindex $shape 1}]] \
+        [tcl::mathfunc::min {*}[lmap shape $loose {lindex $shape 2}]] \
+        [tcl::mathfunc::max {*}[lmap shape $loose {lindex $shape 3}]] \
+        [tcl::mathfunc::max {*}[lmap shape $loose {lindex $shape 4}]]]
+      set anchors {}
+      foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+          set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {![touches [list {} {*}$area] [list {} {*}$hull]]} {
+            continue
+          }
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            set boxes [list [list [$via getBottomLayer] {*}$area] [list [$via getTopLayer] {*}$area]]
+          } else {
+            set boxes [list [list [$box getTechLayer] {*}$area]]
+          }
+          foreach candidate $boxes {
+            foreach shape $loose {
+              if {[touches $candidate $shape]} {
+                lappend anchors $candidate
+                break
+              }
+            }
+          }
+        }
+      }
+      set loose [unreached $loose $anchors]
+    }
+    set kept {}
+    foreach shape $shapes {
+      if {$shape in $loose} {
+        lassign $shape layer x0 y0 x1 y1
+        puts [format "%s/%s: %s shape (%.3f, %.3f) - (%.3f, %.3f) reaches no contact, left out of the model" \
+          [$inst getName] [[$iterm getMTerm] getName] [$layer getName] \
+          [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+          [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+      } else {
+        lappend kept $shape
+      }
+    }
+    set shapes $kept
+
     dict set contacts [$inst getName] [$net getName] $points
     lappend partition_pins [list $iterm $net $shapes]
     puts "[$inst getName]/[[$iterm getMTerm] getName]: [llength $points] contacts on [$net getName]"

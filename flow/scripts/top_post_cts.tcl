@@ -479,8 +479,12 @@ utl::info FLW 74 "$si_misses scan inputs miss hold before repair"
 
 # Slew and length on the nets that the chains made new (a scan input port
 # straight to a partition's scan input 400 um away stayed unbuffered in
-# top_route_3)
+# top_route_3). The functional constraints hold scan_mode by case analysis,
+# under which its nets have no slew, so it is freed for this repair: left
+# held, its 400 um net across the die reached 1.36 ns (top_final_5c).
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 legalize_around [clock_cells]
 estimate_parasitics -placement
 
