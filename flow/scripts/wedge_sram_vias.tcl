@@ -10,8 +10,8 @@
 # sram_via_end um inside the bar's ends. The cuts keep their places, and
 # those left without enclosure at a bar's end are dropped.
 
-set sram_via_end 0.096
-set sram_via_cut_enclosure 0.011
+set ::sram_via_end 0.096
+set ::sram_via_cut_enclosure 0.011
 
 proc sram_via_um {value} {
   return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
