@@ -38,7 +38,7 @@ module clu_power_ctrl
   // A cut that the regulator starts on the last cycle of pwr_cl_iso high
   // must reach the state register through the synchronizer before the ready
   // clamps open, which leaves the regulator ISO_LEAD_CYCLES - 3 cycles.
-  localparam int ISO_LEAD_CYCLES = 8;
+  localparam int ISO_LEAD_CYCLES = 9;
 
   power_state_t state_q;
   power_state_t state_next;

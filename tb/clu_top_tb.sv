@@ -24,7 +24,7 @@ module clu_top_tb;
   // pwr_cl_iso falls ISO_LEAD cycles before the ready clamps open, and the
   // regulator may lower pwr_cl_good up to REACTION_MAX cycles after it last
   // saw pwr_cl_iso high. Pins reach the state register after PIN_DELAY.
-  localparam int ISO_LEAD       = 8;
+  localparam int ISO_LEAD       = 9;
   localparam int REACTION_MAX   = ISO_LEAD - 3;
   localparam int PIN_DELAY      = 3;
   localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES - ISO_LEAD;

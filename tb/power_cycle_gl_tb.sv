@@ -20,7 +20,7 @@ module clu_power_cycle_gl_tb;
   localparam int          RESET_CYCLES       = 16;
   localparam int          SWEEP_CYCLES       = 128;
   localparam int          ISO_DELAY_MAX      = 8;
-  localparam int          ISO_LEAD           = 8;
+  localparam int          ISO_LEAD           = 9;
   localparam int          REACTION_MAX       = ISO_LEAD - 3;
   localparam logic [31:0] BLOCK_ID           = 32'h434C_5530;
   localparam logic [1:0]  WORD_CLUSTER       = 2'b01;
