@@ -281,8 +281,8 @@ ir-partition-cases:
 # Faulty inputs of the top's check: the bump file without the VDD_AON
 # sources, a database copy without the M7 straps over u_wedge3, and the bump
 # file without the VDD_CL sources east of x = 200 um. The last runs both the
-# intact top and the faulty bumps at 3 %, between the intact top's 1.13 %
-# and the faulty bumps' 5.83 % (top grid of top_grid_1). The intact top
+# intact top and the faulty bumps at 3 %, between the intact top's 0.87 %
+# and the faulty bumps' 6.02 % (top_route_6 after its ECO). The intact top
 # must pass there and the faulty bumps must fail.
 IR_TOP_CASE_LIMIT_PCT := 3
 IR_TOP_CASE = $(MAKE) --no-print-directory -f $(ROOT_DIR)/flow/checks.mk ir-top

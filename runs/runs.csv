@@ -111,3 +111,4 @@ ci_local_3,both,45574ee,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME
 ir_top_6,clu_top,3afc1b1,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_6 with top_final_5a's power: VDD_AON 0.87%, VDD_CL 0.71% (u_wedge6); VSS did not run: PSM-0069, eight 8.5 um M6 VSS pin shapes of the banded partition's abstract (x 84-93 um in each column, 43 um from the spine edge) reach no top strap in the check's model (they join the partition's own grid inside); IR FAIL"
 top_final_5c,clu_top,3afc1b1,sign-off,-7.3,-15.3,+2.1,,7521,38095,"full signoff run on top_eco_2's final database (-j 8): routing, lvs, clocks and levels pass (they fail only on stale pending rows) although the router counted 469 markers at the end of the ECO route; ir 0.72% VDD_CL 0.92% VDD_AON 0.71% VSS; gatesim 24 of 24; bench, mutants, equivalence pass; open: setup -7.3 ps (5 endpoints, cell_ready to a ready clamp enable), electrical (12 slew pins at SS); drc fails on the same partition-internal markers as top_final_5a; record open; SIGNOFF FAIL, 22 passed, 44 min"
 ci_local_4,both,40c8ba8,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 725 s"
+ir_top_7,clu_top,652883b,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_6 after its ECO (top_eco_2) with top_final_5c's power, THREADS=2: VDD_CL 0.71% (u_wedge6), VDD_AON 0.87%, VSS 0.65% at the spine's west end; the eight short M6 VSS pin shapes of the partition abstract that reach no top contact are now left out of the model with a log line each (PSM-0069 before); ir-top-cases: no_aon, no_straps and east_bumps (6.02%) fail as intended, intact passes at 3%; IR PASS"
