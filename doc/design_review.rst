@@ -245,28 +245,42 @@ Their fixes are part of the interface specification.
        alert in the wait-for-ready state. ``pwr_cl_iso`` was high through the
        whole restore, so the specification allowed that cut, but the ready
        clamps were already open, and unknown ``cell_ready`` values reached
-       the always-on registers (power_cycle_gl_1).
+       the always-on registers (power_cycle_gl_1). A review of the fix, with
+       a lead of 8 cycles, found two more faults. The bench judged the ready
+       clamps ``ISO_LEAD`` cycles after ``pwr_cl_iso`` fell, but with a
+       shorter lead the controller raised ``pwr_cl_iso`` again before that,
+       so RTL copies with leads of 6 and 4 cycles passed although their ready
+       clamps had opened during a cut. The regulator's 5 cycles were counted
+       from the ``clk`` edge, while the pin may settle 561 ps after it, so a
+       regulator within its 4.7 ns could reach the synchronizer just at the
+       last edge that the lead allowed, and a first stage that resolves a
+       cycle late then opened the ready clamps for one cycle during the cut.
      - high
      - ``pwr_cl_iso`` comes from its own always-on register (``all_clamped``)
-       and is high only while every clamp is closed. It falls 8 cycles before
+       and is high only while every clamp is closed. It falls 9 cycles before
        the ready clamps open, in the partition reset state, and rises again
        with them closed, within 8 cycles of an alert or at a core reset. The
        regulator starts a cut only while it sees ``pwr_cl_iso`` high and must
-       lower ``pwr_cl_good`` or raise ``pwr_cl_alert`` within 5 cycles of
-       that. A review of the first version of this change, in which
-       ``pwr_cl_iso`` fell when the ready clamps opened, found that a cut
-       beginning in the last two cycles of the partition reset reached the
-       controller through its synchronizer only after the ready clamps had
-       opened (``cell_ready`` unknown for one to two cycles in an RTL
-       simulation of the controller with one wrapper). The early fall closes
-       that case, since the synchronizer takes at most 3 of the 8 cycles.
+       lower ``pwr_cl_good`` or raise ``pwr_cl_alert`` within 5 cycles
+       (4.7 ns) of the last moment at which it saw the pin high, which leaves
+       at least 380 ps beyond the wire to the synchronizer (integration
+       notes, Reset and power cycle). A review of the first version of this
+       change, in which ``pwr_cl_iso`` fell when the ready clamps opened,
+       found that a cut beginning in the last two cycles of the partition
+       reset reached the controller through its synchronizer only after the
+       ready clamps had opened (``cell_ready`` unknown for one to two cycles
+       in an RTL simulation of the controller with one wrapper). The early
+       fall closes that case. The bench, which may not look inside the
+       design, dates the ready clamps from the pins: after the last restore
+       a train of one-cycle windows finds the first admitted one, which must
+       open exactly 141 cycles after ``pwr_cl_iso`` fell, and the lead found
+       that way must cover every cut.
      - bench ``power_cycle`` (a latch-up with a cut halfway through the
        sweep, a short alert in the wait for ready, and cuts at the end of the
-       partition reset: an alert in each of its last 8 cycles and cuts
-       decided in the last cycle of ``pwr_cl_iso`` high), with the bench's
-       check that no cut is under way once the ready clamps may be open, and
-       two windows after the last restore that fix when the run state begins
-       (on the earlier RTL the first of them was admitted, since the ready
-       clamps opened 8 cycles earlier); power-cycle simulation cuts
-       ``ready``, ``unwarned`` and ``late``, not yet run on final netlists of
-       this RTL
+       partition reset: an alert in each of its last 9 cycles and cuts
+       decided in the last cycle of ``pwr_cl_iso`` high with reactions up to
+       7 cycles, the last standing in for a synchronizer that resolves late),
+       with the train of windows; RTL copies with leads of 8 and 6 cycles
+       fail it (``make -f tb/sim.mk bench-lead-bad``); power-cycle
+       simulation cuts ``ready``, ``unwarned`` and ``late``, not yet run on
+       final netlists of this RTL, which the release run will give

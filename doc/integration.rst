@@ -754,7 +754,7 @@ The board regulator and the block share three pins.
    * - ``pwr_cl_iso``
      - block, from a flop in the power controller
      - ``clk``, 380 ps output budget
-     - every partition output is clamped (low from the last 8 cycles of the
+     - every partition output is clamped (low from the last 9 cycles of the
        partition reset to the run state, and whenever ``scan_mode`` is high)
 
 The power controller steps through five states, which ``STATUS[5:3]`` shows.
@@ -781,7 +781,7 @@ The cycle counts are ``clk`` cycles with the parameters as delivered
      - clocks stopped, in reset
      - 64 cycles have passed
    * - 2 partition reset
-     - high, low in the last 8 cycles
+     - high, low in the last 9 cycles
      - closed
      - clocks running, in reset
      - 16 cycles have passed, when the ready clamps open and the reset is
@@ -820,7 +820,7 @@ sends the controller back to the off state. A latch-up cut runs as follows.
      - runs states 1 and 2
    * - 4
      -
-     - lowers ``pwr_cl_iso``, opens the ready clamps 8 cycles later and
+     - lowers ``pwr_cl_iso``, opens the ready clamps 9 cycles later and
        waits for ready, then opens the other clamps and admits events again
 
 In the power-cycle simulation on the final netlists of top_route_4b and
@@ -830,14 +830,30 @@ and 216 cycles after the core reset at power-on. The ``STATUS`` register
 shows the state, and ``CUTS`` counts the cuts.
 
 The regulator may start a cut of VDD_CL only in a cycle in which it sees
-``pwr_cl_iso`` high. It is high from the off state until 8 cycles before
+``pwr_cl_iso`` high. It is high from the off state until 9 cycles before
 the end of the partition reset, so a cut during the first part of a restore
 needs no new alert. Once the ready clamps open, the partitions'
 ``cell_ready`` reaches always-on registers, and the controller must have
 seen any cut before then. It sees the pins through a two-flop synchronizer,
 so a regulator that starts a cut must lower ``pwr_cl_good`` or raise
-``pwr_cl_alert`` within 5 ``clk`` cycles (4.7 ns) of the last cycle in which
-it saw ``pwr_cl_iso`` high. A regulator that needs longer, and a latch-up in the last 8 cycles of
+``pwr_cl_alert`` within 5 ``clk`` cycles (4.7 ns) of the last moment at
+which it saw ``pwr_cl_iso`` high at the pin.
+
+The lead of 9 cycles covers the pin's output budget. We count from the
+``clk`` edge at the port registers on which ``pwr_cl_iso`` falls. The pin
+may still be high 561 ps after that edge (941 ps less the 380 ps output
+budget), so the regulator's cut reaches the pin by 561 + 4,705 = 5,266 ps.
+The ready clamps open on the ninth edge after the fall, and the controller
+keeps them closed if the first synchronizer stage has taken the cut on the
+seventh edge (6,587 ps). A cut that comes in earlier but close to the sixth
+edge may make that stage resolve a cycle late, which the seventh edge still
+covers. That leaves 6,587 - 5,266 = 1,321 ps for the wire from the pin to
+the synchronizer and the synchronizer's setup time. The constraints bound
+that wire at 941 ps, so at least 380 ps remain. With the former lead of 8
+cycles the cut had to be taken on the sixth edge (5,646 ps), and a
+regulator within its 4.7 ns could reach the synchronizer just at that edge.
+
+A regulator that needs longer, and a latch-up in the last 9 cycles of
 the partition reset, in the wait for ready or in the run state, take the
 alert path: the regulator raises ``pwr_cl_alert`` and waits for
 ``pwr_cl_iso`` to rise, which takes at most 8 ``clk`` cycles (7.5 ns), and
@@ -849,8 +865,9 @@ always-on flops and latches unknown, starting with the eight ``cell_ready``
 registers. The power-cycle simulation now includes that cut, which the
 regulator model must refuse because ``pwr_cl_iso`` is low, a latch-up late
 in the sweep, cut as soon as ``pwr_cl_iso`` rises, and a cut decided in the
-last cycle of ``pwr_cl_iso`` high with ``pwr_cl_good`` falling 5 cycles
-later. It has not yet run on final netlists built from this contract.
+last cycle of ``pwr_cl_iso`` high with ``pwr_cl_good`` falling 6 cycles
+later, the 5 cycles and one for the pin's late settling. It has not yet run
+on final netlists built from this contract.
 
 Scan
 ----
@@ -1008,8 +1025,8 @@ The design is not signed off. The partition passes its sign-off in full
      - top_final_5a
    * - Regulator contract
      - the power-cycle simulation passes in six cuts on the final netlists
-       with the RTL of 3afc1b1; the 8-cycle lead of 45574ee is not yet in a
-       netlist
+       with the RTL of 3afc1b1; the 9-cycle lead of the present RTL is not
+       yet in a netlist
      - power_cycle_gl_3
    * - Surviving mutant 93
      - proved equivalent in its seed-list half only

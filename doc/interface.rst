@@ -470,19 +470,21 @@ partition clocks and holds the partition reset. The regulator starts a cut
 of VDD_CL only while ``pwr_cl_iso`` is high, and it holds ``pwr_cl_good``
 low until VDD_CL is back. The controller waits for ``pwr_cl_good`` high and
 ``pwr_cl_alert`` low, waits ``SETTLE_CYCLES`` and runs the partition clocks
-under reset for ``RESET_CYCLES``. It lowers ``pwr_cl_iso`` 8 cycles before
+under reset for ``RESET_CYCLES``. It lowers ``pwr_cl_iso`` 9 cycles before
 the end of the partition reset, with every clamp still closed, and then
 opens the clamps of the wedges' ready outputs and releases the partition
 reset. It waits until every wedge reports ready after its 128-cycle
-histogram sweep, opens the other clamps and enters the run state, 140
-cycles after ``pwr_cl_iso`` fell. A core reset goes through the same
-sequence from the off state.
+histogram sweep, opens the other clamps and enters the run state, 141
+cycles after ``pwr_cl_iso`` fell. A window that opens at the pins in that
+cycle is the first that can be admitted, and one that opens a cycle earlier
+is refused. A core reset goes through the same sequence from the off state.
 
 Outside the test modes ``pwr_cl_iso`` is high only while every clamp is
-closed. It is low in the last 8 cycles of the partition reset, in the wait
+closed. It is low in the last 9 cycles of the partition reset, in the wait
 for ready and in the run state. The regulator may decide to cut VDD_CL in
-any cycle in which it sees ``pwr_cl_iso`` high, and within 5 cycles of that
-cycle it must have lowered ``pwr_cl_good`` or raised ``pwr_cl_alert``. The
+any cycle in which it sees ``pwr_cl_iso`` high, and within 5 cycles of the
+last moment at which it saw the pin high it must have lowered
+``pwr_cl_good`` or raised ``pwr_cl_alert``. The
 controller then sees the cut through its synchronizer (at most 3 cycles)
 before the ready clamps open and returns to the off state. A regulator that
 reacts more slowly must raise ``pwr_cl_alert`` first and cut only once

@@ -600,7 +600,7 @@ and test modes).
    * - ``all_clamped``
      - ``u_power_ctrl``
      - 1
-     - 0, 1 and 2 up to its last 8 cycles
+     - 0, 1 and 2 up to its last 9 cycles
      - ``pwr_cl_iso``, ANDed with ``scan_mode`` low
 
 The enables are per partition because one enable net to all 576 clamps cannot
@@ -650,7 +650,7 @@ The power controller steps through the states that ``STATUS[5:3]`` shows.
 
 An alert in any of the states 1 to 3 sends the controller back to the off
 state. ``pwr_cl_iso`` is high only while every clamp is closed, in states 0
-and 1 and in state 2 until its last 8 cycles, so it falls 8 cycles before
+and 1 and in state 2 until its last 9 cycles, so it falls 9 cycles before
 the ready clamps open. The regulator starts a cut of VDD_CL only in a cycle
 in which it sees ``pwr_cl_iso`` high. In the wait for ready the ready clamps
 pass each wedge's ``cell_ready`` into always-on registers, so a cut there
@@ -662,14 +662,20 @@ The early fall covers a cut that the regulator starts in the last cycle of
 reaches the state register two or three cycles later. If the regulator
 lowers ``pwr_cl_good`` or raises ``pwr_cl_alert`` within 5 cycles of the
 last cycle in which it saw ``pwr_cl_iso`` high, the controller leaves the
-partition reset for the off state before the ready clamps open. For
-example, with a cut decided at count 7 of the partition reset and
-``pwr_cl_good`` low at count 12, the synchronized pin is low by count 15 and
-the controller goes to the off state instead of the wait for ready. A
-regulator that reacts more slowly must raise ``pwr_cl_alert`` first and cut
-only once ``pwr_cl_iso`` is high again. ``all_clamped`` loads 0 when the next
-state is the partition reset with a next count of ``RESET_CYCLES`` - 8 or
-more, as well as in states 3 and 4.
+partition reset for the off state before the ready clamps open. The lead
+of 9 cycles allows for a pin that settles late in its cycle, so that the
+regulator sees it high one cycle longer, and for a first synchronizer stage
+that resolves a cycle late. For example, the last cycle with
+``all_clamped`` high is count 6 of the partition reset. A regulator that
+still sees the pin high in count 7 and lowers ``pwr_cl_good`` 5 cycles
+later has it low in count 12. The synchronized pin is low in count 14, and
+the controller goes to the off state at the end of that cycle instead of
+the wait for ready at the end of count 15. With a first stage that resolves
+late, the off state comes at the end of count 15, and the ready clamps stay
+closed. A regulator that reacts more slowly must raise ``pwr_cl_alert``
+first and cut only once ``pwr_cl_iso`` is high again. ``all_clamped`` loads
+0 when the next state is the partition reset with a next count of
+``RESET_CYCLES`` - 9 or more, as well as in states 3 and 4.
 
 In the run state or the wait for ready, a rising ``pwr_cl_alert`` passes a
 synchronizer, and within 8 cycles the controller clears both enable

@@ -112,3 +112,7 @@ ir_top_6,clu_top,3afc1b1,own IR check,,,,,,,"make -f flow/checks.mk ir-top on to
 top_final_5c,clu_top,3afc1b1,sign-off,-7.3,-15.3,+2.1,,7521,38095,"full signoff run on top_eco_2's final database (-j 8): routing, lvs, clocks and levels pass (they fail only on stale pending rows) although the router counted 469 markers at the end of the ECO route; ir 0.72% VDD_CL 0.92% VDD_AON 0.71% VSS; gatesim 24 of 24; bench, mutants, equivalence pass; open: setup -7.3 ps (5 endpoints, cell_ready to a ready clamp enable), electrical (12 slew pins at SS); drc fails on the same partition-internal markers as top_final_5a; record open; SIGNOFF FAIL, 22 passed, 44 min"
 ci_local_4,both,40c8ba8,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 725 s"
 ir_top_7,clu_top,652883b,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_6 after its ECO (top_eco_2) with top_final_5c's power, THREADS=2: VDD_CL 0.71% (u_wedge6), VDD_AON 0.87%, VSS 0.65% at the spine's west end; the eight short M6 VSS pin shapes of the partition abstract that reach no top contact are now left out of the model with a log line each (PSM-0069 before); ir-top-cases: no_aon, no_straps and east_bumps (6.02%) fail as intended, intact passes at 3%; IR PASS"
+lead9_bench,clu_top,951c0a5,sign-off (lock design bench),,,,,,,"top bench 16 of 16 with pwr_cl_iso leading the ready clamps by 9 cycles, before the bench dated the lead"
+s3_bench,clu_top,951c0a5+,sign-off (lock design bench),,,,,,,"top bench 16 of 16 with the bench that dates the lead from the run state's start (first admitted window 141 cycles after pwr_cl_iso falls, a lead of 9) and regulator reactions up to 7 cycles"
+s3_wedge,clu_wedge,951c0a5+,sign-off (lock design bench),,,,,,,partition bench 15 of 15 with the same top RTL and bench
+bench_lead_bad_1,clu_top,951c0a5+,faulty input,,,,,,,"make -f tb/sim.mk bench-lead-bad: RTL copies with leads of 8 and 6 fail run power_cycle (lead 8: first window at 140, not 141, and a cut reached the controller after the ready clamps opened; lead 6: window at 138, three such cuts); 13 min"

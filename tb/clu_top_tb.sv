@@ -22,13 +22,18 @@ module clu_top_tb;
   localparam int SWEEP_CYCLES   = 128;
 
   // pwr_cl_iso falls ISO_LEAD cycles before the ready clamps open, and the
-  // regulator may lower pwr_cl_good up to REACTION_MAX cycles after it last
-  // saw pwr_cl_iso high. Pins reach the state register after PIN_DELAY.
+  // regulator may lower pwr_cl_good up to REACTION_MAX cycles after the last
+  // slot in which the bench saw pwr_cl_iso high. That is the contract's 5
+  // cycles plus one, because the pin may settle after the bench's sampling
+  // point. Pins reach the state register after PIN_DELAY. The run state
+  // begins RUN_DELAY cycles after the fall, and a window that opens at the
+  // pins in that cycle is the first that the top can admit.
   localparam int ISO_LEAD       = 9;
   localparam int REACTION_MAX   = ISO_LEAD - 3;
   localparam int PIN_DELAY      = 3;
   localparam int READY_MIN      = SETTLE_CYCLES + RESET_CYCLES - ISO_LEAD;
   localparam int RUN_DELAY      = ISO_LEAD + SWEEP_CYCLES + 4;
+  localparam int TRAIN_WINDOWS  = 2 * MARGIN + 2;
   localparam int RECOVERY_MIN   = READY_MIN + RUN_DELAY;
   localparam int RECOVERY_SLACK = 80;
   localparam int PRESSURE_STREAK = 16;
@@ -357,6 +362,9 @@ module clu_top_tb;
   int iso_fall_slot = -1;
   int iso_rise_slot = -1;
   bit cut_under_way = 0;
+  bit cut_previous = 0;
+  bit late_synchronizer = 0;
+  int cut_seen_after_fall [$];
 
   // settings history: start slot, done slot and set of each change
   int change_start [MAX_CHANGES];
@@ -1032,7 +1040,7 @@ module clu_top_tb;
       if (!iso) begin
         int last_high;
         last_high = iso_previous ? slot - 1 : iso_fall_slot - 1;
-        if (slot - last_high > REACTION_MAX)
+        if (slot - last_high > REACTION_MAX + int'(late_synchronizer))
           report_error($sformatf("pwr_cl_good fell %0d cycles after pwr_cl_iso was last high", slot - last_high));
         if (!alert_waiting_iso) begin
           alert_slot = slot;
@@ -1048,7 +1056,12 @@ module clu_top_tb;
       alert_waiting_iso = 0;
     end
 
+    // A cut already under way while pwr_cl_iso was low reaches the state
+    // register in the slot in which it rises again. The distances are judged
+    // once the lead is known.
     if (iso && !iso_previous) begin
+      if (cut_previous && !in_reset && iso_fall_slot > iso_rise_slot)
+        cut_seen_after_fall.push_back(slot - iso_fall_slot);
       iso_rise_slot = slot;
       if (alert_waiting_iso)
         alert_waiting_iso = 0;
@@ -1114,6 +1127,7 @@ module clu_top_tb;
     iso_previous = iso;
     alert_previous = pwr_cl_alert;
     good_previous = pwr_cl_good;
+    cut_previous = cut_under_way;
   endfunction
 
   // APB reset monitor
@@ -1685,31 +1699,28 @@ module clu_top_tb;
     rise = slot;
   endtask
 
-  // Opens an empty window at the given slot, as the monitor counts it
-  task automatic open_marker_at(int at);
-    while (slot + 2 < at)
-      step();
-    push_marker();
-    step(2);
-    if (rec_open[current_record] != at)
-      report_error($sformatf("a marker window opened at slot %0d, not %0d", rec_open[current_record], at));
-  endtask
-
   // Cuts at the end of the partition reset state, each in its own restore:
   // an alert in each of the ISO_LEAD cycles after pwr_cl_iso falls, with the
   // cut as soon as pwr_cl_iso is high again; an alert in the last cycle of
   // pwr_cl_iso high, with the cut decided there and pwr_cl_good falling
   // REACTION_MAX cycles later; and cuts without an alert decided in that
-  // cycle, with every reaction up to REACTION_MAX. No clamp may open while
-  // any of them is under way. The ready clamps cannot be seen at the pins,
-  // so after the last restore two marker windows pin down when the run
-  // state begins, and with it when the ready clamps opened: one just before
-  // the run state may begin, which must be refused, and one after it must
-  // have begun, which must be admitted.
+  // cycle, with every reaction up to REACTION_MAX + 1. No clamp may open
+  // while any of them is under way.
+  //
+  // The ready clamps cannot be seen at the pins, and the bench does not
+  // reach inside the design, so after the last restore a train of one-cycle
+  // windows dates the start of the run state. The first window that the top
+  // admits must open exactly RUN_DELAY cycles after pwr_cl_iso fell. Its
+  // distance from that value gives the lead that the design has, and every
+  // cut above must have reached the state register within that lead.
   task automatic late_reset_cuts();
     int rise;
     int distance;
     int limit;
+    int fall;
+    int first_record;
+    int admitted;
+    int lead;
     step();
     regulator_alert();
     poll_status = 1;
@@ -1741,18 +1752,68 @@ module clu_top_tb;
       late_restore(distance, rise);
     end
 
-    for (int reaction = 0; reaction <= REACTION_MAX; reaction++) begin
+    // The last reaction stands in for a regulator within the contract whose
+    // cut meets a first synchronizer stage that resolves a cycle late.
+    for (int reaction = 0; reaction <= REACTION_MAX + 1; reaction++) begin
       step_to_restore_cycle(rise, distance, -1);
+      late_synchronizer = reaction > REACTION_MAX;
       supply_off(reaction);
       late_restore(distance, rise);
     end
+    late_synchronizer = 0;
 
     limit = slot + RECOVERY_MIN + RECOVERY_SLACK + 200;
     while (pwr_cl_iso && slot < limit)
       step();
     step();
-    open_marker_at(iso_fall_slot + RUN_DELAY - MARGIN - 1);
-    open_marker_at(iso_fall_slot + RUN_DELAY + MARGIN);
+
+    // one-cycle windows, the first before the run state may begin, the last
+    // after it must have begun
+    fall = iso_fall_slot;
+    while (slot + 2 < fall + RUN_DELAY - MARGIN - 1)
+      step();
+    first_record = record_count;
+    repeat (TRAIN_WINDOWS + 1)
+      push_marker();
+    step(TRAIN_WINDOWS + 2);
+    for (int i = 0; i < TRAIN_WINDOWS; i++) begin
+      if (first_record + i >= record_count || rec_open[first_record + i] != fall + RUN_DELAY - MARGIN - 1 + i)
+        report_error($sformatf("window %0d of the train did not open at slot %0d", i, fall + RUN_DELAY - MARGIN - 1 + i));
+    end
+
+    // the first admitted window of the train
+    admitted = -1;
+    limit = slot + RECOVERY_SLACK + 2000;
+    while (admitted < 0 && slot < limit) begin
+      step();
+      for (int i = 0; i < TRAIN_WINDOWS && first_record + i < record_count; i++) begin
+        if (rec_outcome[first_record + i] == OUTCOME_OUT) begin
+          admitted = i;
+          break;
+        end
+      end
+    end
+    if (admitted < 0) begin
+      report_error("no window of the train after the last restore was admitted");
+    end else begin
+      if (admitted == 0)
+        report_error("the first window of the train was admitted, before the run state may begin");
+      for (int i = 0; i < admitted; i++) begin
+        if (rec_outcome[first_record + i] != OUTCOME_REFUSED)
+          report_error($sformatf("window %0d of the train, before the admitted one, is not refused", i));
+      end
+      lead = ISO_LEAD + rec_open[first_record + admitted] - (fall + RUN_DELAY);
+      $display("INFO first window admitted %0d cycles after pwr_cl_iso fell, a lead of %0d cycles",
+               rec_open[first_record + admitted] - fall, lead);
+      if (lead != ISO_LEAD)
+        report_error($sformatf("the first window after the restore opened %0d cycles after pwr_cl_iso fell, not %0d: the ready clamps opened %0d cycles after the fall, not %0d",
+                               rec_open[first_record + admitted] - fall, RUN_DELAY, lead, ISO_LEAD));
+      foreach (cut_seen_after_fall[i]) begin
+        if (cut_seen_after_fall[i] > lead)
+          report_error($sformatf("a cut reached the state register %0d cycles after pwr_cl_iso fell, after the ready clamps had opened %0d cycles after it",
+                                 cut_seen_after_fall[i], lead));
+      end
+    end
     wait_run_start();
     step(60);
     poll_status = 0;

@@ -7,6 +7,7 @@
 #   make -f tb/sim.mk scan-top-bad                pwr_cl_iso and one clamp without their scan terms
 #   make -f tb/sim.mk power-cycle-gl TOP_DB=... WEDGE_DB=...      VDD_CL cuts on the final netlists
 #   make -f tb/sim.mk power-cycle-gl-bad TOP_DB=... WEDGE_DB=...  the same with one clamp held open, must fail
+#   make -f tb/sim.mk bench-lead-bad              Verilator bench on RTL with a short pwr_cl_iso lead, must fail
 
 SIM_DIR     ?= build/sim
 SIM_DESIGN  ?= designs/clu_top.json
@@ -14,7 +15,8 @@ SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 SIM_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v
 IVERILOG    := iverilog -g2012
 
-.PHONY: reset-x reset-x-bad scan-wedge scan-top scan-bad scan-top-bad power-cycle-gl power-cycle-gl-bad FORCE
+.PHONY: reset-x reset-x-bad scan-wedge scan-top scan-bad scan-top-bad power-cycle-gl power-cycle-gl-bad \
+  bench-lead-bad FORCE
 
 # Four-state reset runs
 
@@ -210,5 +212,28 @@ power-cycle-gl-bad: $(PCYCLE_DIR)/cells.v $(PCYCLE_DIR)/clu_top.v $(PCYCLE_DIR)/
 	    && grep "^POWER-CYCLE" $(PCYCLE_DIR)/bypass.log | tail -n 1 | grep -qx "POWER-CYCLE FAIL"; then \
 	  echo "caught: clamp of u_wedge5 cell_buffer_free held open"; \
 	else echo "MISSED: clamp of u_wedge5 cell_buffer_free held open"; exit 1; fi
+
+# Bench run power_cycle on copies of the RTL whose pwr_cl_iso falls 8 and 6
+# cycles before the ready clamps open. Each must fail on the lead dated from
+# the run state's start and on a cut that reached the controller after the
+# ready clamps had opened.
+LEAD_BAD_DIR     := $(SIM_DIR)/lead_bad
+LEAD_BAD_PATCHES := tests/cases/power_lead_8.patch tests/cases/power_lead_6.patch
+
+bench-lead-bad:
+	@failed=0; for patch in $(LEAD_BAD_PATCHES); do \
+	  dir=$(LEAD_BAD_DIR)/$$(basename $$patch .patch); \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -s -p1 -d $$dir < $$patch || exit 1; \
+	  $(MAKE) --no-print-directory -f tb/bench.mk $$dir/run.power_cycle.log BENCH_DIR=$$dir \
+	    BENCH_RTL="$(SIM_RTL:%=$$dir/%)" > $$dir/make.log 2>&1 || { tail -n 5 $$dir/make.log; exit 1; }; \
+	  log=$$dir/run.power_cycle.log; \
+	  grep -m 2 "ready clamps opened" $$log; \
+	  if grep -v "^- \|^$$" $$log | tail -n 1 | grep -q "^BENCH FAIL power_cycle" \
+	      && grep -q "after pwr_cl_iso fell, not" $$log \
+	      && grep -q "after the ready clamps had opened" $$log; then \
+	    echo "caught: $$patch"; \
+	  else echo "MISSED: $$patch"; failed=1; fi; \
+	done; exit $$failed
 
 FORCE:

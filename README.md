@@ -30,12 +30,16 @@ release is tagged.
 RTL freeze: the RTL was frozen at d2cf287. Two changes followed, each with
 its reason from a report: the clamp enables moved into a register pair at
 each partition (review row S7, commit 1c92000, reviewed), and `pwr_cl_iso`
-now comes from its own always-on register and falls 8 cycles before the
+now comes from its own always-on register and falls 9 cycles before the
 ready clamps open, so that the regulator can cut VDD_CL only while every
 clamp is closed (review row S8). The second was reviewed at 3afc1b1, and
 the review's one finding, a cut in the last cycles of the partition reset,
-was fixed in 45574ee, which has not been reviewed again.
-top_route_6 was built with the RTL of 3afc1b1; the 8-cycle lead of 45574ee
+was fixed in 45574ee. A review of 45574ee found that the bench could not
+see a lead that was too short and that the regulator's 5 cycles did not
+allow for the pin's output delay, so the lead is now 9 cycles (951c0a5) and
+the bench dates the lead from the run state's start (bench-lead-bad fails
+it on leads of 8 and 6).
+top_route_6 was built with the RTL of 3afc1b1; the 9-cycle lead of 951c0a5
 is not yet in a layout. CI measures line and branch coverage at both levels.
 
 ![Routed partition with its spine band at the bottom, 78.192 x 216 um, run wedge_grid_2](runs/wedge_final.png)
@@ -75,7 +79,7 @@ is not yet in a layout. CI measures line and branch coverage at both levels.
 | Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_6 on top_route_6 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
 | Flat timing of the hierarchy, func | at least 0 | setup -30.9 ps at SS, hold -3.4 ps at FF (both at the top); into the partitions +14.0 ps and +23.5 ps | flat_timing_6 |
-| Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | six cuts pass (fill, readout, restore, alert, ready, unwarned) on top_route_6 with RTL 3afc1b1; the cut `late` of 45574ee not yet run | power_cycle_gl_3 |
+| Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | six cuts pass (fill, readout, restore, alert, ready, unwarned) on top_route_6 with RTL 3afc1b1; the cut `late` of the 9-cycle lead not yet run | power_cycle_gl_3 |
 
 IR maps of the partition's two rails (wedge_7) are in `runs/ir_wedge_vdd.png`
 and `runs/ir_wedge_vss.png`, and of the top's three rails (top_final_5a) in
@@ -194,7 +198,7 @@ Open, each in `signoff/pending` with its figure:
   yet. The levels check passes on top_final_5a with the partition's
   sign-off at 3afc1b1 (wedge_7).
 - The top of top_route_6 has the RTL of 3afc1b1. The regulator contract's
-  8-cycle lead (45574ee) is not yet in a layout, so its power-cycle cut
+  9-cycle lead (951c0a5) is not yet in a layout, so its power-cycle cut
   `late` and the scan fault on `pwr_cl_iso` have not run on a netlist.
 - Mutant 93 of the top's draw is proved equivalent in its seed-list half
   only (runs/mutants_3.rst).
