@@ -390,6 +390,24 @@ straps stand either side of their supply bars' midpoints. Sign-off reads
 0.33% on VDD and 0.28% on VSS (run signoff_wedge_6), against 0.60% and 0.64%
 before.
 
+The SRAMs' supply pins are M4 bars 0.096 um tall, and pdngen joins each bar
+to an M5 strap with a via array whose M4 enclosure is the bar's whole height
+and, at the pin side, reaches 0.048 um past the bar's end. The kit ships no
+layout for these SRAMs, so in the GDS that the top merges the enclosures
+stand alone. A height of 0.096 um is an even multiple of the M4 width, which
+the deck forbids (M4.W.3), and near the pins the enclosure comes within
+0.036 um of the router's pin wires (M4.S.2). Sign-off of the top met 2,786
+such markers (run top_final_5c). After pdngen the flow therefore replaces
+each of these vias by one whose M4 enclosure is 0.072 um tall, from the
+bar's lower edge, and stays 0.096 um inside the bar's ends
+(``flow/scripts/wedge_sram_vias.tcl``). The cuts keep their places, and
+those at a bar's end that lose their enclosure are dropped. In the
+partition of the release run this replaced 6,223 vias by three via shapes
+and dropped 1,022 of their cuts (run signoff_run_2). The kit's deck, run by
+hand on two windows of a routed copy around a register file and a buffer
+SRAM, found both rules there before the change and neither after it (run
+wedge_grid_3).
+
 Sizes as built
 ~~~~~~~~~~~~~~
 
