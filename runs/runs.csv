@@ -117,3 +117,4 @@ s3_bench,clu_top,951c0a5+,sign-off (lock design bench),,,,,,,"top bench 16 of 16
 s3_wedge,clu_wedge,951c0a5+,sign-off (lock design bench),,,,,,,partition bench 15 of 15 with the same top RTL and bench
 bench_lead_bad_1,clu_top,951c0a5+,faulty input,,,,,,,"make -f tb/sim.mk bench-lead-bad: RTL copies with leads of 8 and 6 fail run power_cycle (lead 8: first window at 140, not 141, and a cut reached the controller after the ready clamps opened; lead 6: window at 138, three such cuts); 13 min"
 wedge_grid_3,clu_wedge,652883b,probe,,,,,,,"wedge_sram_vias.tcl on a copy of signoff_run_1's routed partition, finished and streamed, and the kit's deck on two SRAM windows cut from each GDS: M4.W.3 2 and 2 before, 0 after; M4.S.2 28 and 0 before, 0 after; 6,223 vias replaced by 3 shapes, 1,022 end cuts dropped"
+ci_local_5,both,0b24de3,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 1,033 s (beside the release run); top bench 16 of 16, mutants pass at both levels with the bench that dates the lead"
