@@ -113,7 +113,18 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 112 "[llength $changed] new and resized cells to legalize"
+
+# New and resized cells keep one site free on either side, so that the
+# routed cells beside them keep the pin access they were routed with. This
+# alone did not stop the router's DRT-1231 on scan-enable pins (top_eco_4b);
+# routing their nets again below did.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 legalize_around $held {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 check_placement
 foreach inst $held {
   lassign [dict get $cells_before [$inst getName]] master location orient
@@ -139,12 +150,29 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# The nets of the scan flops' SE pins are routed again too. Kept, their
+# pins had no access point in the router's ECO pass (DRT-1231 on an SE pin
+# in each of three attempts, top_eco_4), and each such stop cost 10 to 40
+# minutes. Routed again, the ECO's route converged in one attempt with no
+# marker (top_eco_4c).
+set scan_enable_nets 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr scan_enable_nets
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 114 "[dict size $touched] nets to route again"
+utl::info FLW 114 "[dict size $touched] nets to route again, $scan_enable_nets of them for scan-enable pins"
 
 # The spine keeps the overflow that the stage's global route left, so only
 # two congestion rounds run; the detailed router takes the rest
