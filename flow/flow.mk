@@ -454,7 +454,7 @@ ECO_ROUTE_ATTEMPTS ?= 4
 # Port registers more than this many ps early get delay buffers (ps)
 ECO_PORT_EARLY ?= 30
 # Repair margins on the extracted wires: slew and load (%), setup (ps)
-ECO_SLEW_MARGIN ?= 20
+ECO_SLEW_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 20
 
 # eco_report STAGE CORNER

@@ -60,11 +60,13 @@ trim_port_registers eco $::env(ECO_PORT_EARLY)
 # repair went (1,000 nets in ten minutes, top_cts_5). repair_timing picks
 # the detailed route as its source on a fully routed database, so
 # repair_design runs first.
-# The repairs aim ECO_SLEW_MARGIN percent below the slew limit and
-# ECO_SETUP_MARGIN ps above zero setup slack, since sign-off's extraction of
-# the new wires read up to 14% more slew and 7.3 ps less slack than this
-# stage's estimate (top_final_5c). scan_mode is freed from its case
-# analysis for the slew repair, as after the clock tree.
+# Setup is repaired to ECO_SETUP_MARGIN ps, since sign-off read 7.3 ps less
+# slack on the new wires than this stage's estimate (top_final_5c). A slew
+# margin (ECO_SLEW_MARGIN, percent) made repair_design put repeaters on nets
+# that cross a partition, which legalization then moved up to 85 um into
+# the channels: after the route setup read -100.4 ps and 21 pins broke the
+# slew limit (top_eco_4c), so the margin is 0. scan_mode is freed from its
+# case analysis for the slew repair, as after the clock tree.
 est::set_parasitics_src placement
 unset_case_analysis [get_ports scan_mode]
 repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -114,17 +116,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 112 "[llength $changed] new and resized cells to legalize"
 
-# New and resized cells keep one site free on either side, so that the
-# routed cells beside them keep the pin access they were routed with. This
-# alone did not stop the router's DRT-1231 on scan-enable pins (top_eco_4b);
-# routing their nets again below did.
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
 legalize_around $held {*}$::env(DETAIL_PLACEMENT_ARGS)
-foreach inst $changed {
-  dpl::set_padding_inst $inst 0 0
-}
 check_placement
 foreach inst $held {
   lassign [dict get $cells_before [$inst getName]] master location orient
