@@ -456,6 +456,8 @@ ECO_PORT_EARLY ?= 30
 # Repair margins on the extracted wires: slew and load (%), setup (ps)
 ECO_SLEW_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 20
+# Drivers of pins above this slew are upsized (ps, limit 320)
+ECO_UPSIZE_SLEW ?= 272
 
 # eco_report STAGE CORNER
 define eco_report
@@ -473,7 +475,8 @@ top-eco:
 	$(call eco_report,5_4_eco_in,fast)
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(TOP)/objects/5_4_eco_in.spef ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW))
 	$(call eco_report,5_4_eco,slow)
 	$(call eco_report,5_4_eco,fast)
 	cp $(TOP)/results/5_4_eco.odb $(TOP)/results/5_route.odb

@@ -72,6 +72,14 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 eco_report "after repair_design"
+
+# Drivers of pins above ECO_UPSIZE_SLEW ps take the next stronger cell of
+# their family. Sign-off read up to 0.366 ns on pins that this stage put
+# just under the 0.32 ns limit (top_final_5c), and a slew margin for
+# repair_design misplaced its repeaters (see above).
+source [file join [file dirname [info script]] top_eco_upsize.tcl]
+utl::info FLW 141 "[upsize_slow_drivers $::env(ECO_UPSIZE_SLEW)] drivers upsized"
+eco_report "after upsizing"
 if {[design_is_routed]} {
   utl::warn FLW 111 "repair_design changed no net; repair_timing estimates changed nets from the global route"
 }
