@@ -51,35 +51,35 @@ ir_lock_1,clu_top,c0692a5,sign-off (power and ir alone),,,,,,,"signoff 1.6d --on
 scan_shift_4,clu_wedge,1109c9b,scan shift simulation,,,,,,,"partition final netlist of wedge_eco_2 (make -f tb/sim.mk scan-wedge WEDGE_DB=build/flow/clu_wedge_eco2/results/6_final.odb); 4 chains of 1479 to 1480 stages; SCAN PASS, with the shift-clock rule on scan_en and scan_in asserted"
 views_1,both,1109c9b,views,,,,,,,"make -f flow/views.mk on top_route_4b and wedge_eco_2 (1 thread, 383 s): all views written, GDS merge check passes; UPF check fails on top_route_4b (one enable net for all clamps) and passes on the current RTL's floorplan"
 top_place_9a,clu_top,11914c5,place,-354.7,-5566,,881 (10 rounds; M7 535 M6 211 M4 62 M2 57),6429,37705,"top_place_7's netlist from io placement; clamps placed at their partition pins after global placement (top_place_clamps.tcl, registers not required); worst path the single isolation enable net; pin to clamp 4.0 um mean; not kept"
-top_place_9b,clu_top,11914c5,place,-90.2,-1477,,506 (10 rounds; M7 358 M6 88 M4 28 M2 20),6426,37745,as 9a with the clamps also held at their pins through global placement (top_place_anchor.tcl); worst path the same enable net
-top_place_9c,clu_top,c0692a5,place,-86.2,-1884,,617 (10 rounds; M7 452 M6 116 M4 21 M2 16),6438,37870,netlist with clamp_enable_q and ready_clamp_enable_q per partition (before its commit); both clamp steps; worst through a clamp +83.0 ps; worst path inside merge stage 1
+top_place_9b,clu_top,11914c5,place,-90.2,-1477,,506 (10 rounds; M7 358 M6 88 M4 28 M2 20),6426,37745,"as 9a with the clamps also held at their pins through global placement (top_place_anchor.tcl); worst path the same enable net"
+top_place_9c,clu_top,c0692a5,place,-86.2,-1884,,617 (10 rounds; M7 452 M6 116 M4 21 M2 16),6438,37870,"netlist with clamp_enable_q and ready_clamp_enable_q per partition (before its commit); both clamp steps; worst through a clamp +83.0 ps; worst path inside merge stage 1"
 top_place_9d,clu_top,c0692a5,place,-159.2,-969,,738 (10 rounds; M7 522 M6 152 M4 24 M2 30),6426,37736,as 9c at PLACE_DENSITY 0.75; dropped
-top_place_9e,clu_top,c0692a5,place,-14.5,-29,,246 (10 rounds; M7 162 M6 65 M4 15 M2 1); 154 (30 rounds),6413,37741,as 9c with TOP_CHANNEL_REACH 150; each merge stage's input buffers in the channel east of its column; spine overflow 1; worst path core reset sync through the power controller to g_iso[1] ready_clamp_enable_q
-top_congestion_1,clu_top,c0692a5,global route estimate,,,,trial abstract with M6 cleared 25 um (20 um) from the spine edge: 135 on top_place_7; 58 (103) on 9b; 71 (143) on 9c; 96 (106) on 9e,,,what-if for the partition without M6 near the spine; trial LEF kept outside the repository; 10 rounds on each placed database read back from DEF
+top_place_9e,clu_top,c0692a5,place,-14.5,-29,,246 (10 rounds; M7 162 M6 65 M4 15 M2 1); 154 (30 rounds),6413,37741,"as 9c with TOP_CHANNEL_REACH 150; each merge stage's input buffers in the channel east of its column; spine overflow 1; worst path core reset sync through the power controller to g_iso[1] ready_clamp_enable_q"
+top_congestion_1,clu_top,c0692a5,global route estimate,,,,"trial abstract with M6 cleared 25 um (20 um) from the spine edge: 135 on top_place_7; 58 (103) on 9b; 71 (143) on 9c; 96 (106) on 9e",,,"what-if for the partition without M6 near the spine; trial LEF kept outside the repository; 10 rounds on each placed database read back from DEF"
 power_cycle_gl_1,clu_top,cbf260a,power-cycle simulation,,,,,,,"final netlists of top_route_4b and wedge_eco_2 (make -f tb/sim.mk power-cycle-gl, 14.5 min); cuts fill, readout, restore and alert pass; ready (VDD_CL lost without an alert in the wait for ready, while pwr_cl_iso is high and the ready clamps open) FAIL: the eight cell_ready registers and 39 always-on flops unknown, pwr_cl_iso unknown for one cycle, CUTS[1:0] unknown to core reset; a bypassed clamp is caught (power-cycle-gl-bad)"
 ir_top_3,clu_top,c0692a5,own IR check,,,,,,,ir-top on top_route_4's database with top_final_3's power and each partition at 16.5 mW: VDD_CL 1.68% VDD_AON 3.72% VSS 3.26%; IR FAIL
 top_grid_1,clu_top,c0692a5,own IR check,,,,,,,"new top grid (M9 bump bands of six straps, M8 at 2.6 um with an AON/VSS spine, M5 at 2.88 um) rebuilt on top_route_4's database, 756 bump points, partitions at 16.5 mW, top_final_3's power: VDD_CL 0.85% VDD_AON 1.13% VSS 0.91%; IR PASS; ir-top-cases caught at 3%"
 top_clock_1,clu_top,c0692a5,cts and global route (GR parasitics),-183.2,,-40.9,2226 then 2882 (10 rounds each),,,"top_place_7's database; clock gates at their registers' centroid, port registers on leaves of their own, clock RC of M2-M5; repair on the first route's parasitics (493 hold buffers) then a fresh route; 1933 clock pins over 60 ps at TT"
-top_clock_2,clu_top,c0692a5,cts and global route (GR parasitics),-256.8,-10528,-63.7,1770 then 1946 (10 rounds each),,,leaf nets cut into 16 um squares of at most 12 registers; 1 clock pin over 60 ps at TT (257 ps); hold repair stopped after 5 buffers (RSZ-0064)
+top_clock_2,clu_top,c0692a5,cts and global route (GR parasitics),-256.8,-10528,-63.7,1770 then 1946 (10 rounds each),,,"leaf nets cut into 16 um squares of at most 12 registers; 1 clock pin over 60 ps at TT (257 ps); hold repair stopped after 5 buffers (RSZ-0064)"
 top_clock_3,clu_top,c0692a5,cts and global route (GR parasitics),-332.7,-14225,-49.3,1768 then 1866 (10 rounds each),,,"registers on nets of clock buffers get a leaf buffer; no clock pin over 60 ps at TT (29.7 ps); port registers within 47.05 ps at TT and FF, 6 over at SS (53.6 ps); worst setup input cell_valid[1]"
-mutants_3,both,2cea50e,mutant proofs,,,,,,,make -f tests/equivalence/equivalence.mk: 14 22 91 102 (partition) and 21 (top) proved equivalent; 93 proved in its seed-list half only; a mutant one bit beside 22 caught (equivalence-bad); 1 min 47 s on one thread; partition mutants alone 3 min 53 s at -j 2
+mutants_3,both,2cea50e,mutant proofs,,,,,,,"make -f tests/equivalence/equivalence.mk: 14 22 91 102 (partition) and 21 (top) proved equivalent; 93 proved in its seed-list half only; a mutant one bit beside 22 caught (equivalence-bad); 1 min 47 s on one thread; partition mutants alone 3 min 53 s at -j 2"
 top_eco_1,clu_top,1109c9b,post-route ECO (route not finished),-30.5,,-46.1,,,,"on top_route_4b's database; estimates before routing, new nets from placement; 921 cells, 1,776 nets; the detailed route of the touched nets walked the whole die (10,635 markers at 90% of the first round of its third attempt) and was stopped at 10:32 to free memory for top_route_5"
 wedge_grid_1a,clu_wedge,c0692a5,sign-off (ir alone),,,,,,,"trial grid on a copy of wedge_eco_2's routed database: M5 0.504 um over the SRAMs; M6 kept out of x<39 um y<21.6 um; 0.42% VDD 0.41% VSS, worst a clock leaf in the band (2.91 mV)"
 wedge_grid_1b,clu_wedge,c0692a5,sign-off (ir alone),,,,,,,"as 1a with row M5 straps 0.216 um: 0.35% VDD 0.24% VSS, worst the record macros (2.47 mV)"
-wedge_grid_1c,clu_wedge,c0692a5,sign-off (ir alone),,,,,,,as 1b with the record macros' straps either side of the bar midpoints: 0.33% VDD 0.28% VSS; grid taken into the rebuild
-wedge_grid_2,clu_wedge,c0692a5,GDS,+13.1,0,+4.7,0 (26.3% usage M2-M6),5809,44229,21.6 um M6-free spine band (keep-out until detailed route); record macros at 23.76 um; 0 DRT markers; hold ECO 12 buffers; clock ECO not needed (port spread 39.4 ps at SS); slew ECO: one BUFx10 LVT to SLVT; sign-off of this build in its first folder (h_wedge_3): SIGNOFF PASS
+wedge_grid_1c,clu_wedge,c0692a5,sign-off (ir alone),,,,,,,"as 1b with the record macros' straps either side of the bar midpoints: 0.33% VDD 0.28% VSS; grid taken into the rebuild"
+wedge_grid_2,clu_wedge,c0692a5,GDS,+13.1,0,+4.7,0 (26.3% usage M2-M6),5809,44229,"21.6 um M6-free spine band (keep-out until detailed route); record macros at 23.76 um; 0 DRT markers; hold ECO 12 buffers; clock ECO not needed (port spread 39.4 ps at SS); slew ECO: one BUFx10 LVT to SLVT; sign-off of this build in its first folder (h_wedge_3): SIGNOFF PASS"
 signoff_wedge_6,clu_wedge,99db71c,sign-off,+13.1,0,+4.7,,5809,44229,"build/signoff/wedge_6 on build/flow/clu_wedge_eco3 (the rebuild of wedge_grid_2 moved into the flow folders), --record: SIGNOFF PASS, 28 checks pass, the rest not applicable; IR 0.33% VDD 0.28% VSS; the clu_wedge:ir row removed"
-scan_shift_5,clu_wedge,de3e6f4,scan shift simulation,,,,,,,partition final netlist of wedge_grid_2 (clu_wedge_eco3): 4 chains of 1479 to 1480 stages; SCAN PASS
+scan_shift_5,clu_wedge,de3e6f4,scan shift simulation,,,,,,,"partition final netlist of wedge_grid_2 (clu_wedge_eco3): 4 chains of 1479 to 1480 stages; SCAN PASS"
 top_place_10,clu_top,5fba2e7,place,-30.8,,,169 (30 rounds on the placed database),,,"per-partition clamp enables, clamps held at their pins, channels open to 150 um, grid with M9 bump bands; partition views of wedge_eco_2; 15 min 26 s"
 top_cts_6,clu_top,440d9dd,cts,-6.4,,+9.8,,,,"first attempt stopped on DPL-0036 (55 clock buffers at the die's north edge); channel and margin blockages made soft before the tree (t1) kept over the tree without obstruction avoidance (t2: FF port registers to +62 ps); port registers -38 to +35 ps at SS, -17 to +47 ps at FF; 2097 hold buffers"
-top_route_5,clu_top,440d9dd,detailed route and GDS,-158.9 (GR parasitics); -104.7 (flow final report),-7825 (flow final report),-17.2 (GR parasitics),749 then 734 (10 rounds each) then 26 DRT markers after 30 rounds,,,repair on the first route's parasitics (107 hold buffers); clock slew at the registers 31.0 ps (GR); detailed route 1 h 57 min on 8 threads (17.1 GB); 26 M6 shorts on partition supply straps 9 um inside partitions 2 to 5 from their channel edges
+top_route_5,clu_top,440d9dd,detailed route and GDS,-158.9 (GR parasitics); -104.7 (flow final report),-7825 (flow final report),-17.2 (GR parasitics),749 then 734 (10 rounds each) then 26 DRT markers after 30 rounds,,,"repair on the first route's parasitics (107 hold buffers); clock slew at the registers 31.0 ps (GR); detailed route 1 h 57 min on 8 threads (17.1 GB); 26 M6 shorts on partition supply straps 9 um inside partitions 2 to 5 from their channel edges"
 mutants_4,clu_top,1c92000,lock design bench mutants coverage,,,,,,,"signoff --only lock,design,bench,mutants,coverage at the top on the RTL with per-partition clamp enables (14 min 18 s at -j 2): all pass; mutants 29 of 30 and 19 of 20, survivors 21 and 93 as before; coverage 100% lines (1,100) and branches (401)"
 views_5,both,236180d,views,,,,,,,"make -f flow/views.mk on top_route_5 with the partition of wedge_eco_2 (1 thread): every view written, GDS merge check and UPF check pass (8 partitions in PD_CL, 16 isolation strategies, 576 outputs each on one clamp)"
 top_final_4,clu_top,440d9dd,sign-off (one run),-104.7,-7797,-35.6,26 router markers,,44828,"18 checks pass; ir passes on every rail (0.72/1.28/0.72%); clocks: slew passes, port skew 57.2 ps at SS; electrical 70 slew pins and 2 port buffers; routing 26 M6 shorts; lvs 5 shorts; gatesim fails with seed1 on the final netlist; drc still running when recorded"
 power_cycle_gl_2,clu_top,440d9dd,power-cycle simulation,,,,,,,"final netlist of top_route_5 with the partition of wedge_eco_2: cuts fill, readout, restore and alert pass; ready fails as in power_cycle_gl_1 (1 unknown output cycle, 3700 unknown always-on cycles)"
 flat_timing_5,both,440d9dd,flat timing,-104.7,,-38.1,,,,"make -f flow/checks.mk flat-timing on top_final_4 with signoff_wedge_5 (the partition that top_route_5 used): func SS setup -104.7 ps (u_router.occupancy_q[23]), FF hold -38.1 ps (u_input_stage.cell_data[63]); into partitions setup +11.2 ps, hold +4.5 ps at FF; out of partitions setup -16.8 ps at SS (scan_out[1]); the cell_valid[1] input path of top_final_3 is no longer the worst"
 top_final_4g,clu_top,11f2092,sign-off (gatesim alone),,,,,,,"the bench with power-on-reset words not scored, on top_route_5's final netlist: gatesim 24 of 24 (every initial-state draw, RTL, synthesized and final netlists)"
-ir_top_4,clu_top,d941aa9,own IR check,,,,,,,make -f flow/checks.mk ir-top on top_route_5 with top_final_4's power and each partition at 16.5 mW: VDD_CL 0.85% VDD_AON 1.19% VSS 0.75%; IR PASS
+ir_top_4,clu_top,d941aa9,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_5 with top_final_4's power and each partition at 16.5 mW: VDD_CL 0.85% VDD_AON 1.19% VSS 0.75%; IR PASS"
 scan_shift_6,clu_top,d941aa9,scan shift simulation (not finished),,,,,,,"top final netlist of top_route_5 with the partition of wedge_eco_2: 37 chains traced (10,991 scan flops); 2,000 of 5,474 shifts with 0 errors when the session ended its work; not finished"
 signoff_run_1,clu_wedge,c1b24ae,make signoff (partition stages),,,,,,,"make -f flow/signoff.mk wedge-views signoff-wedge scan-wedge spine-band floorplan-wedge ir-partition reset-x in a clean clone with an empty build folder, eight threads: synthesis to views in 2 h 0 min (route 51 min, hold ECO 49 min); final database byte-identical to wedge_grid_2's ECO database and identical views; sign-off SIGNOFF PASS (29 checks, setup +13.1 ps, hold +4.7 ps, 23 min at five threads); own IR check 0.228%; spine-band, floorplan-wedge, scan-wedge and reset-x pass"
 top_place_11,clu_top,c1b24ae,place,-17.1,-39.1,,,,,"banded partition views, router free: router registers at x 190-280 um y 310-360 um; input registers to router +104.6 ps at ideal clocks; worst u_core_regs.dropped_q"
@@ -87,15 +87,15 @@ top_cts_7,clu_top,c1b24ae,cts (failed),,,,,,,"top_place_11's tree: the tree buil
 top_place_12,clu_top,3afc1b1,place,-44.7,-151.6,,,,,"router state and drop flags held in the west strip: input to router +208.2 ps, drop flags to the drop counters +25.9 ps, worst the core reset to a FIFO clock gate"
 top_place_13,clu_top,3afc1b1,place,,,,,141979,,"router state held in the west strip, drop flags free: input to router +210.7 ps, router to FIFOs +493.6 ps, drop flags to counters -11.9 ps, core reset to router -78.4 ps at ideal clocks"
 top_cts_8,clu_top,3afc1b1,cts,,,,,,,"no clone; groups -17 to +60 ps from a 738 ps target at SS, -30 to +9 ps from 515 ps at FF; port registers -9 to +37 ps from their mean at SS after a trim of 12"
-top_route_6a,clu_top,3afc1b1,global route (failed),,,,,,,port register trim between the first route's estimate and the repairs: EST-0104 inconsistent parasitics state at repair_design
-top_route_6b,clu_top,3afc1b1,global route (failed),,,,,,,as 6a with the trimmed nets routed incrementally and the parasitics estimated again: EST-0104 again; the trim moved to the ECO stage
+top_route_6a,clu_top,3afc1b1,global route (failed),,,,,,,"port register trim between the first route's estimate and the repairs: EST-0104 inconsistent parasitics state at repair_design"
+top_route_6b,clu_top,3afc1b1,global route (failed),,,,,,,"as 6a with the trimmed nets routed incrementally and the parasitics estimated again: EST-0104 again; the trim moved to the ECO stage"
 top_route_6,clu_top,3afc1b1,global route,-54.7,-405.5,-12.3,214,,,"first route -105.2 ps (71 endpoints), hold -19.2 ps (28), overflow 207; after repair 18 setup and 11 hold endpoints, 19 slew violations; port registers -31.0 to +66.2 ps from the mean at SS (72 late beyond 47.05 ps)"
 h_s8_ci,clu_top,3afc1b1,sign-off (lock design bench mutants coverage),,,,,,,"pwr_cl_iso from its own register: bench 16 of 16, coverage passes, mutants 29/30 and 19/20 (survivors 21 and 93); partition bench 15 of 15; reset-x pass; the new timing check fails on the earlier RTL (pwr_cl_iso fell 215 cycles after the restore could start)"
 ci_local_2,both,3afc1b1,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 1,144 s on a loaded machine"
 top_route_6,clu_top,3afc1b1,GDS,-30.9,-289.2,-2.8,0,,38103,"detailed route 66 min at seven threads: 20,338 violations after the first round, 0 after the thirtieth; extracted: setup -30.9 ps (29), hold -2.8 ps (3), 38 slew pins; port registers within 30 ps of the mean at both corners; no M6 short"
 top_eco_2,clu_top,3afc1b1,post-route ECO,-7.3,-15.3,+9.6,469 markers,,,"make -f flow/flow.mk top-eco on top_route_6: 14 slew buffers, 12 resizes (11 VT), 59 hold buffers, 156 nets routed again; two attempts stopped on DRT-1231 at untouched scan-enable pins, the third ended after 30 rounds with 469 markers; 12 slew pins left"
 top_eco_3a,clu_top,3afc1b1,post-route ECO (failed),,,,,,,"threshold-voltage swaps alone (repair_timing -setup -match_cell_footprint, buffering, cloning, pin swaps and downsizing skipped): segmentation fault in repair_timing"
-top_eco_3b,clu_top,3afc1b1,post-route ECO (failed),,,,,,,as 3a without -match_cell_footprint: segmentation fault in repair_timing again; script not kept
+top_eco_3b,clu_top,3afc1b1,post-route ECO (failed),,,,,,,"as 3a without -match_cell_footprint: segmentation fault in repair_timing again; script not kept"
 wedge_7,clu_wedge,3afc1b1,sign-off,+13.1,,+4.7,,,,"signoff run signoff/clu_wedge.toml -j 5 on wedge_grid_2's ECO database at 3afc1b1 (the partition's sign-off reads the top's RTL): SIGNOFF PASS, 29 checks"
 top_final_5a,clu_top,3afc1b1,sign-off,-30.9,-289.2,-2.8,,,,"full signoff run on top_route_6 without the ECO (-j 8): routing, lvs and clocks pass (they fail only on their stale pending rows), ir 0.72% VDD_CL 0.92% VDD_AON 0.71% VSS, gatesim 24 of 24, bench 16 of 16, mutants pass; open: slack (29 setup, 4 hold endpoints), electrical (38 slew pins at SS); drc fails on 2,786 markers of M4.W.3 and M4.S.2, all inside the partitions at the M4-M5 via arrays of their SRAM grid (396 of 1,978 windows); levels passes; record open (no --record); SIGNOFF FAIL, 22 passed, 46 min"
 top_final_5b,clu_top,3afc1b1,sign-off (slack electrical clocks routing),-7.3,-15.3,,,,,"signoff --only on top_eco_2's final database: setup -7.3 ps at SS (5 endpoints, cell_ready to a ready clamp enable), hold passes, clocks pass, 12 slew pins at SS, routing passes"
@@ -106,11 +106,11 @@ views_6,clu_top,3afc1b1,hand-off views,,,,,,,"make -f flow/views.mk views from t
 flat_timing_6,both,3afc1b1,flat timing,-30.9,,-3.4,,,,"make -f flow/checks.mk flat-timing on top_final_5a with wedge_7: func SS setup -30.9 ps, FF hold -3.4 ps (shift -2.8 ps, cl_off -3.9 ps), all at the top; into the partitions setup +14.0 ps at SS and hold +23.5 ps at FF; FLAT FAIL on the top's own misses"
 ir_maps_6,both,3afc1b1,IR maps,,,,,,,"make -f flow/checks.mk ir-maps on top_final_5a and wedge_7: VDD_CL 5.02 mV (0.72%) at u_wedge3, VDD_AON 6.46 mV (0.92%) at (275.9, 157.4), VSS 4.95 mV (0.71%) at (25.9, 223.6); partition 2.34 and 1.94 mV; maps in runs/ir_*.png"
 s2_ci,clu_top,45574ee,sign-off (lock design bench mutants coverage),,,,,,,"pwr_cl_iso 8 cycles ahead of the ready clamps: bench 16 of 16, coverage 8 of 8 items, mutants 29/30 and 19/20 (survivors 21 and 93); the new power_cycle case fails on the RTL of 3afc1b1 (a window opened 7 cycles before the run state may begin was admitted); reset-x 4 of 4, model and case checks, equivalence proofs pass"
-s2_wedge,clu_wedge,45574ee,sign-off (lock design bench),,,,,,,partition bench 15 of 15 with the top RTL of 45574ee
+s2_wedge,clu_wedge,45574ee,sign-off (lock design bench),,,,,,,"partition bench 15 of 15 with the top RTL of 45574ee"
 ci_local_3,both,45574ee,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 1,027 s"
 ir_top_6,clu_top,3afc1b1,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_6 with top_final_5a's power: VDD_AON 0.87%, VDD_CL 0.71% (u_wedge6); VSS did not run: PSM-0069, eight 8.5 um M6 VSS pin shapes of the banded partition's abstract (x 84-93 um in each column, 43 um from the spine edge) reach no top strap in the check's model (they join the partition's own grid inside); IR FAIL"
 top_final_5c,clu_top,3afc1b1,sign-off,-7.3,-15.3,+2.1,,7521,38095,"full signoff run on top_eco_2's final database (-j 8): routing, lvs, clocks and levels pass (they fail only on stale pending rows) although the router counted 469 markers at the end of the ECO route; ir 0.72% VDD_CL 0.92% VDD_AON 0.71% VSS; gatesim 24 of 24; bench, mutants, equivalence pass; open: setup -7.3 ps (5 endpoints, cell_ready to a ready clamp enable), electrical (12 slew pins at SS); drc fails on the same partition-internal markers as top_final_5a; record open; SIGNOFF FAIL, 22 passed, 44 min"
-ci_local_4,both,40c8ba8,CI,,,,,,,sh .ci/run on a clean clone with an empty HOME: passes in 725 s
+ci_local_4,both,40c8ba8,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME: passes in 725 s"
 ir_top_7,clu_top,652883b,own IR check,,,,,,,"make -f flow/checks.mk ir-top on top_route_6 after its ECO (top_eco_2) with top_final_5c's power, THREADS=2: VDD_CL 0.71% (u_wedge6), VDD_AON 0.87%, VSS 0.65% at the spine's west end; the eight short M6 VSS pin shapes of the partition abstract that reach no top contact are now left out of the model with a log line each (PSM-0069 before); ir-top-cases: no_aon, no_straps and east_bumps (6.02%) fail as intended, intact passes at 3%; IR PASS"
 lead9_bench,clu_top,951c0a5,sign-off (lock design bench),,,,,,,"top bench 16 of 16 with pwr_cl_iso leading the ready clamps by 9 cycles, before the bench dated the lead"
 s3_bench,clu_top,951c0a5+,sign-off (lock design bench),,,,,,,"top bench 16 of 16 with the bench that dates the lead from the run state's start (first admitted window 141 cycles after pwr_cl_iso falls, a lead of 9) and regulator reactions up to 7 cycles"
