@@ -121,4 +121,4 @@ ci_local_5,both,0b24de3,CI,,,,,,,"sh .ci/run on a clean clone with an empty HOME
 top_cts_8,clu_top,652883b,CTS (dev),,,,,,,top tree stage from top_route_6's placement with scan_mode freed for the post-tree slew repair: 18 slew violations and 38 buffers (17 and 35 before); the scan_mode port now drives a BUFx16f 96 um in (wire6133); not routed
 top_eco_4,clu_top,652883b,ECO (dev),+23.4,,+10.0,,,,"ECO on top_route_6's routed database with a 20% slew margin and a 20 ps setup margin (flow estimates after repair: setup +23.4 ps, hold +10.0 ps, 3 slew pins); the router stopped on DRT-1231 at scan-enable pins in each of three attempts (settings[8], entry_q[36], entry_q[41] SE), 10 to 40 min each; stopped by hand in its fourth"
 top_eco_4b,clu_top,652883b,ECO (dev),,,,,,,as top_eco_4 with new and resized cells padded by one site: the router stopped on the same SE pin (settings[8]) in its first attempt; stopped by hand
-top_eco_4c,clu_top,1317a33,ECO (dev),-100.4,-122.2,+9.2,,0,,"as top_eco_4b with the scan-enable pins' nets routed again (604 nets, 285 of them SE): one attempt, 0 markers; but on the extracted wires setup -100.4 ps (3 endpoints) and 21 slew pins (worst 617.6 ps at place5730/A): repair_design's repeaters on partition-crossing nets were legalized up to 85 um into the channels; slew margin and padding then dropped"
+top_eco_4c,clu_top,1317a33,ECO (dev),-100.4,-122.2,+9.2,,,,"as top_eco_4b with the scan-enable pins' nets routed again (604 nets, 285 of them SE): one attempt, 0 markers; but on the extracted wires setup -100.4 ps (3 endpoints) and 21 slew pins (worst 617.6 ps at place5730/A): repair_design's repeaters on partition-crossing nets were legalized up to 85 um into the channels; slew margin and padding then dropped"
