@@ -111,7 +111,9 @@ proc buffered_from {net} {
       break
     }
     set inst [[lindex $drivers 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    # Hold buffers (HB*) from the post-route ECO count as buffers too
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
       break
     }
     set net [[$inst findITerm A] getNet]
