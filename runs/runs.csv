@@ -122,3 +122,9 @@ top_cts_8,clu_top,652883b,CTS (dev),,,,,,,top tree stage from top_route_6's plac
 top_eco_4,clu_top,652883b,ECO (dev),+23.4,,+10.0,,,,"ECO on top_route_6's routed database with a 20% slew margin and a 20 ps setup margin (flow estimates after repair: setup +23.4 ps, hold +10.0 ps, 3 slew pins); the router stopped on DRT-1231 at scan-enable pins in each of three attempts (settings[8], entry_q[36], entry_q[41] SE), 10 to 40 min each; stopped by hand in its fourth"
 top_eco_4b,clu_top,652883b,ECO (dev),,,,,,,as top_eco_4 with new and resized cells padded by one site: the router stopped on the same SE pin (settings[8]) in its first attempt; stopped by hand
 top_eco_4c,clu_top,1317a33,ECO (dev),-100.4,-122.2,+9.2,,,,"as top_eco_4b with the scan-enable pins' nets routed again (604 nets, 285 of them SE): one attempt, 0 markers; but on the extracted wires setup -100.4 ps (3 endpoints) and 21 slew pins (worst 617.6 ps at place5730/A): repair_design's repeaters on partition-crossing nets were legalized up to 85 um into the channels; slew margin and padding then dropped"
+signoff_run_2,clu_wedge,311f1a8..5c656a4,make signoff (partition),+14.9,,+7.1,,,,"release run, 8 threads a flow stage: partition from its floorplan (new SRAM vias) to views in 1 h 51 min, route 0 violations; SIGNOFF PASS, 28 checks (IR 0.335%/0.277%, clock slew 59.9 ps, port spread 33.0 ps); spine band, floorplan, scan-wedge and own IR (0.222%) pass; figures recorded"
+top_route_7,clu_top,951c0a5,route (release),-59.7,-953.8,-15.7,191,,38114,release run's top on the rebuilt partition: synthesis to routed in 1 h 30 min; detailed route 0 violations in 57 min; figures from the flow's extracted report before the ECO (55 slew pins)
+top_eco_5,clu_top,5c656a4,ECO (release),-137.3,-3602.6,+6.4,,,,"20 ps setup margin, 89 drivers upsized, 761 nets routed again (265 scan-enable): one attempt, 0 markers; estimate +15.3 ps, extracted -137.3 ps (92 endpoints), 34 slew pins; no existing cell moved over 7.7 um"
+top_final_6,clu_top,5c656a4,sign-off (release),-137.3,,pass,,7567.5,,"signoff run in make signoff with --record: 27 passed; slack fails (core reset synchronizer to FIFO clock gates), electrical open (34 slew pins, worst 0.744 ns); drc passes (0 markers in 396 windows), routing, lvs, clocks, ir 0.72/0.97/0.62%, gatesim 24 of 24, levels pass; 15 figures recorded; SIGNOFF FAIL"
+power_cycle_gl_4,clu_top,951c0a5,power-cycle simulation,,,,,,,"release run's final netlists: fill,readout, ready,unwarned and late pass in the run's stage; restore,alert failed there (its cut fell inside the 9-cycle lead) and passes on the same netlists with the bench that cuts halfway to the lead (574 s); power-cycle-gl-bad not run"
+clamps_7,clu_top,5c656a4,own check,,,,,,,"release run's top: 576 partition outputs, each into exactly one clamp"

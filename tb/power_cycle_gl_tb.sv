@@ -1008,10 +1008,11 @@ module clu_power_cycle_gl_tb;
     step(20);
   endtask
 
-  // VDD_CL lost with the partitions in reset and their clocks running
+  // VDD_CL lost with the partitions in reset and their clocks running,
+  // halfway to the lead in which pwr_cl_iso is low
   task automatic cut_restore();
     cut_fill();
-    step(3 + SETTLE_CYCLES + RESET_CYCLES / 2);
+    step(3 + SETTLE_CYCLES + (RESET_CYCLES - ISO_LEAD) / 2);
     $display("INFO slot %0d: VDD_CL lost in the partition reset state", slot);
     restart_expected = 1;
     cut_refused = 0;

@@ -184,7 +184,8 @@ $(PCYCLE_DIR)/sim.vvp: $(PCYCLE_DIR)/cells.v $(PCYCLE_DIR)/clu_top.v $(PCYCLE_DI
 # side by side. The run ready,unwarned has a latch-up late in the wait for
 # ready, then a cut there without an alert, which the regulator must refuse.
 # The run late cuts VDD_CL in the last cycle of pwr_cl_iso high and lowers
-# pwr_cl_good five cycles later, as the regulator contract allows.
+# pwr_cl_good ISO_LEAD - 3 cycles later, one more than the regulator contract
+# allows, for the pin's late settling.
 power-cycle-gl: $(PCYCLE_DIR)/sim.vvp $(PCYCLE_VPI)
 	$(pcycle_databases)
 	@printf '%s\n' $(PCYCLE_RUNS) | xargs -P 2 -I RUN sh -c 'log=$(PCYCLE_DIR)/$$(echo RUN | tr , _).log; \

@@ -10,22 +10,20 @@ moments. The always-on top (`clu_top`, VDD_AON) holds the router, the merge of
 the clusters onto one 64-bit valid/ready output, the APB registers on their own
 100 MHz clock and the power controller with the partition clamps.
 
-The design is not signed off. The partition passes its sign-off in full:
-`make signoff` rebuilt it from a clean clone into an empty build folder
-(signoff_run_1, two hours to its views) and came out with a database
-byte-identical to the one signed off before, and its sign-off passes at
-commit 3afc1b1 (SIGNOFF PASS, 29 checks, wedge_7). The top was
-rebuilt on that partition with the router's state held beside the input
-registers (top_route_6). Its detailed route ends with no violation, and the
-post-route ECO stage repairs setup, hold and slew (top_eco_2). The full
-sign-off of the ECO's database (top_final_5c) passes routing, LVS, the
-clock checks, the levels check, hold, IR drop on every rail and the
-gate-level bench. Setup (-7.3 ps on 5 endpoints) and 12 pins over the slew
-limit stay open, and DRC finds markers inside the partitions, at the M4-M5
-via arrays of their SRAM grid, which the partition's own sampled DRC did
-not reach (see Status). The database before the ECO was signed off too
-(top_final_5a). The top stages of `make signoff` have not yet run, so no
-release is tagged.
+The design is not signed off. The partition passes its sign-off in full.
+The release run of `make signoff` (signoff_run_2, in a clean clone at
+commits 311f1a8 to 5c656a4, each change pulled in before the stage that
+reads it) rebuilt the partition with SRAM vias that are legal without the
+SRAMs' layout, and its sign-off passes (SIGNOFF PASS, 28 checks). The run
+then rebuilt the top on that partition with the 9-cycle `pwr_cl_iso` lead.
+The top routes clean and passes routing, LVS, the clock checks, IR drop,
+the gate-level bench (24 of 24), bench, coverage and mutants. Its
+post-route ECO made setup worse, from -59.7 ps before it to -137.3 ps
+after it, because the 761 nets that it routed again came out longer than
+its estimate, and 34 pins break the slew limit. The earlier top
+(top_route_6 with its ECO, top_final_5c) read -7.3 ps and 12 pins, on the
+previous partition and RTL. No release is tagged, and Status lists the
+open items.
 
 RTL freeze: the RTL was frozen at d2cf287. Two changes followed, each with
 its reason from a report: the clamp enables moved into a register pair at
@@ -39,8 +37,8 @@ see a lead that was too short and that the regulator's 5 cycles did not
 allow for the pin's output delay, so the lead is now 9 cycles (951c0a5) and
 the bench dates the lead from the run state's start (bench-lead-bad fails
 it on leads of 8 and 6).
-top_route_6 was built with the RTL of 3afc1b1; the 9-cycle lead of 951c0a5
-is not yet in a layout. CI measures line and branch coverage at both levels.
+top_route_6 was built with the RTL of 3afc1b1, and the release run's top
+(signoff_run_2) with the 9-cycle lead. CI measures line and branch coverage at both levels.
 
 ![Routed partition with its spine band at the bottom, 78.192 x 216 um, run wedge_grid_2](runs/wedge_final.png)
 
@@ -62,24 +60,24 @@ is not yet in a layout. CI measures line and branch coverage at both levels.
 | Top cells after synthesis | planned 38,000 (first estimate 15,000) | 38,103 | top_route_6 |
 | Partition outline, top outline | at most 17,000 and 195,000 um² | 16,889 and 193,279 um² | signoff_wedge_6; top_final_4 |
 | Partition starting utilization | 54% | 53.9% | wedge_grid_2 |
-| Partition setup at SS, hold at FF | at least 0 | +13.1 ps, +4.7 ps | signoff_wedge_6 |
-| Partition port-register clock spread | at most 47.05 ps | 38.8 ps | signoff_wedge_6 |
-| Partition static IR drop, its share | at most 0.45% | 0.33% VDD, 0.28% VSS in sign-off; 0.23% in the own check | signoff_wedge_6; ir_partition of this database |
-| Partition DRC, LVS, routing, equivalence, crossings, electrical, sign-off as a whole | clean, SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the database that `make signoff` rebuilt from a clean clone and at 3afc1b1 | signoff_run_1, c1b24ae; wedge_7, 3afc1b1 |
+| Partition setup at SS, hold at FF | at least 0 | +14.9 ps, +7.1 ps | signoff_run_2 |
+| Partition port-register clock spread | at most 47.05 ps | 33.0 ps at SS | signoff_run_2 |
+| Partition static IR drop, its share | at most 0.45% | 0.335% VDD, 0.277% VSS in sign-off; 0.222% in the own check | signoff_run_2 |
+| Partition DRC, LVS, routing, equivalence, crossings, electrical, sign-off as a whole | clean, SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the partition that the release run rebuilt with its new SRAM vias | signoff_run_2 |
 | SLVT share | at most 32% | partition 16.7% of 44,229 cells, top 3.0% of 44,828 | floorplan check on both final databases |
 | Top input registers to router, placed, ideal clocks | at least 0 | +210.7 ps (+104.6 ps with the router free) | top_place_13; top_place_11 |
-| Top global-route overflow before detailed routing | none | 214 (10 rounds) | top_route_6 |
-| Top detailed routing | clean | 0 violations after 30 rounds; the ECO's route of 156 nets ended with 469 router markers, and sign-off's routing and LVS checks pass on both databases | top_route_6, top_eco_2; top_final_5a, top_final_5c |
-| Top DRC in sign-off | no marker beyond a stock block's | 2,786 markers of two M4 rules, all inside the partitions at the M4-M5 via arrays of their SRAM grid (396 of 1,978 windows), the same before and after the ECO | top_final_5a; top_final_5c |
-| Top setup at SS, hold at FF (sign-off) | at least 0 | -7.3 ps (5 endpoints), +2.1 ps after the ECO; -30.9 ps (29), -2.8 ps (4) before it | top_final_5c; top_final_5a |
-| Top clock slew at the registers, TT | at most 60 ps | passes | top_final_5a; top_final_5c |
-| Top port registers from their mean | at most 47.05 ps | passes | top_final_5a; top_final_5c |
-| Top slew limit | every pin | 12 pins over at SS after the ECO (38 before), worst the unbuffered `scan_mode` input net (1.36 ns) | top_final_5c; top_final_5a |
-| Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.92% VDD_AON, 0.71% VSS in sign-off | top_final_5a; top_final_5c |
-| Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_6 on top_route_6 |
+| Top global-route overflow before detailed routing | none | 191 (10 rounds); 214 in top_route_6 | signoff_run_2; top_route_6 |
+| Top detailed routing | clean | 0 violations in 57 min; the ECO's route of 761 nets converged in one attempt with 0 markers; sign-off's routing and LVS checks pass | signoff_run_2 |
+| Top DRC in sign-off | no marker beyond a stock block's | none in the 396 of 1,978 windows that the deck ran (2,786 at the partitions' SRAM vias in top_final_5c, before the partition's vias were redrawn) | signoff_run_2; top_final_5c |
+| Top setup at SS, hold at FF (sign-off) | at least 0 | -137.3 ps (91 endpoints), hold passes, after the ECO; -59.7 ps and -15.7 ps before it in the flow's extracted report; top_route_6 after its ECO -7.3 ps, +2.1 ps | signoff_run_2; top_final_5c |
+| Top clock slew at the registers, TT | at most 60 ps | passes | signoff_run_2 |
+| Top port registers from their mean | at most 47.05 ps | passes | signoff_run_2 |
+| Top slew limit | every pin | 34 pins over at SS after the ECO (55 in the flow's report before it), worst 0.744 ns; `scan_mode` is now buffered (1.36 ns in top_final_5c) | signoff_run_2 |
+| Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS in sign-off | signoff_run_2 |
+| Clamp check on the top's final database | no partition output unclamped | 576 of 576 | signoff_run_2 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
 | Flat timing of the hierarchy, func | at least 0 | setup -30.9 ps at SS, hold -3.4 ps at FF (both at the top); into the partitions +14.0 ps and +23.5 ps | flat_timing_6 |
-| Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | six cuts pass (fill, readout, restore, alert, ready, unwarned) on top_route_6 with RTL 3afc1b1; the cut `late` of the 9-cycle lead not yet run | power_cycle_gl_3 |
+| Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | all seven cuts pass on the release run's netlists with the 9-cycle lead: fill, readout, ready, unwarned and late in the run's stage, restore and alert in a rerun with the corrected bench | signoff_run_2; power_cycle_gl_4 |
 
 IR maps of the partition's two rails (wedge_7) are in `runs/ir_wedge_vdd.png`
 and `runs/ir_wedge_vss.png`, and of the top's three rails (top_final_5a) in
@@ -139,70 +137,51 @@ model, the full RTL at `NUM_SEEDS` = 12, the testbench (100% of lines and
 branches, coverage in CI), mutants of both levels in CI with formal proofs
 for five of the six survivors, the constraints of the three modes, and the
 partition from synthesis to GDS with its hold and slew ECOs and its full
-sign-off. `make signoff` has run the partition's stages from a clean clone
-into an empty build folder (signoff_run_1): synthesis to views in two hours
-at eight threads, a database byte-identical to the one signed off before,
-SIGNOFF PASS, and the partition's own checks (spine band, floorplan, scan
-shift, IR at 0.228%, four-state reset) all pass. The four-state reset
-simulation passes in four scenarios, and the scan shift simulation passes
-through every chain of the partition's final netlist.
+sign-off. The release run of `make signoff` (signoff_run_2) rebuilt the
+partition from its floorplan with SRAM vias that are legal without the
+SRAMs' layout, in 1 h 51 min to its views, and its sign-off passes
+(SIGNOFF PASS, 28 checks), as do the spine band, floorplan, scan shift and
+own IR checks (0.222%). The four-state reset simulation passes in four
+scenarios.
 
-The top on that partition (top_route_6 and its ECO top_eco_2, sign-off
-top_final_5a before the ECO and top_final_5c after it) closes the classes
-that top_final_4 left open in routing, LVS, clocks and hold: detailed
-routing ends with no violation, since the partition's M6-free band keeps
-the channel nets clear of its straps, the port registers and the clock
-slew pass, and hold passes after the ECO. With the router's state held
-beside the input registers, the input-to-router paths that failed by
-104.7 ps in top_final_4 are gone from the reported worst paths. IR drop
-passes on every rail, the gate-level bench passes 24 of 24, the clamp check
-576 of 576 (clamps_6), and the power-cycle simulation of the final netlists
-passes in six cuts, among them a new latch-up in the wait for ready and a
-cut there without an alert, which the regulator now refuses
-(power_cycle_gl_3).
+The run then rebuilt the top on that partition, with the 9-cycle
+`pwr_cl_iso` lead, in 1 h 30 min to its routed database. Detailed routing
+ends with no violation, and the post-route ECO's route converged in one
+attempt now that the scan-enable nets are routed again with it. Its
+sign-off passes 27 checks, among them routing, LVS, DRC (no marker in the
+396 windows that the deck ran, where top_final_5c had 2,786 at the
+partitions' SRAM vias), clocks, IR on every rail, the gate-level bench (24
+of 24), levels and mutants, and the run recorded both levels' figures in
+`runs/signoff.csv`. The clamp check passes (576 of 576).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's setup: -7.3 ps on 5 endpoints at SS after the ECO, from a
-  partition's `cell_ready` register to another partition's ready clamp
-  enable (top_final_5c). Hold passes there. Before the ECO it was -30.9 ps
-  on 29 endpoints and hold -2.8 ps on 4 (top_final_5a). The ECO's route of
-  156 nets ended with 469 markers in the router's own count after 30
-  rounds (top_eco_2), while sign-off's routing, LVS and DRC checks find no
-  more on its database than on the one before. ECOs by threshold-voltage
-  swaps alone stopped in the repair with a segmentation fault (top_eco_3a,
-  3b).
-- The top's electrical check: 12 pins over the slew limit at SS after the
-  ECO (38 before). The worst
-  is the `scan_mode` input net (1.36 ns), which runs unbuffered from the west
-  edge to the power controller in the east strip, because the flow's port
-  buffering skips inputs under case analysis; others are partition input
-  pins driven across the channels (up to 0.52 ns).
-- DRC: top_final_5a finds 2,786 markers of M4.W.3 (an M4 width that is an
-  even multiple of the minimum) and M4.S.2 (M4 spacing), all inside the
-  partitions, at the M4 enclosures (0.404 x 0.096 um) of the M4-M5 via
-  arrays that the partition's grid puts on its SRAMs' supply bars. The top
-  reads the partitions' GDS, in which the kit's SRAMs have no layout, so
-  these enclosures stand alone there. The partition's own sign-off takes the
-  SRAMs as their LEF pins and met none of them in 36 of its 176 windows,
-  with two window draws (wedge_7, wedge_drc_seed2). Whether they lie within
-  the SRAMs' M4 bars, and so would be clean with the SRAMs' layout, has not
-  been checked; a grid whose via enclosures are legal on their own would
-  settle it.
-- The project's own top IR check (`make -f flow/checks.mk ir-top`) reads
-  0.87% on VDD_AON and 0.71% on VDD_CL on top_route_6 but stops on VSS
-  (PSM-0069): the banded partition's abstract has eight short M6 VSS pin
-  shapes that no top strap reaches in the check's model, although they join
-  the partition's own grid inside (ir_top_6). Sign-off's IR check passes.
-- The top's record check: no top run is recorded in `runs/signoff.csv`
-  yet. The levels check passes on top_final_5a with the partition's
-  sign-off at 3afc1b1 (wedge_7).
-- The top of top_route_6 has the RTL of 3afc1b1. The regulator contract's
-  9-cycle lead (951c0a5) is not yet in a layout, so its power-cycle cut
-  `late` and the scan fault on `pwr_cl_iso` have not run on a netlist.
+- The top's setup: -137.3 ps on 91 endpoints at SS after the ECO, on the
+  core reset synchronizer's fanout to the FIFO clock gates (signoff_run_2).
+  Before the ECO the flow's extracted report read -59.7 ps, and the ECO
+  estimated +15.3 ps, but the 761 nets that it routed again came out longer
+  than its estimate. The earlier top on the previous partition and RTL read
+  -7.3 ps after its ECO of 156 nets (top_final_5c). The next step is an ECO
+  that changes fewer nets, and setup repair of that fanout before detailed
+  routing.
+- The top's electrical check: 34 pins over the slew limit at SS after the
+  ECO, worst 0.744 ns (signoff_run_2), mostly long nets from the channels
+  to partition scan and reset pins and FIFO data nets. `scan_mode` is now
+  buffered after the tree.
+- The power-cycle simulation on the release run's netlists passes the runs
+  fill,readout, ready,unwarned and late, the last being the cut in the last
+  cycle of `pwr_cl_iso` high. The run restore,alert failed there because
+  its restore cut fell inside the 9-cycle lead, where the regulator model
+  must refuse it. With the bench cutting halfway to the lead it passes on
+  the same netlists (power_cycle_gl_4), but the stage of `make signoff` has
+  not yet run with that bench.
+- The hand-off views: the release run's `views` stage stopped on the UPF
+  check, which did not take the ECO's hold buffer on one clamp enable as a
+  buffer. The check now does and passes on that database, and the views
+  stage has to run again.
 - Mutant 93 of the top's draw is proved equivalent in its seed-list half
   only (runs/mutants_3.rst).
-- The top stages of `make signoff` have not run, so no release is tagged.
+- No release is tagged: the top is not signed off.
   The partition's stages have run, and with their stamps kept beside their
   outputs a later `make signoff` reruns them only where their inputs'
   content changed (the partition's sign-off reads the top's RTL, so it runs
