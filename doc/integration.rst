@@ -999,7 +999,7 @@ Known limits and open items
 ---------------------------
 
 The design is not signed off. The partition passes its sign-off in full
-(signoff_run_1, wedge_7), but the top does not. Each miss stands in
+(signoff_run_2), but the top does not. Each miss stands in
 ``signoff/pending`` with its figure:
 
 .. list-table::
@@ -1009,35 +1009,32 @@ The design is not signed off. The partition passes its sign-off in full
      - Figure
      - Run
    * - Setup at SS
-     - -7.3 ps, 5 endpoints, from a partition's ``cell_ready`` register to
-       another partition's ready clamp enable (hold passes)
-     - top_final_5c
+     - -137.3 ps, 91 endpoints, the core reset synchronizer's fanout to the
+       FIFO clock gates, after the post-route ECO (hold passes); -7.3 ps on
+       the earlier top with the previous partition and RTL
+     - signoff_run_2; top_final_5c
    * - Electrical
-     - 12 pins over the slew limit at SS, the worst on the unbuffered
-       ``scan_mode`` input net (1.36 ns)
-     - top_final_5c
-   * - DRC
-     - 2,786 markers inside the partitions, at the M4-M5 via arrays of their
-       SRAM grid, which the top reads without the SRAMs' layout
-     - top_final_5c
-   * - Sign-off levels and record
-     - the levels check passes; no top run is recorded yet
-     - top_final_5a
+     - 34 pins over the slew limit at SS, worst 0.744 ns, mostly long nets
+       to partition scan and reset pins
+     - signoff_run_2
    * - Regulator contract
-     - the power-cycle simulation passes in six cuts on the final netlists
-       with the RTL of 3afc1b1; the 9-cycle lead of the present RTL is not
-       yet in a netlist
-     - power_cycle_gl_3
+     - the power-cycle simulation passes every cut on the release run's
+       netlists with the 9-cycle lead, restore and alert only with the
+       corrected bench, which the stage of ``make signoff`` has not yet run
+     - signoff_run_2; power_cycle_gl_4
+   * - Hand-off views
+     - the release run's views stage stopped on the UPF check, which now
+       passes on that database; the stage has to run again
+     - signoff_run_2
    * - Surviving mutant 93
      - proved equivalent in its seed-list half only
      - mutants_3
 
-The top of top_final_5c (top_route_6 after its ECO, top_eco_2) was built on
-the partition with its spine band, and its routing, LVS, clock checks, hold
-and static IR drop pass.
-The UPF check of the views passed on top_route_5's final database and has
-not been run on top_route_6. The clock latency and port timing figures
-earlier on this page come from top_final_3 unless a run is named.
+The release run's top (signoff_run_2) passes routing, LVS, DRC in the
+sampled windows, the clock checks, the levels check, hold and static IR
+drop (0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS). The clock latency and port
+timing figures earlier on this page come from top_final_3 unless a run is
+named.
 
 Timing through the SRAMs and all power figures are estimates, since the
 kit's SRAM views are typical only (timed with a 1.5 late and 0.8 early
