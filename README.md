@@ -42,7 +42,7 @@ top_route_6 was built with the RTL of 3afc1b1, and the release run's top
 
 ![Routed partition with its spine band at the bottom, 78.192 x 216 um, run wedge_grid_2](runs/wedge_final.png)
 
-![Routed top, 425.088 x 454.68 um, run top_route_6](runs/top_route.png)
+![Routed top after its ECO, 425.088 x 454.68 um, release run signoff_run_2](runs/top_route.png)
 
 ## Targets and results
 
