@@ -128,3 +128,4 @@ top_eco_5,clu_top,5c656a4,ECO (release),-137.3,-3602.6,+6.4,,,,"20 ps setup marg
 top_final_6,clu_top,5c656a4,sign-off (release),-137.3,,pass,,7567.5,,"signoff run in make signoff with --record: 27 passed; slack fails (core reset synchronizer to FIFO clock gates), electrical open (34 slew pins, worst 0.744 ns); drc passes (0 markers in 396 windows), routing, lvs, clocks, ir 0.72/0.97/0.62%, gatesim 24 of 24, levels pass; 15 figures recorded; SIGNOFF FAIL"
 power_cycle_gl_4,clu_top,951c0a5,power-cycle simulation,,,,,,,"release run's final netlists: fill,readout, ready,unwarned and late pass in the run's stage; restore,alert failed there (its cut fell inside the 9-cycle lead) and passes on the same netlists with the bench that cuts halfway to the lead (574 s); power-cycle-gl-bad not run"
 clamps_7,clu_top,5c656a4,own check,,,,,,,"release run's top: 576 partition outputs, each into exactly one clamp"
+ci_local_6,both,60eb9b3,CI,,,,,,,sh .ci/run on a clean clone with an empty HOME: passes in 714 s (beside the release run's scan-top)
