@@ -1026,9 +1026,6 @@ The design is not signed off. The partition passes its sign-off in full
      - the release run's views stage stopped on the UPF check, which now
        passes on that database; the stage has to run again
      - signoff_run_2
-   * - Surviving mutant 93
-     - proved equivalent in its seed-list half only
-     - mutants_3
 
 The release run's top (signoff_run_2) passes routing, LVS, DRC in the
 sampled windows, the clock checks, the levels check, hold and static IR

@@ -129,3 +129,4 @@ top_final_6,clu_top,5c656a4,sign-off (release),-137.3,,pass,,7567.5,,"signoff ru
 power_cycle_gl_4,clu_top,951c0a5,power-cycle simulation,,,,,,,"release run's final netlists: fill,readout, ready,unwarned and late pass in the run's stage; restore,alert failed there (its cut fell inside the 9-cycle lead) and passes on the same netlists with the bench that cuts halfway to the lead (574 s); power-cycle-gl-bad not run"
 clamps_7,clu_top,5c656a4,own check,,,,,,,"release run's top: 576 partition outputs, each into exactly one clamp"
 ci_local_6,both,60eb9b3,CI,,,,,,,sh .ci/run on a clean clone with an empty HOME: passes in 714 s (beside the release run's scan-top)
+mutants_4,clu_top,ccfdc83,mutant proofs,,,,,,,"make -f tests/equivalence/equivalence.mk: the assignment half of 93 proved (top_93_assign, pdr 166 s), so 93 is proved in both halves; a list entry also stale at nine seeds caught in frame 7 (equivalence-bad); all eight proofs 4 min 37 s on one thread"

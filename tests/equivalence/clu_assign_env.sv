@@ -1,5 +1,6 @@
 // Assignment side alone in functional mode. Seeds that exist lie in the
-// wedge's own columns 8 to 23, as the seed finder gives them.
+// wedge's own columns 8 to 23, as the seed finder gives them. The stale row
+// and column are free values for a proof that needs a list entry of its own.
 module clu_assign_env
   import clu_pkg::*;
 (
@@ -15,6 +16,8 @@ module clu_assign_env
   input  logic [NUM_SEEDS-1:0][3:0] seed_column_offset,
   input  logic [NUM_SEEDS-1:0][4:0] unused_column,
   input  logic [15:0]               asg_radius_sq,
+  input  logic [4:0]                stale_row,
+  input  logic [4:0]                stale_column,
   output logic                      asg_done,
   output logic                      cbuf_rd_en,
   output logic [7:0]                cbuf_rd_addr,

@@ -1,6 +1,6 @@
 # Formal proofs for the mutants that the benches leave alive
 #   make -f tests/equivalence/equivalence.mk equivalence       every proof, each must pass
-#   make -f tests/equivalence/equivalence.mk equivalence-bad   a mutant one bit beside 22, must fail
+#   make -f tests/equivalence/equivalence.mk equivalence-bad   two proofs that must fail
 
 EQUIVALENCE_DIR ?= build/equivalence
 PROVE           := EQUIVALENCE_DIR=$(EQUIVALENCE_DIR) tests/equivalence/prove.sh
@@ -12,7 +12,8 @@ PROOFS := seed_columns:clu_seed_finder_env \
           wedge_91:clu_assign_env \
           wedge_102:clu_seed_finder_env \
           top_21:clu_iso_env \
-          top_93_list:clu_seed_finder_env
+          top_93_list:clu_seed_finder_env \
+          top_93_assign:clu_assign_env
 
 .PHONY: equivalence equivalence-bad
 
@@ -28,12 +29,20 @@ $(EQUIVALENCE_DIR)/$(1).pass: tests/equivalence/properties/$(1).patch tests/equi
 endef
 $(foreach proof,$(PROOFS),$(eval $(call proof_rule,$(word 1,$(subst :, ,$(proof))),$(word 2,$(subst :, ,$(proof))))))
 
-# The mutant with bit 8 of seed 11's column centre stuck at 0 is not
-# equivalent, because seeds in columns 16 to 23 set that bit.
+# Proofs that must end with a counterexample. The mutant with bit 8 of seed
+# 11's column centre stuck at 0 is not equivalent, because seeds in columns
+# 16 to 23 set that bit. A list entry 8 that is also stale in an event of
+# nine seeds reaches seed 8's distance unit.
+BAD_PROOFS := wedge_22_bit8:clu_assign_env \
+              top_93_assign_count9:clu_assign_env
+
 equivalence-bad:
-	@if $(PROVE) wedge_22_bit8 tests/equivalence/properties/wedge_22_bit8.patch clu_assign_env; then \
-	  echo "not caught: wedge_22_bit8"; exit 1; \
-	fi
-	@grep -q "^Output .* was asserted" $(EQUIVALENCE_DIR)/wedge_22_bit8/proof.log \
-	  || { echo "wedge_22_bit8 failed without a counterexample"; exit 1; }
-	@echo "caught: wedge_22_bit8"
+	@for proof in $(BAD_PROOFS); do \
+	  name=$${proof%%:*}; \
+	  if $(PROVE) $$name tests/equivalence/properties/$$name.patch $${proof#*:}; then \
+	    echo "not caught: $$name"; exit 1; \
+	  fi; \
+	  grep -q "^Output .* was asserted" $(EQUIVALENCE_DIR)/$$name/proof.log \
+	    || { echo "$$name failed without a counterexample"; exit 1; }; \
+	  echo "caught: $$name"; \
+	done

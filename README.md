@@ -125,7 +125,7 @@ Nothing else is installed by CI.
 | `make -f flow/checks.mk top-bumps` | the top's bump sites from its floorplan, written as sign-off's power sources to `signoff/clu_top.bumps.toml` |
 | `signoff run signoff/clu_wedge.toml` | the partition's sign-off, on the ECO's database |
 | `make -f flow/checks.mk ir-partition ir-top clamps flat-timing ir-maps` | the project's own checks: partition IR at the specification's SRAM power, top IR with each partition's current at its grid contacts, clamps, flat timing, IR maps (`check-cases` runs each on its faulty inputs) |
-| `make -f tests/equivalence/equivalence.mk equivalence equivalence-bad` | formal proofs that the surviving mutants are equivalent to the design, and one that must fail |
+| `make -f tests/equivalence/equivalence.mk equivalence equivalence-bad` | formal proofs that the surviving mutants are equivalent to the design, and two that must fail |
 | `make -f tb/sim.mk reset-x scan-wedge scan-top power-cycle-gl` | four-state reset simulation in Icarus, scan shift through every chain, power cycles on the final netlists (`power-cycle-gl` takes `TOP_DB` and `WEDGE_DB`; `power-cycle-gl-bad` runs it on a netlist with one clamp held open) |
 | `make signoff` | both levels from the checkout to GDS with their ECOs, sign-off of each level, the project's own checks and the views; each stage runs again only when what it reads has changed, and `build/signoff_run/summary.txt` gives the commit, each stage's time and the verdict |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of every mode, UPF) under `build/views` (see Hand-off views) |
@@ -179,8 +179,6 @@ Open, each in `signoff/pending` with its figure:
   check, which did not take the ECO's hold buffer on one clamp enable as a
   buffer. The check now does and passes on that database, and the views
   stage has to run again.
-- Mutant 93 of the top's draw is proved equivalent in its seed-list half
-  only (runs/mutants_3.rst).
 - No release is tagged: the top is not signed off.
   The partition's stages have run, and with their stamps kept beside their
   outputs a later `make signoff` reruns them only where their inputs'
