@@ -444,12 +444,17 @@ top-port-nets:
 	  openroad -no_init -exit $(SCRIPTS)/top_port_nets.tcl | grep FLW
 
 # Post-route ECO of the top (top_eco.tcl), after the port-net renaming and
-# before the finish. The routed database is kept as 5_4_eco_in.odb, and is
-# taken again from 5_route.odb only when that is not the ECO's own result,
-# so that a second run starts from the routed database too. Its parasitics
-# are extracted, and the ECO's result is measured, by top_eco_report.tcl,
-# one corner a session: setup and slew at SS, hold at FF. The result
-# becomes 5_route.odb, which top-final-run reads.
+# before the finish, in ECO_ROUNDS rounds. The routed database is kept as
+# 5_4_eco_in.odb, and is taken again from 5_route.odb only when that is not
+# the ECO's own result, so that a second run starts from the routed
+# database too. Before each round its input's parasitics are extracted, and
+# its result is measured, by top_eco_report.tcl, one corner a session:
+# setup and slew at SS, hold at FF. Round n writes 5_4_eco_n.odb; the last
+# becomes 5_route.odb, which top-final-run reads. A second round repairs,
+# on extracted wires again, what the first round's new routes cost: in
+# top_eco_4 one round read +15.3 ps on its estimate and -137.3 ps once
+# routed (signoff_run_2).
+ECO_ROUNDS ?= 2
 ECO_ROUTE_ATTEMPTS ?= 4
 # Port registers more than this many ps early get delay buffers (ps)
 ECO_PORT_EARLY ?= 30
@@ -458,6 +463,31 @@ ECO_SLEW_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 20
 # Drivers of pins above this slew are upsized (ps, limit 320)
 ECO_UPSIZE_SLEW ?= 272
+# Scale of the signal wire estimate for nets that a round changes: the
+# upper quartiles of routed over estimated resistance (1.18) and
+# capacitance (1.40) on the 725 nets above 10 fF that top_eco_4 routed
+# again (eco_calibration_1)
+ECO_WIRE_SCALE_R ?= 1.2
+ECO_WIRE_SCALE_C ?= 1.4
+# Scan-enable nets of flops within this distance of a changed cell are
+# routed again (um)
+ECO_SE_HALO ?= 10
+# Repeaters from repair_design and repair_timing (1), or none (0)
+ECO_REPEATERS ?= 0
+# Reset feed: gate inputs grouped within this distance, repeaters at this
+# step (um)
+ECO_RESET_CLUSTER ?= 40
+ECO_RESET_STEP ?= 60
+# Clock gate skew: hold kept at the gate and its registers, guard for the
+# next stage (ps), and stages at most
+ECO_GATE_HOLD_MARGIN ?= 10
+ECO_GATE_GUARD ?= 10
+ECO_GATE_STAGES ?= 6
+# Nets longer than this keep their routes: no upsizing of their drivers,
+# no setup or hold repair on them (um)
+ECO_LONG_NET ?= 50
+
+ECO_LAST := 5_4_eco_$(ECO_ROUNDS)
 
 # eco_report STAGE CORNER
 define eco_report
@@ -468,18 +498,26 @@ endef
 
 .PHONY: top-eco
 top-eco:
-	cmp -s $(TOP)/results/5_route.odb $(TOP)/results/5_4_eco.odb || \
+	cmp -s $(TOP)/results/5_route.odb $(TOP)/results/$(ECO_LAST).odb || \
 	  cp $(TOP)/results/5_route.odb $(TOP)/results/5_4_eco_in.odb
-	rm -f $(TOP)/objects/5_4_eco_in.spef $(TOP)/objects/5_4_eco.spef
-	$(call eco_report,5_4_eco_in,slow)
-	$(call eco_report,5_4_eco_in,fast)
-	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(TOP)/objects/5_4_eco_in.spef ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW))
-	$(call eco_report,5_4_eco,slow)
-	$(call eco_report,5_4_eco,fast)
-	cp $(TOP)/results/5_4_eco.odb $(TOP)/results/5_route.odb
+	rm -f $(TOP)/objects/5_4_eco*.spef $(TOP)/results/5_4_eco_[0-9]*.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  input=5_4_eco_$$((round - 1)); [ $$round -gt 1 ] || input=5_4_eco_in; \
+	  $(call eco_report,$$input,slow) && \
+	  $(call eco_report,$$input,fast) && \
+	  $(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    ECO_IN=$$input ECO_OUT=5_4_eco_$$round ECO_SPEF=$(TOP)/objects/$$input.spef \
+	    ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW) ECO_WIRE_SCALE_R=$(ECO_WIRE_SCALE_R) \
+	    ECO_WIRE_SCALE_C=$(ECO_WIRE_SCALE_C) ECO_SE_HALO=$(ECO_SE_HALO) \
+	    ECO_REPEATERS=$(ECO_REPEATERS) ECO_RESET_CLUSTER=$(ECO_RESET_CLUSTER) ECO_RESET_STEP=$(ECO_RESET_STEP) \
+	    ECO_GATE_HOLD_MARGIN=$(ECO_GATE_HOLD_MARGIN) ECO_GATE_GUARD=$(ECO_GATE_GUARD) \
+	    ECO_GATE_STAGES=$(ECO_GATE_STAGES) ECO_LONG_NET=$(ECO_LONG_NET)) || exit 1; \
+	done
+	$(call eco_report,$(ECO_LAST),slow)
+	$(call eco_report,$(ECO_LAST),fast)
+	cp $(TOP)/results/$(ECO_LAST).odb $(TOP)/results/5_route.odb
 
 top-from-place:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-cts-run

@@ -223,7 +223,8 @@ top-port-nets: top-route
 # The top's post-route ECO
 top-eco: top-port-nets
 	$(call stage,$@,top-port-nets,--rule flow/flow.mk:$@ --inputs $(SCRIPTS)/top_eco.tcl \
-	  $(SCRIPTS)/top_eco_report.tcl --outputs $(TOP)/results/5_route.odb,$(FLOW) $@)
+	  $(SCRIPTS)/top_eco_report.tcl $(SCRIPTS)/top_eco_upsize.tcl $(SCRIPTS)/top_port_trim.tcl \
+	  $(SCRIPTS)/top_eco_gate_skew.tcl $(SCRIPTS)/top_eco_reset_fanout.tcl --outputs $(TOP)/results/5_route.odb,$(FLOW) $@)
 
 top-final: top-eco
 	$(call stage,$@,top-eco,--settings $(call settings,$(TOP_CONFIG),$(FINISH_SETTINGS)) \

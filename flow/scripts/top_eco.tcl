@@ -1,11 +1,15 @@
 # Post-route ECO of the top: slew, load, setup and hold repaired on the
 # routed database with parasitics extracted from its wires, then only the
 # nets whose pins changed or moved are routed again, around all the others.
-# The stage reads 5_4_eco_in.odb (the routed database after the port-net
-# renaming) with its SPEF (ECO_SPEF) and writes 5_4_eco.odb, which the
-# flow's finish then takes as its 5_route.odb.
+# A round reads ECO_IN.odb (the routed database after the port-net
+# renaming, or the previous round's result) with its SPEF (ECO_SPEF) and
+# writes ECO_OUT.odb; the last round's result is what the flow's finish
+# takes as its 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_in.odb 5_route.sdc
+set eco_in $::env(ECO_IN)
+set ::eco_out $::env(ECO_OUT)
+set eco_out $::eco_out
+load_design $eco_in.odb 5_route.sdc
 source [file join [file dirname [info script]] top_clock_cells.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -68,28 +72,97 @@ trim_port_registers eco $::env(ECO_PORT_EARLY)
 # slew limit (top_eco_4c), so the margin is 0. scan_mode is freed from its
 # case analysis for the slew repair, as after the clock tree.
 est::set_parasitics_src placement
-unset_case_analysis [get_ports scan_mode]
-repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-set_case_analysis 0 [get_ports scan_mode]
-eco_report "after repair_design"
+
+# The placement estimate of a changed net uses the platform's signal wire
+# resistance and capacitance, scaled here by ECO_WIRE_SCALE_R and
+# ECO_WIRE_SCALE_C. Nets routed again around the finished route came out
+# longer and on lower layers than that estimate: in top_eco_4 (release run
+# signoff_run_2) the reset net of place4406 went from 33.4 fF to 45.8 fF and
+# its wire delay from 44 to 120 ps, where the stock estimate gave 30.1 fF,
+# so the ECO read +15.3 ps and sign-off -137.3 ps.
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $stream] -> wire_r wire_c]} {
+  utl::error FLW 142 "no signal wire RC in the platform's setRC.tcl"
+}
+close $stream
+set_wire_rc -signal -resistance [expr {$wire_r * $::env(ECO_WIRE_SCALE_R)}] \
+  -capacitance [expr {$wire_c * $::env(ECO_WIRE_SCALE_C)}]
+eco_report "with the scaled wire estimate"
+# Failing paths from the core reset synchronizer get a short feed
+# (top_eco_reset_fanout.tcl)
+source [file join [file dirname [info script]] top_eco_reset_fanout.tcl]
+feed_reset_fanout {u_core_reset.u_sync.data_out$_DFF_P_} $::env(ECO_SETUP_MARGIN) $::env(ECO_RESET_CLUSTER) \
+  [expr {$::env(ECO_REPEATERS) ? 0 : $::env(ECO_RESET_STEP)}]
+eco_report "after the reset feed"
+
+# Without ECO_REPEATERS no repair adds repeaters: in top_eco_5 the
+# repeaters of repair_design on long nets came out of the route with up to
+# 739 ps of slew and -142.2 ps of setup where the stage read -38.8 ps
+if {$::env(ECO_REPEATERS)} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_mode]
+  eco_report "after repair_design"
+}
 
 # Drivers of pins above ECO_UPSIZE_SLEW ps take the next stronger cell of
 # their family. Sign-off read up to 0.366 ns on pins that this stage put
 # just under the 0.32 ns limit (top_final_5c), and a slew margin for
 # repair_design misplaced its repeaters (see above).
 source [file join [file dirname [info script]] top_eco_upsize.tcl]
-utl::info FLW 141 "[upsize_slow_drivers $::env(ECO_UPSIZE_SLEW)] drivers upsized"
+utl::info FLW 141 "[upsize_slow_drivers $::env(ECO_UPSIZE_SLEW) $::env(ECO_LONG_NET)] drivers upsized"
 eco_report "after upsizing"
+# Clock gates whose enables miss setup get useful skew
+# (top_eco_gate_skew.tcl)
+source [file join [file dirname [info script]] top_eco_gate_skew.tcl]
+utl::info FLW 152 "[skew_clock_gates $::env(ECO_SETUP_MARGIN) $::env(ECO_GATE_HOLD_MARGIN) \
+  $::env(ECO_GATE_GUARD) $::env(ECO_GATE_STAGES)] delay stages at clock gates"
+eco_report "after clock gate skew"
 if {[design_is_routed]} {
   utl::warn FLW 111 "repair_design changed no net; repair_timing estimates changed nets from the global route"
 }
 
 # No pin swaps: a swap on a partition clamp disconnects it from its net,
 # which is kept from repair (ODB-0372)
-repair_timing_helper -setup -skip_pin_swap -max_buffer_percent 20 -setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_args {}
+if {!$::env(ECO_REPEATERS)} {
+  set setup_args {-skip_buffering -skip_gate_cloning}
+}
+# Nets longer than ECO_LONG_NET um and their cells are kept from setup and
+# hold repair, so that their routes stay
+set kept {}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || [net_span $net] <= $::env(ECO_LONG_NET)} {
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    lappend kept_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+      dict set kept [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $kept {
+  $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 143 "[llength $kept_nets] nets longer than $::env(ECO_LONG_NET) um and [dict size $kept] cells on them kept from repair"
+repair_timing_helper -setup -skip_pin_swap -max_buffer_percent 20 -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args
 eco_report "after setup repair"
 repair_timing_helper -hold -skip_pin_swap -max_buffer_percent 50
 eco_report "after hold repair"
+dict for {name inst} $kept {
+  $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 # Only new and resized cells move in legalization. A cell swapped to
 # another threshold voltage keeps its footprint and pins, so it is held and
@@ -124,7 +197,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 112 "[llength $changed] new and resized cells to legalize"
 
+set intended {}
+foreach inst $changed {
+  dict set intended [$inst getName] [$inst getLocation]
+}
 legalize_around $held {*}$::env(DETAIL_PLACEMENT_ARGS)
+set displaced 0
+set farthest 0
+foreach inst $changed {
+  lassign [dict get $intended [$inst getName]] x y
+  lassign [$inst getLocation] lx ly
+  set distance [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]
+  if {$distance > 5} {
+    incr displaced
+  }
+  set farthest [expr {max($farthest, $distance)}]
+}
+utl::info FLW 153 [format "legalization moved %d new and resized cells more than 5 um, the farthest %.1f um" $displaced $farthest]
 check_placement
 foreach inst $held {
   lassign [dict get $cells_before [$inst getName]] master location orient
@@ -155,10 +244,40 @@ foreach net [$block getNets] {
 # in each of three attempts, top_eco_4), and each such stop cost 10 to 40
 # minutes. Routed again, the ECO's route converged in one attempt with no
 # marker (top_eco_4c).
+# Only flops within ECO_SE_HALO um of a new, resized or moved cell count:
+# routing every scan-enable net again (265 nets, top_eco_4) lengthened the
+# routes of the changed nets around them.
+set halo [ord::microns_to_dbu $::env(ECO_SE_HALO)]
+set bin [ord::microns_to_dbu 20]
+set near {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $halo) / $bin}]} {$bx <= ([$box xMax] + $halo) / $bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $halo) / $bin}]} {$by <= ([$box yMax] + $halo) / $bin} {incr by} {
+      dict lappend near $bx,$by [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+}
+proc near_changed {inst} {
+  upvar near near bin bin
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+  if {![dict exists $near $key]} {
+    return 0
+  }
+  foreach area [dict get $near $key] {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_enable_nets 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![near_changed $inst]} {
     continue
   }
   set net [$iterm getNet]
@@ -177,19 +296,19 @@ utl::info FLW 114 "[dict size $touched] nets to route again, $scan_enable_nets o
 # The spine keeps the overflow that the stage's global route left, so only
 # two congestion rounds run; the detailed router takes the rest
 global_route -end_incremental -congestion_iterations 2 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/${eco_out}_congestion.rpt
 
 # Detailed route of the nets without wires. The router can stop on a pin of
 # a net that was not touched, which new neighbours left without an access
 # point (DRT-1231, about ten minutes in). Such nets lose their wires too and
 # the router runs again, up to ECO_ROUTE_ATTEMPTS times.
 set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 -verbose 1 \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_out}_drc.rpt -or_seed 1 -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set attempt 0
 while 1 {
   incr attempt
-  set route_log [file join $::env(LOG_DIR) 5_4_eco_route_$attempt.log]
+  set route_log [file join $::env(LOG_DIR) ${eco_out}_route_$attempt.log]
   if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
     break
   }
@@ -217,7 +336,7 @@ while 1 {
 if {![design_is_routed]} {
   utl::error FLW 119 "the ECO left unrouted nets"
 }
-set stream [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set stream [open $::env(REPORTS_DIR)/${eco_out}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 utl::info FLW 120 "detailed route after $attempt attempts: $markers markers"
@@ -227,4 +346,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$eco_out.odb

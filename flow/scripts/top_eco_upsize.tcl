@@ -33,8 +33,41 @@ proc stronger_cell {master_name} {
   return $best
 }
 
-# Drivers of every net with a pin above target (ps); returns the number swapped
-proc upsize_slow_drivers {target} {
+# Half perimeter of the box around a net's instances (um)
+proc net_span {db_net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+# Cell of the same function and drive in the fastest threshold voltage
+proc fastest_cell {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master_name - base vt] || $vt eq "SL"} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_SL
+  if {[[ord::get_db] findMaster $name] eq "NULL" || [get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
+}
+
+# Drivers of every net with a pin above target (ps); returns the number swapped.
+# A driver of a net that spans more than max_span um only changes its
+# threshold voltage, which keeps the footprint and the route: in top_eco_6
+# a BUFx16f upsized on a 56 fF net was routed again and its loads went from
+# 347 to 683 ps of slew.
+proc upsize_slow_drivers {target {max_span 1e9}} {
   set swapped 0
   set seen {}
   foreach pin [get_pins -hierarchical *] {
@@ -58,6 +91,14 @@ proc upsize_slow_drivers {target} {
       }
       dict set seen $name 1
       set master [get_property $inst ref_name]
+      if {[net_span $db_net] > $max_span} {
+        set faster [fastest_cell $master]
+        if {$faster ne ""} {
+          replace_cell $inst $faster
+          incr swapped
+        }
+        continue
+      }
       set stronger [stronger_cell $master]
       if {$stronger eq ""} {
         utl::warn FLW 140 "$name ($master) drives [get_full_name $pin] at [format %.0f $slew] ps and has no stronger cell"
