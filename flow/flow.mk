@@ -446,9 +446,10 @@ top-port-nets:
 # Post-route ECO of the top (top_eco.tcl), after the port-net renaming and
 # before the finish, in ECO_ROUNDS rounds. The routed database is kept as
 # 5_4_eco_in.odb, and is taken again from 5_route.odb only when that is not
-# the ECO's own result, so that a second run starts from the routed
-# database too. Before each round its input's parasitics are extracted, and
-# its result is measured, by top_eco_report.tcl, one corner a session:
+# an ECO's result (5_4_eco.odb of the one-round ECO included), so that a
+# second run starts from the routed database too. Before each round its
+# input's parasitics are extracted, and its result is measured, by
+# top_eco_report.tcl, one corner a session:
 # setup and slew at SS, hold at FF. Round n writes 5_4_eco_n.odb; the last
 # becomes 5_route.odb, which top-final-run reads. A second round repairs,
 # on extracted wires again, what the first round's new routes cost: in
@@ -498,8 +499,10 @@ endef
 
 .PHONY: top-eco
 top-eco:
-	cmp -s $(TOP)/results/5_route.odb $(TOP)/results/$(ECO_LAST).odb || \
-	  cp $(TOP)/results/5_route.odb $(TOP)/results/5_4_eco_in.odb
+	routed=1; for result in $(TOP)/results/5_4_eco.odb $(TOP)/results/5_4_eco_[0-9].odb; do \
+	  if [ -f $$result ] && cmp -s $(TOP)/results/5_route.odb $$result; then routed=0; fi; \
+	done; \
+	if [ $$routed = 1 ]; then cp $(TOP)/results/5_route.odb $(TOP)/results/5_4_eco_in.odb; fi
 	rm -f $(TOP)/objects/5_4_eco*.spef $(TOP)/results/5_4_eco_[0-9]*.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  input=5_4_eco_$$((round - 1)); [ $$round -gt 1 ] || input=5_4_eco_in; \
