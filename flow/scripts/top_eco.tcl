@@ -128,8 +128,9 @@ set setup_args {}
 if {!$::env(ECO_REPEATERS)} {
   set setup_args {-skip_buffering -skip_gate_cloning}
 }
-# Nets longer than ECO_LONG_NET um and their cells are kept from setup and
-# hold repair, so that their routes stay
+# Nets longer than ECO_LONG_NET um and their cells are kept from setup
+# repair, so that their routes stay. Hold repair sees them: with them kept,
+# it stopped on a net whose loads were all kept (RSZ-3009).
 set kept {}
 set kept_nets {}
 foreach net [$block getNets] {
@@ -152,17 +153,17 @@ dict for {name inst} $kept {
 foreach net $kept_nets {
   $net setDoNotTouch 1
 }
-utl::info FLW 143 "[llength $kept_nets] nets longer than $::env(ECO_LONG_NET) um and [dict size $kept] cells on them kept from repair"
+utl::info FLW 143 "[llength $kept_nets] nets longer than $::env(ECO_LONG_NET) um and [dict size $kept] cells on them kept from setup repair"
 repair_timing_helper -setup -skip_pin_swap -max_buffer_percent 20 -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args
 eco_report "after setup repair"
-repair_timing_helper -hold -skip_pin_swap -max_buffer_percent 50
-eco_report "after hold repair"
 dict for {name inst} $kept {
   $inst setDoNotTouch 0
 }
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
+repair_timing_helper -hold -skip_pin_swap -max_buffer_percent 50
+eco_report "after hold repair"
 
 # Only new and resized cells move in legalization. A cell swapped to
 # another threshold voltage keeps its footprint and pins, so it is held and
