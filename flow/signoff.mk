@@ -231,17 +231,28 @@ top-final: top-eco
 	  --rule flow/flow.mk:top-final-run --clean '$(TOP)/results/6_*' '$(TOP)/logs/6_*' \
 	  --outputs $(TOP_DB) $(TOP)/results/6_final.gds,$(FLOW) top-final-run)
 
+# The rows of signoff/pending that sign-off reads for a level (NAME:CHECK
+# with NAME matching the level), so that a change to the other level's rows
+# or to the project's own rows does not run a level's sign-off again
+define level_pending
+mkdir -p $(RUN_DIR)/pending
+$(PYTHON) -c 'import fnmatch, sys; [sys.stdout.write(line) for line in open("signoff/pending") if ":" in line.split(" ")[0] and fnmatch.fnmatch("$(1)", line.split(":")[0].split("-")[0])]' \
+  > $(RUN_DIR)/pending/$(1)
+endef
+
 # Sign-off of each level, whole, so that its verdict is a sign-off. The
 # top's levels check reads the partition's run, which must come first.
 signoff-wedge: wedge-synth wedge-eco-slew
+	$(call level_pending,clu_wedge)
 	$(call stage,$@,wedge-synth wedge-eco-slew,--inputs signoff/clu_wedge.toml \
-	  signoff/clu_wedge.limits.toml signoff/pending designs/clu_wedge.json $(TOP_RTL) $(BENCH) $(WEDGE_SDC) \
+	  signoff/clu_wedge.limits.toml $(RUN_DIR)/pending/clu_wedge designs/clu_wedge.json $(TOP_RTL) $(BENCH) $(WEDGE_SDC) \
 	  --clean $(SIGNOFF_DIR)/clu_wedge --outputs $(SIGNOFF_DIR)/clu_wedge/report.json,\
 	  signoff run signoff/clu_wedge.toml -j $(SIGNOFF_WEDGE_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/clu_wedge)
 
 signoff-top: top-synth top-final signoff-wedge
+	$(call level_pending,clu_top)
 	$(call stage,$@,top-synth top-final signoff-wedge,--inputs signoff/clu_top.toml \
-	  signoff/clu_top.limits.toml signoff/clu_top.bumps.toml signoff/pending designs/clu_top.json $(TOP_RTL) \
+	  signoff/clu_top.limits.toml signoff/clu_top.bumps.toml $(RUN_DIR)/pending/clu_top designs/clu_top.json $(TOP_RTL) \
 	  $(BENCH) $(TOP_SDC) --clean $(SIGNOFF_DIR)/clu_top --outputs $(SIGNOFF_DIR)/clu_top/report.json,\
 	  signoff run signoff/clu_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/clu_top)
 
