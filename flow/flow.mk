@@ -506,8 +506,8 @@ top-eco:
 	rm -f $(TOP)/objects/5_4_eco*.spef $(TOP)/results/5_4_eco_[0-9]*.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  input=5_4_eco_$$((round - 1)); [ $$round -gt 1 ] || input=5_4_eco_in; \
-	  $(call eco_report,$$input,slow) && \
-	  $(call eco_report,$$input,fast) && \
+	  $(call eco_report,$${input},slow) && \
+	  $(call eco_report,$${input},fast) && \
 	  $(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_IN=$$input ECO_OUT=5_4_eco_$$round ECO_SPEF=$(TOP)/objects/$$input.spef \
 	    ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY) \

@@ -341,6 +341,12 @@ set stream [open $::env(REPORTS_DIR)/${eco_out}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 utl::info FLW 120 "detailed route after $attempt attempts: $markers markers"
+# A route that ends with markers fails the round: in signoff_run_3 the
+# second round's route ended with 922 (446 shorts) after a DRT-1231 retry,
+# and the stage passed it on
+if {$markers > 0} {
+  utl::error FLW 125 "the ECO's route ends with $markers markers ($::env(REPORTS_DIR)/${eco_out}_drc.rpt)"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
