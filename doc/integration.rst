@@ -17,8 +17,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final databases of both
-levels, the top of run top_route_5 and the partition of run wedge_eco_2
-(run views_5). The page Hand-off views lists each file and how it is
+levels, last from top_final_7 and the partition of release run
+signoff_run_3 (run views_7). The page Hand-off views lists each file and how it is
 written.
 
 .. list-table::
@@ -655,37 +655,37 @@ specification's 16.5 mW.
      - 5.02 mV, 0.72%
      - 1.75%
      - the supply point of ``u_wedge3`` at (144.1, 108.2)
-     - top_final_5a
+     - top_final_7
    * - top, VDD_AON
-     - 6.46 mV, 0.92%
+     - 6.77 mV, 0.97%
      - 1.75%
-     - a filler cell at (275.9, 157.4), in the channel between partition
-       columns 2 and 3
-     - top_final_5a
+     - a clock buffer at (276.0, 238.4), on the spine next to partition
+       column 3
+     - top_final_7
    * - top, VSS
-     - 4.95 mV, 0.71%
+     - 4.32 mV, 0.62%
      - 1.75%
-     - a clock buffer at (25.9, 223.6), at the spine's west end
-     - top_final_5a
+     - a clock buffer at (12.2, 221.4), at the spine's west end
+     - top_final_7
    * - partition, VDD (VDD_CL)
      - 2.34 mV, 0.33%
      - 0.45%
      - record SRAM ``u_assign.u_record_store.g_macro[3]`` at (74.7, 32.3)
-     - wedge_7
+     - signoff_run_3
    * - partition, VSS
      - 1.94 mV, 0.28%
      - 0.45%
      - record SRAM ``u_assign.u_record_store.g_macro[1]`` at (53.9, 31.5)
-     - wedge_7
+     - signoff_run_3
 
 Top positions are in um in the die, and partition positions in the
 partition's own frame, whose spine edge is y = 0. The partition's figures
 count each SRAM at the kit's placeholder power plus the specification's
 figure. For example, a cell in ``u_wedge3`` sees at most 0.72% + 0.33% =
-1.05% on VDD_CL, within the 2.24%. The top of top_final_5a (top_route_6) was
-built on the partition with its spine band, whose own drop is given here.
+1.05% on VDD_CL, within the 2.24%. The top of top_final_7 was built on the
+partition whose own drop is given here.
 
-The drop at each partition's supply point in the top's map (top_final_5a) is:
+The drop at each partition's supply point in the top's map (top_final_7) is:
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +698,7 @@ The drop at each partition's supply point in the top's map (top_final_5a) is:
      - 3.40 mV, 0.49%
    * - ``u_wedge1``
      - 4.92 mV, 0.70%
-     - 3.44 mV, 0.49%
+     - 3.45 mV, 0.49%
    * - ``u_wedge2``
      - 5.01 mV, 0.72%
      - 3.43 mV, 0.49%
@@ -998,9 +998,10 @@ names the wedges concerned.
 Known limits and open items
 ---------------------------
 
-The design is not signed off. The partition passes its sign-off in full
-(signoff_run_2), but the top does not. Each miss stands in
-``signoff/pending`` with its figure:
+The design is not signed off. The partition passes its sign-off in full,
+also with ``--release`` (signoff_run_3). The top's first ECO round of that
+run, signed off as top_final_7, passes every check but the electrical one.
+Each open item stands in ``signoff/pending`` with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -1008,30 +1009,27 @@ The design is not signed off. The partition passes its sign-off in full
    * - Item
      - Figure
      - Run
-   * - Setup at SS
-     - -137.3 ps, 91 endpoints, the core reset synchronizer's fanout to the
-       FIFO clock gates, after the post-route ECO (hold passes); -7.3 ps on
-       the earlier top with the previous partition and RTL
-     - signoff_run_2; top_final_5c
    * - Electrical
-     - 34 pins over the slew limit at SS, worst 0.744 ns, mostly long nets
-       to partition scan and reset pins
-     - signoff_run_2
+     - 27 pins over the slew limit at SS, worst 0.385 ns, on long nets of
+       the top's logic; the ECO no longer buffers or upsizes such nets
+       after routing
+     - top_final_7
+   * - Release run
+     - the second ECO round's route ended with 922 markers, so the run's
+       top sign-off, views, scan, IR, clamp and flat-timing stages did not
+       run; the ECO now runs one round and fails on any marker
+     - signoff_run_3
    * - Regulator contract
-     - the power-cycle simulation passes every cut on the release run's
-       netlists with the 9-cycle lead, restore and alert only with the
-       corrected bench, which the stage of ``make signoff`` has not yet run
-     - signoff_run_2; power_cycle_gl_4
-   * - Hand-off views
-     - the release run's views stage stopped on the UPF check, which now
-       passes on that database; the stage has to run again
-     - signoff_run_2
+     - the power-cycle simulation passes all seven cuts on the netlists of
+       top_final_7 and catches a clamp held open, but has not yet run as a
+       stage of ``make signoff``
+     - power_cycle_gl_5
 
-The release run's top (signoff_run_2) passes routing, LVS, DRC in the
-sampled windows, the clock checks, the levels check, hold and static IR
-drop (0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS). The clock latency and port
-timing figures earlier on this page come from top_final_3 unless a run is
-named.
+top_final_7 passes setup (+5.9 ps at SS), hold (+7.0 ps at FF), routing,
+LVS, the clock checks, the levels check and static IR drop (0.72% VDD_CL,
+0.97% VDD_AON, 0.62% VSS). The hand-off views were written from top_final_7
+(views_7), and the clock latency and port timing figures earlier on
+this page come from top_final_3 unless a run is named.
 
 Timing through the SRAMs and all power figures are estimates, since the
 kit's SRAM views are typical only (timed with a 1.5 late and 0.8 early

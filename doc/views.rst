@@ -16,8 +16,11 @@ and the partition of run wedge_eco_2 (views_1), and again from the top of
 run top_route_5 with the same partition (views_5, ``make -f flow/views.mk
 views`` with ``WEDGE_RESULTS`` and ``WEDGE_ABSTRACT`` pointing at that
 partition). They were written a third time from the top of run top_route_6
-and the partition rebuilt with its spine band (wedge_grid_2 after its ECOs),
-which is the flow's default now (views_6). The table names the first run.
+and the partition rebuilt with its spine band (wedge_grid_2 after its ECOs)
+(views_6). The latest were written from top_final_7, the top's first ECO
+round in release run signoff_run_3, and that run's partition (views_7,
+``make -f flow/views.mk views``, which ends with ``VIEWS PASS`` after its
+UPF check). The table names the first run.
 
 .. list-table::
    :header-rows: 1

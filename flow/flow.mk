@@ -451,11 +451,11 @@ top-port-nets:
 # input's parasitics are extracted, and its result is measured, by
 # top_eco_report.tcl, one corner a session:
 # setup and slew at SS, hold at FF. Round n writes 5_4_eco_n.odb; the last
-# becomes 5_route.odb, which top-final-run reads. A second round repairs,
-# on extracted wires again, what the first round's new routes cost: in
-# top_eco_4 one round read +15.3 ps on its estimate and -137.3 ps once
-# routed (signoff_run_2).
-ECO_ROUNDS ?= 2
+# becomes 5_route.odb, which top-final-run reads. One round serves: in
+# signoff_run_3 the first round's database signed off at +5.9 ps of setup
+# and +7.0 ps of hold (top_final_7), and the second round's route ended with
+# 922 markers after a DRT-1231 retry.
+ECO_ROUNDS ?= 1
 ECO_ROUTE_ATTEMPTS ?= 4
 # Port registers more than this many ps early get delay buffers (ps)
 ECO_PORT_EARLY ?= 30

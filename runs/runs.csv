@@ -130,3 +130,13 @@ power_cycle_gl_4,clu_top,951c0a5,power-cycle simulation,,,,,,,"release run's fin
 clamps_7,clu_top,5c656a4,own check,,,,,,,"release run's top: 576 partition outputs, each into exactly one clamp"
 ci_local_6,both,60eb9b3,CI,,,,,,,sh .ci/run on a clean clone with an empty HOME: passes in 714 s (beside the release run's scan-top)
 mutants_4,clu_top,ccfdc83,mutant proofs,,,,,,,"make -f tests/equivalence/equivalence.mk: the assignment half of 93 proved (top_93_assign, pdr 166 s), so 93 is proved in both halves; a list entry also stale at nine seeds caught in frame 7 (equivalence-bad); all eight proofs 4 min 37 s on one thread"
+eco_calibration_1,clu_top,ccfdc83,ECO estimate,,,,,,,"placement estimate against the extracted wires of the 1,339 nets that top_eco_4 routed again: on 725 nets above 10 fF routed/estimated capacitance median 1.27, upper quartile 1.40, 90th percentile 1.53; resistance 0.95, 1.18, 1.44 (runs/top_eco_7.rst)"
+top_eco_5,clu_top,ccfdc83,ECO (dev),-142.2,-1333.6,,,,,"scaled wire estimate (1.2 R, 1.4 C), repeaters on: estimate -38.8 ps; 868 nets routed again (241 scan enable); 13 slew pins up to 739 ps on repair_design repeaters of a 60 fF net"
+top_eco_5c,clu_top,ccfdc83,ECO (dev),,,,,,,"and reset feed and clock gate skew: estimate -23.1 ps (2 endpoints); 793 nets routed with 0 markers; database lost, the script stopped while writing it"
+top_eco_6,clu_top,ccfdc83,ECO (dev),-55.0,,5.5,,,,and no repeaters: estimate -23.1 ps; 765 nets routed again; 9 endpoints on a spine register net whose upsized driver was routed again (347 to 683 ps of slew); 30 slew pins; scan_out[4] -43.5 ps
+top_eco_7,clu_top,ccfdc83,ECO round 2 (dev),,,,,,,"second round on top_eco_6 with long nets kept: estimate -23.1 ps (1 endpoint), 120 nets; stopped in detailed route to free the cores"
+signoff_run_3,both,6702462,make signoff (release clone),,,,,,,"partition SIGNOFF PASS 29 checks (963 s) and with --release; top ECO 5739 s: round 1 read +5.9 ps setup, +7.0 ps hold, 27 slew pins on its extracted wires, 494 nets routed with 0 markers; round 2 +20.0 ps on its wires but 922 markers after a DRT-1231 retry (stage passed it on); top-final 348 s; top sign-off and later stages not run"
+top_final_7,clu_top,6702462,sign-off of round 1,5.9,0,7.0,,,,"signoff run --record on the finished first ECO round of signoff_run_3, outside the run stages: slack 45 of 45, routing, LVS, IR (0.72/0.97/0.62%), clocks, gatesim 24 of 24, mutants pass; electrical open: 27 slew pins, worst _41742_/B2 0.385 ns"
+power_cycle_gl_5,clu_top,6702462,power cycle on netlists,,,,,,,"top_final_7 and the partition netlists: fill,readout, ready,unwarned, restore,alert and late all POWER-CYCLE PASS (381 to 719 s each); power-cycle-gl-bad caught the clamp of u_wedge5 held open"
+ci_local_7,both,6702462,CI,,,,,,,.ci/run on a clean clone with an empty HOME passes in 15 min 45 s (equivalence now proves mutant 93 in both halves)
+views_7,both,6702462,make views,,,,,,,"make -f flow/views.mk views on top_final_7 and the partition of signoff_run_3: VIEWS PASS, UPF check PASS (8 partitions in PD_CL, 16 isolation strategies, 576 outputs each on one clamp, 2 legal supply states), 380 MB under build/views"
