@@ -1027,7 +1027,8 @@ Each open item stands in ``signoff/pending`` with its figure:
 
 top_final_7 passes setup (+5.9 ps at SS), hold (+7.0 ps at FF), routing,
 LVS, the clock checks, the levels check and static IR drop (0.72% VDD_CL,
-0.97% VDD_AON, 0.62% VSS). The hand-off views were written from top_final_7
+0.97% VDD_AON, 0.62% VSS). Flat timing of the hierarchy passes in every
+mode on it (flat_timing_7). The hand-off views were written from top_final_7
 (views_7), and the clock latency and port timing figures earlier on
 this page come from top_final_3 unless a run is named.
 

@@ -140,3 +140,7 @@ top_final_7,clu_top,6702462,sign-off of round 1,5.9,0,7.0,,,,"signoff run --reco
 power_cycle_gl_5,clu_top,6702462,power cycle on netlists,,,,,,,"top_final_7 and the partition netlists: fill,readout, ready,unwarned, restore,alert and late all POWER-CYCLE PASS (381 to 719 s each); power-cycle-gl-bad caught the clamp of u_wedge5 held open"
 ci_local_7,both,6702462,CI,,,,,,,.ci/run on a clean clone with an empty HOME passes in 15 min 45 s (equivalence now proves mutant 93 in both halves)
 views_7,both,6702462,make views,,,,,,,"make -f flow/views.mk views on top_final_7 and the partition of signoff_run_3: VIEWS PASS, UPF check PASS (8 partitions in PD_CL, 16 isolation strategies, 576 outputs each on one clamp, 2 legal supply states), 380 MB under build/views"
+clamps_8,clu_top,6702462,own check,,,,,,,"top_final_7: CHECK PASS, 576 partition outputs each into exactly one clamp"
+flat_timing_7,both,6702462,own check,5.9,,6.8,,,,"top_final_7 with the partition of signoff_run_3: FLAT PASS in func, shift and cl_off at SS and FF; func setup +5.9 ps SS, hold +6.8 ps FF at the top, into the partitions +49.1 ps and +20.6 ps"
+ir_top_8,clu_top,6702462,own check,,,,,,,"top_final_7: IR FAIL before analysis, IR_TOP_MACRO_MW not set when make -f flow/checks.mk ir-top was called outside make signoff; not investigated"
+ci_local_8,both,202a68b,CI,,,,,,,.ci/run on a clean clone with an empty HOME passes (exit 0) in about 17 min

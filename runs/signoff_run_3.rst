@@ -98,8 +98,12 @@ What was not run
 ----------------
 
 On the release run's own top: sign-off, views, scan shift, the top's own IR
-check, the clamp check and flat timing. On top_final_7: scan shift, the
-own IR check, the clamp check and flat timing. The ECO now runs one round
+check, the clamp check and flat timing. On top_final_7 the clamp check
+passes (576 of 576, clamps_8), flat timing passes in every mode
+(``FLAT PASS``, flat_timing_7) and the views are written (views_7), but
+scan shift was not run, and the own IR check stopped before its analysis
+because ``IR_TOP_MACRO_MW`` was not set when it was called outside ``make
+signoff`` (ir_top_8). The ECO now runs one round
 (``ECO_ROUNDS = 1``), so a new ``make signoff`` reruns the top's ECO stage
 and should give top_final_7's database again at eight threads; that has not
 been run.

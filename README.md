@@ -73,9 +73,9 @@ top_route_6 was built with the RTL of 3afc1b1, and the release run's top
 | Top port registers from their mean | at most 47.05 ps | passes | top_final_7 |
 | Top slew limit | every pin | 27 pins over at SS, worst 0.385 ns (34, worst 0.744 ns, after the ECO of signoff_run_2) | top_final_7 |
 | Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS in sign-off | top_final_7 |
-| Clamp check on the top's final database | no partition output unclamped | 576 of 576 | signoff_run_2 |
+| Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_8 on top_final_7 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
-| Flat timing of the hierarchy, func | at least 0 | setup -30.9 ps at SS, hold -3.4 ps at FF (both at the top); into the partitions +14.0 ps and +23.5 ps | flat_timing_6 |
+| Flat timing of the hierarchy, every mode | at least 0 | FLAT PASS: func setup +5.9 ps at SS, hold +6.8 ps at FF (both at the top); into the partitions +49.1 ps and +20.6 ps; shift and cl_off pass too (-30.9 ps and -3.4 ps in flat_timing_6) | flat_timing_7 on top_final_7 |
 | Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | all seven cuts pass on the netlists of top_final_7 with the 9-cycle lead (four runs), and the netlist with one clamp held open fails as it must; run by hand, not yet as a stage of `make signoff` | power_cycle_gl_5 |
 
 IR maps of the partition's two rails (signoff_run_3) are in
@@ -155,8 +155,12 @@ routing, LVS, IR on every rail, clocks, the gate-level bench (24 of 24),
 mutants and the rest of the checks listed in runs/signoff_run_3.rst
 (SIGNOFF OPEN, 28 passed, electrical open). The power-cycle simulation
 passes on its netlists and catches a clamp held open (power_cycle_gl_5),
-and `make -f flow/views.mk views` writes every hand-off view from it and
-passes its UPF check (views_7).
+`make -f flow/views.mk views` writes every hand-off view from it and
+passes its UPF check (views_7), the clamp check passes (576 of 576) and
+flat timing of the whole hierarchy passes in every mode (flat_timing_7).
+The top's own IR check stopped before its analysis there, because the
+variable for the partitions' power was not set when it was called outside
+`make signoff`, and scan shift was not run on it.
 
 Open, each in `signoff/pending` with its figure:
 
