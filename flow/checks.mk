@@ -131,12 +131,13 @@ ir-partition:
 # Static drop of the top, fed at the bump sites of the specification, with
 # each partition's power spread evenly over the contacts of the top grid on
 # its supply pins. Cell power comes from a top sign-off folder's workload
-# table. Each partition draws the locked limits' macro power of clu_wedge,
-# the specification's figure; with IR_TOP_PARTITION_MW set empty, sign-off's
-# macro power is shared out equally between them instead.
+# table (IR_TOP_SIGNOFF; make signoff passes its own). Each partition draws
+# the locked limits' macro power of clu_wedge, the specification's figure;
+# with IR_TOP_PARTITION_MW set empty, sign-off's macro power is shared out
+# equally between them instead.
 TOP_LIMITS       := $(ROOT_DIR)/signoff/clu_top.limits.toml
 IR_TOP_ODB       ?= $(ROOT_DIR)/build/flow/clu_top/results/6_final.odb
-IR_TOP_SIGNOFF   ?= $(ROOT_DIR)/build/signoff/top_final_3a
+IR_TOP_SIGNOFF   ?= $(ROOT_DIR)/build/signoff/clu_top
 IR_TOP_BUMPS     ?= $(ROOT_DIR)/signoff/clu_top.bumps.toml
 IR_TOP_LIMIT_PCT ?= $(shell $(PYTHON) -c 'import tomllib; \
   print(tomllib.load(open("$(TOP_LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
@@ -151,6 +152,8 @@ IR_TOP_SOURCES = $(shell $(PYTHON) -c 'import tomllib; \
 
 ir-top:
 	mkdir -p $(IR_TOP_DIR)
+	@test -f $(IR_TOP_SIGNOFF)/report.json || \
+	  { echo "IR FAIL: no top sign-off report in $(IR_TOP_SIGNOFF) (set IR_TOP_SIGNOFF)" | tee $(IR_TOP_DIR)/ir.log; exit 1; }
 	IR_TOP_ODB=$(IR_TOP_ODB) IR_TOP_POWER=$(IR_TOP_SIGNOFF)/power/instances.tsv \
 	  IR_TOP_POWER_MW=$(call top_figure,power_mw) IR_TOP_MACRO_MW=$(call top_figure,macro_power_mw) \
 	  IR_TOP_PARTITION_MW=$(IR_TOP_PARTITION_MW) IR_TOP_SOURCES="$(IR_TOP_SOURCES)" \

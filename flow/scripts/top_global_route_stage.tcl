@@ -53,7 +53,14 @@ est::set_parasitics_src placement
 # The stage loads no dont-use list of its own: without it, hold repair put
 # 431 of the kit's HB4xp67 delay cells into top_route_5
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
+# Slew and load repair with a margin: the release run signoff_run_3 left 41
+# slew violations after the second route and 27 pins over the limit in
+# sign-off (0.322 to 0.385 ns at SS against 0.320 ns), all on long nets of
+# the top's logic, which the ECO can no longer buffer without routing them
+# again (top_eco_5, top_eco_6). Repeaters placed here go through the
+# detailed router with every other net.
+set grt_slew_margin 20
+log_cmd repair_design -verbose -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 repair_timing_helper -setup -max_buffer_percent 20 -skip_pin_swap
 repair_timing_helper -hold -max_buffer_percent 50 -skip_pin_swap
 legalize_around $tree_cells -max_displacement {1000 200}
@@ -65,6 +72,26 @@ grt::clear_route_guides
 route_design
 log_cmd estimate_parasitics -global_routing
 report_route_timing "second route"
+
+# Nets that still miss the slew target with a margin on the second route's
+# parasitics get their repeaters now. The repairs run on the global route's
+# parasitics, so that the resizer routes each net it changes again and
+# judges it on that route (the first pass judged its new nets on placement
+# estimates, and 36 pins were still over the limit after the second route,
+# on nets of 90 to 150 um in the spine that routed longer than estimated,
+# top_grt_1). Few nets change here, so the incremental routes are cheap. The
+# ECO after detailed routing upsizes but buffers no net.
+set grt_route_slew_margin 25
+foreach pass {1 2} {
+  log_cmd repair_design -verbose -slew_margin $grt_route_slew_margin -cap_margin $grt_slew_margin
+  global_route -start_incremental
+  legalize_around $tree_cells -max_displacement {1000 200}
+  global_route -end_incremental -allow_congestion -congestion_report_file $::global_route_congestion_report
+  global_connect
+  log_cmd estimate_parasitics -global_routing
+  report_route_timing "slew repair $pass"
+}
+check_placement
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
