@@ -59,8 +59,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the top's logic, which the ECO can no longer buffer without routing them
 # again (top_eco_5, top_eco_6). Repeaters placed here go through the
 # detailed router with every other net.
+#
+# No wire runs more than 100 um between repeaters. In top_grt_1 the worst
+# routed pin (_41742_/B2, 426 ps at SS against 106 ps on the global route)
+# sat on a 127 um net (net5319, five loads) that the router took 231 um,
+# 137 um of it on M2 and M3, where the global route had used the upper
+# layers. The slew margins cover the rest: over the 2,503 pins above 200 ps
+# once routed, routed over global-route slew had a median of 1.10, a 90th
+# percentile of 1.40 and a 95th of 1.47.
 set grt_slew_margin 20
-log_cmd repair_design -verbose -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
+set grt_max_wire_length 100
+log_cmd repair_design -verbose -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin \
+  -max_wire_length $grt_max_wire_length
 repair_timing_helper -setup -max_buffer_percent 20 -skip_pin_swap
 repair_timing_helper -hold -max_buffer_percent 50 -skip_pin_swap
 legalize_around $tree_cells -max_displacement {1000 200}
@@ -81,9 +91,10 @@ report_route_timing "second route"
 # on nets of 90 to 150 um in the spine that routed longer than estimated,
 # top_grt_1). Few nets change here, so the incremental routes are cheap. The
 # ECO after detailed routing upsizes but buffers no net.
-set grt_route_slew_margin 25
+set grt_route_slew_margin 30
 foreach pass {1 2} {
-  log_cmd repair_design -verbose -slew_margin $grt_route_slew_margin -cap_margin $grt_slew_margin
+  log_cmd repair_design -verbose -slew_margin $grt_route_slew_margin -cap_margin $grt_slew_margin \
+    -max_wire_length $grt_max_wire_length
   global_route -start_incremental
   legalize_around $tree_cells -max_displacement {1000 200}
   global_route -end_incremental -allow_congestion -congestion_report_file $::global_route_congestion_report
