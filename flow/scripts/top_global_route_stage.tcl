@@ -91,10 +91,13 @@ report_route_timing "second route"
 # on nets of 90 to 150 um in the spine that routed longer than estimated,
 # top_grt_1). Few nets change here, so the incremental routes are cheap. The
 # ECO after detailed routing upsizes but buffers no net.
+# These passes set no maximum wire length: measured on the global route's
+# own wires, it put 425 and then 170 more buffers on nets already split
+# before the second route, and setup went from -37.0 to -167.1 ps on 131
+# endpoints (top_grt_3).
 set grt_route_slew_margin 30
 foreach pass {1 2} {
-  log_cmd repair_design -verbose -slew_margin $grt_route_slew_margin -cap_margin $grt_slew_margin \
-    -max_wire_length $grt_max_wire_length
+  log_cmd repair_design -verbose -slew_margin $grt_route_slew_margin -cap_margin $grt_slew_margin
   global_route -start_incremental
   legalize_around $tree_cells -max_displacement {1000 200}
   global_route -end_incremental -allow_congestion -congestion_report_file $::global_route_congestion_report
