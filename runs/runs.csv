@@ -144,3 +144,7 @@ clamps_8,clu_top,6702462,own check,,,,,,,"top_final_7: CHECK PASS, 576 partition
 flat_timing_7,both,6702462,own check,5.9,,6.8,,,,"top_final_7 with the partition of signoff_run_3: FLAT PASS in func, shift and cl_off at SS and FF; func setup +5.9 ps SS, hold +6.8 ps FF at the top, into the partitions +49.1 ps and +20.6 ps"
 ir_top_8,clu_top,6702462,own check,,,,,,,"top_final_7: IR FAIL before analysis, IR_TOP_MACRO_MW not set when make -f flow/checks.mk ir-top was called outside make signoff; not investigated"
 ci_local_8,both,202a68b,CI,,,,,,,.ci/run on a clean clone with an empty HOME passes (exit 0) in about 17 min
+top_grt_1,clu_top,2f98350,global route,-28.3,-151.7,-16.1,172,,,"top global route on signoff_run_3's tree, by a working-tree variant of the stage that was not committed, with a 20% slew margin and a third route from scratch: 18 slew violations on the global route (41 in signoff_run_3); detailed route 53 min, 0 violations; extracted: setup -71.6 ps (44 endpoints), 30 slew pins, worst _41742_/B2 426 ps on net5319 (106 ps on the global route, routed 231 um with 137 um on M2 and M3); routed over global-route slew for pins above 200 ps: median 1.10, 90th percentile 1.40"
+top_grt_2,clu_top,d3435fa,global route,-32.2,,-18.8,165,,,"two slew passes at 25% on the second route's own parasitics with incremental routes: 0 slew violations on the global route, setup -32.2 ps (11 endpoints), hold -18.8 ps (10); net5319 not touched; not routed (its release run was stopped in detailed routing for top_grt_3)"
+top_grt_3,clu_top,876949b,global route,-167.1,-7736.8,-14.8,,,,"maximum wire length 100 um on every repair_design call and 30% margin: second route 1 slew violation, setup -37.0 ps (38 endpoints); the passes on the global route's wires added 425 and 170 buffers and setup fell to -167.1 ps (131 endpoints); stopped in detailed routing"
+top_grt_4,clu_top,97f7751,global route,-37.1,-633.9,-14.8,212,,,"release run signoff_run_4's global route, 847 s: maximum wire length on the first repair only (610 buffers on 542 nets), two passes at 30% on the route's parasitics (92 and 14 buffers): 0 slew violations, setup -37.1 ps (34 endpoints), hold -14.8 ps (8)"
