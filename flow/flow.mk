@@ -522,9 +522,29 @@ top-eco:
 	$(call eco_report,$(ECO_LAST),fast)
 	cp $(TOP)/results/$(ECO_LAST).odb $(TOP)/results/5_route.odb
 
+# Setup by threshold voltage alone on the ECO's result (top_eco_vt.tcl):
+# no cell moves and nothing is routed again. Endpoints below the setup
+# margin (ps) get their path's cells swapped, and swaps on paths below the
+# hold margin (ps) at FF go back. 5_route.odb becomes this stage's result,
+# which top-eco does not know as one of its own: a rerun of top-eco without
+# a new route would take it as its routed input.
+ECO_VT_SETUP_MARGIN ?= 20
+ECO_VT_HOLD_MARGIN ?= 10
+
+.PHONY: top-eco-vt
+top-eco-vt:
+	rm -f $(TOP)/objects/5_4_eco_vt.spef $(TOP)/results/5_4_eco_vt.odb
+	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  ECO_VT_IN=$(ECO_LAST) ECO_VT_OUT=5_4_eco_vt ECO_VT_SPEF=$(TOP)/objects/$(ECO_LAST).spef \
+	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN))
+	$(call eco_report,5_4_eco_vt,slow)
+	$(call eco_report,5_4_eco_vt,fast)
+	cp $(TOP)/results/5_4_eco_vt.odb $(TOP)/results/5_route.odb
+
 top-from-place:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-cts-run
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-run
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-port-nets
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-eco
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-eco-vt
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-final-run

@@ -94,6 +94,7 @@ STAMP_top-global-route := $(TOP)/results/top-global-route.stamp
 STAMP_top-route        := $(TOP)/results/top-route.stamp
 STAMP_top-port-nets    := $(TOP)/results/top-port-nets.stamp
 STAMP_top-eco          := $(TOP)/results/top-eco.stamp
+STAMP_top-eco-vt       := $(TOP)/results/top-eco-vt.stamp
 STAMP_top-final        := $(TOP)/results/top-final.stamp
 STAMP_signoff-wedge    := $(SIGNOFF_DIR)/clu_wedge.stamp
 STAMP_signoff-top      := $(SIGNOFF_DIR)/clu_top.stamp
@@ -113,7 +114,7 @@ STAMP_views            := $(VIEWS_DIR)/views.stamp
 
 WEDGE_STAGES := wedge-synth wedge-floorplan wedge-place wedge-cts wedge-route wedge-final wedge-eco \
   wedge-eco-slew wedge-views
-TOP_STAGES := top-synth top-floorplan top-place top-cts top-global-route top-route top-port-nets top-eco top-final
+TOP_STAGES := top-synth top-floorplan top-place top-cts top-global-route top-route top-port-nets top-eco top-eco-vt top-final
 CHECK_STAGES := reset-x scan-wedge scan-top power-cycle-gl floorplan-wedge floorplan-top floorplan-final \
   spine-band clamps ir-partition ir-top flat-timing views
 
@@ -226,8 +227,13 @@ top-eco: top-port-nets
 	  $(SCRIPTS)/top_eco_report.tcl $(SCRIPTS)/top_eco_upsize.tcl $(SCRIPTS)/top_port_trim.tcl \
 	  $(SCRIPTS)/top_eco_gate_skew.tcl $(SCRIPTS)/top_eco_reset_fanout.tcl --outputs $(TOP)/results/5_route.odb,$(FLOW) $@)
 
-top-final: top-eco
-	$(call stage,$@,top-eco,--settings $(call settings,$(TOP_CONFIG),$(FINISH_SETTINGS)) \
+# Setup by threshold voltage alone on the ECO's result, nothing routed again
+top-eco-vt: top-eco
+	$(call stage,$@,top-eco,--rule flow/flow.mk:$@ --inputs $(SCRIPTS)/top_eco_vt.tcl \
+	  $(SCRIPTS)/top_eco_upsize.tcl $(SCRIPTS)/top_eco_report.tcl --outputs $(TOP)/results/5_route.odb,$(FLOW) $@)
+
+top-final: top-eco-vt
+	$(call stage,$@,top-eco-vt,--settings $(call settings,$(TOP_CONFIG),$(FINISH_SETTINGS)) \
 	  --rule flow/flow.mk:top-final-run --clean '$(TOP)/results/6_*' '$(TOP)/logs/6_*' \
 	  --outputs $(TOP_DB) $(TOP)/results/6_final.gds,$(FLOW) top-final-run)
 
