@@ -150,4 +150,4 @@ top_grt_3,clu_top,876949b,global route,-167.1,-7736.8,-14.8,,,,"maximum wire len
 top_grt_4,clu_top,97f7751,global route,-37.1,-633.9,-14.8,212,,,"release run signoff_run_4's global route, 847 s: maximum wire length on the first repair only (610 buffers on 542 nets), two passes at 30% on the route's parasitics (92 and 14 buffers): 0 slew violations, setup -37.1 ps (34 endpoints), hold -14.8 ps (8)"
 ci_local_9,both,2655509,CI,,,,,,,".ci/run on a clean clone with an empty HOME passes (exit 0) in about 15 min, beside the release run's detailed route"
 wedge_release_10,clu_wedge,97f7751,signoff --release,14.9,,7.1,,,,"signoff run signoff/clu_wedge.toml --release in the release clone on the partition of signoff_run_4 (its stages unchanged since signoff_run_3): SIGNOFF PASS, 29 passed"
-eco_vt_1,clu_top,4e325ee,eco,-17.6,-50.0,-17.8,,,,"make -f flow/flow.mk top-eco-vt ECO_LAST=5_4_eco_in on top_grt_1's routed database (no ECO before it), four threads: 76 endpoints below 20 ps, 134 cells swapped to SLVT, 14 undone for hold, 120 kept; setup -71.6 to -17.6 ps (44 to 7 endpoints), hold -17.8 ps before and after; a fresh extraction of the result reads the same figures, so no wire changed"
+eco_vt_1,clu_top,99f7be2,eco,-17.6,-50.0,-17.8,,,,"make -f flow/flow.mk top-eco-vt ECO_LAST=5_4_eco_in on top_grt_1's routed database (no ECO before it), four threads: 76 endpoints below 20 ps, 134 cells swapped to SLVT, 14 undone for hold, 120 kept; setup -71.6 to -17.6 ps (44 to 7 endpoints), hold -17.8 ps before and after; a fresh extraction of the result reads the same figures, so no wire changed"
