@@ -471,8 +471,10 @@ ECO_UPSIZE_SLEW ?= 272
 ECO_WIRE_SCALE_R ?= 1.2
 ECO_WIRE_SCALE_C ?= 1.4
 # Scan-enable nets of flops within this distance of a changed cell are
-# routed again (um)
-ECO_SE_HALO ?= 10
+# routed again (um). At 10 um, 268 of them (40 to 57 pins each) were routed
+# again in the spine of signoff_run_4 and the route stuck at 325 markers
+# for its last 23 iterations, nearly all on those nets against the rails.
+ECO_SE_HALO ?= 2
 # Repeaters from repair_design and repair_timing (1), or none (0)
 ECO_REPEATERS ?= 0
 # Reset feed: gate inputs grouped within this distance, repeaters at this
