@@ -10,19 +10,21 @@ moments. The always-on top (`clu_top`, VDD_AON) holds the router, the merge of
 the clusters onto one 64-bit valid/ready output, the APB registers on their own
 100 MHz clock and the power controller with the partition clamps.
 
-The design is not signed off: the partition is, and the top misses only its
-electrical check. The third release run of `make signoff` (signoff_run_3,
-commit 6702462, in the clone of the second with its stage stamps) ran the
-partition's sign-off again (SIGNOFF PASS, 29 checks) and then `signoff run
---release` on it (SIGNOFF PASS). It ran the top's new post-route ECO in
-two rounds. The first round's database, finished and signed off outside
-the run's stages as top_final_7, passes setup (+5.9 ps at SS) and hold
-(+7.0 ps at FF) in every mode, routing, LVS, IR, clocks, the gate-level
-bench (24 of 24) and mutants, with 27 pins over the slew limit (worst 0.385
-ns) left open. The second round's route ended with 922 markers after a
-DRT-1231 retry, so that database was not signed off, the run's later
-stages did not run, and the ECO now runs one round and fails on any marker.
-No release is tagged, and Status lists the open items.
+The design is not signed off: the partition is, and the top's last
+sign-off (top_final_7, on the first ECO round of the third release run
+signoff_run_3, commit 6702462) misses only its electrical check, 27 pins
+over the slew limit (worst 0.385 ns). The fourth release run of `make
+signoff` (signoff_run_4, in the same clone with its stage stamps) moves
+the top's slew repair ahead of detailed routing: its global route puts a
+repeater at least every 100 um and repairs slew with a margin on the
+route's own parasitics (runs/top_grt_4.rst), and its routed database has 3
+pins over the limit in the flow's extracted report, where signoff_run_3's
+had 55. The partition's sign-off passes again there (SIGNOFF PASS, 29
+checks, and with `--release`). The top's ECO then failed: its route stuck
+at 325 markers, on scan-enable nets that it had routed again in the spine
+(runs/signoff_run_4.rst). The run goes on from the ECO with fewer of those
+nets routed again and a new stage that repairs setup by threshold voltage
+alone. No release is tagged, and Status lists the open items.
 
 RTL freeze: the RTL was frozen at d2cf287. Two changes followed, each with
 its reason from a report: the clamp enables moved into a register pair at
@@ -65,13 +67,13 @@ top_route_6 was built with the RTL of 3afc1b1, and the release run's top
 | Partition DRC, LVS, routing, equivalence, crossings, electrical, sign-off as a whole | clean, SIGNOFF PASS | SIGNOFF PASS, 29 checks, and SIGNOFF PASS with `--release` | signoff_run_3, 6702462 |
 | SLVT share | at most 32% | partition 16.7% of 44,229 cells, top 3.0% of 44,828 | floorplan check on both final databases |
 | Top input registers to router, placed, ideal clocks | at least 0 | +210.7 ps (+104.6 ps with the router free) | top_place_13; top_place_11 |
-| Top global-route overflow before detailed routing | none | 191 (10 rounds); 214 in top_route_6 | signoff_run_2; top_route_6 |
-| Top detailed routing | clean | 0 violations in 57 min (signoff_run_2); the first ECO round routed 494 nets again with 0 markers, the second round 90 nets with 922 markers after a DRT-1231 retry; sign-off's routing and LVS checks pass on the first round's database | signoff_run_3; top_final_7 |
+| Top global-route overflow before detailed routing | none | 212 after the second route (10 rounds), in M6 and M7 over the partitions' pins, which the detailed router cleared; 191 in signoff_run_2 | signoff_run_4 (top_grt_4); signoff_run_2 |
+| Top detailed routing | clean | 0 violations in 58 min (signoff_run_4); its ECO routed 455 nets again and stuck at 325 markers (stage failed); in signoff_run_3 the first ECO round routed 494 nets again with 0 markers, and sign-off's routing and LVS checks pass on that database | signoff_run_4; signoff_run_3; top_final_7 |
 | Top DRC in sign-off | no marker beyond a stock block's | none in the 396 of 1,978 windows that the deck ran | top_final_7 |
 | Top setup at SS, hold at FF (sign-off) | at least 0 | +5.9 ps (func, cl_off), +7.0 ps at FF, on the first ECO round's database; -59.7 ps and -15.7 ps before the ECO in the flow's extracted report; -137.3 ps after the ECO of signoff_run_2 | top_final_7; signoff_run_2 |
 | Top clock slew at the registers, TT | at most 60 ps | passes | top_final_7 |
 | Top port registers from their mean | at most 47.05 ps | passes | top_final_7 |
-| Top slew limit | every pin | 27 pins over at SS, worst 0.385 ns (34, worst 0.744 ns, after the ECO of signoff_run_2) | top_final_7 |
+| Top slew limit | every pin | sign-off: 27 pins over at SS, worst 0.385 ns (34, worst 0.744 ns, after the ECO of signoff_run_2); flow's extracted report before the ECO: 3 pins, worst 406.2 ps (55, worst 471.5 ps, in signoff_run_3) | top_final_7; signoff_run_4 (top_route_7) |
 | Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS in sign-off | top_final_7 |
 | Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_8 on top_final_7 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
@@ -162,18 +164,33 @@ The top's own IR check stopped before its analysis there, because the
 variable for the partitions' power was not set when it was called outside
 `make signoff`, and scan shift was not run on it.
 
+The fourth release run (signoff_run_4) repairs the top's slew at global
+route: a repeater at least every 100 um on the first repair, then two
+passes with a 30% margin on the second route's own parasitics, whose
+resizer routes each changed net again (runs/top_grt_4.rst). That margin
+and the wire length come from the routed database of top_grt_1, where
+routed slew over global-route slew was 1.40 at the 90th percentile and a
+127 um net read 106 ps on the global route and 426 ps routed, taken 231
+um, mostly on M2 and M3. The routed database of signoff_run_4 has 3 slew
+pins before the ECO (55 in signoff_run_3) and setup -59.6 ps. Its ECO
+failed on 325 markers (runs/signoff_run_4.rst).
+
 Open, each in `signoff/pending` with its figure:
 
 - The top's electrical check: 27 pins over the slew limit at SS, worst
-  0.385 ns (top_final_7), on long nets of the top's logic. The ECO no
-  longer buffers or upsizes them after routing, since such nets routed
-  again came out worse (runs/top_eco_7.rst), so the repeaters have to be
-  placed before detailed routing.
-- The release run's second ECO round ended its route with 922 markers
-  after a DRT-1231 retry, and the stage passed it on. The ECO now runs one
-  round and fails on any marker. Its first round, which top_final_7 signed
-  off, comes out of `make signoff` again only when the top's ECO stage
-  reruns, and the run's views, scan, IR, clamp and flat-timing stages have
-  to run on it.
+  0.385 ns, in the last sign-off of the top (top_final_7). The repeaters
+  now go in at global route (above); the run that carries them past the
+  ECO and into sign-off has not finished.
+- The top's ECO in signoff_run_4 ended its route with 325 markers on
+  scan-enable nets that it routed again in the spine. It now routes such a
+  net again only for flops within 2 um of a changed cell, and a new stage
+  (`top-eco-vt`) repairs setup by threshold voltage alone on the paths
+  that the ECO keeps (worst `u_wedge7/scan_in[1]`, -49.4 ps on the ECO's
+  estimate). The run continues from the ECO with both.
+- `make signoff` has not yet given SIGNOFF PASS at the top, so its later
+  stages (views, scan, power cycle, IR, clamps, flat timing) have not run
+  on a database of signoff_run_4; their last results are on top_final_7.
+- A rerun of `top-eco` alone, without a new route, would take the result
+  of `top-eco-vt` as its routed input, since it knows only its own
+  rounds' databases (a known weakness of the stage chain).
 - No release is tagged: the top is not signed off.
-
