@@ -86,4 +86,17 @@ Changes for the next invocation
   routed database it took setup from -71.6 to -17.6 ps with 120 swaps and
   left hold as it was (eco_vt_1).
 
-The invocation at 7230593 started at 09:58 UTC with the top's ECO.
+Second ECO
+----------
+
+The invocation at 7230593 started at 09:58 UTC with the top's ECO. Its
+repairs came out as before (103 cells changed, setup -49.4 ps and hold
++10.0 ps on its estimate). With the 2-um halo it routed 353 nets again,
+166 of them for scan-enable pins. The first attempt of its detailed route
+stopped on DRT-1231 at the SE pin of
+``g_merge[0].u_merge_stage.g_buffer[1].u_buffer.g_entry[0].entry_q[45]$_DFF_P_``
+(net ``net5754``, routed again in the next attempt), and the second at 10:53
+UTC on the same D pin as in the first ECO
+(``g_column[1].g_fifo[1].u_wedge_fifo.g_entry[1].entry_q[3]$_DFF_P_/D``),
+after its first iteration had left 1,614 violations. The third attempt
+started then.
