@@ -154,3 +154,4 @@ eco_vt_1,clu_top,99f7be2,eco,-17.6,-50.0,-17.8,,,,"make -f flow/flow.mk top-eco-
 top_route_7,clu_top,97f7751,detailed route,-59.6,-781.2,-10.9,,,,"release run signoff_run_4's detailed route of top_grt_4: 3482 s at eight threads, 0 violations; extracted (ECO input report): setup -59.6 ps (47 endpoints), hold -10.9 ps (7), 3 slew pins, worst _44872_/Y 406.2 ps (55 pins in signoff_run_3)"
 top_eco_8,clu_top,97f7751,eco,-49.4,,10.0,,,,"signoff_run_4's ECO, one round: on its estimate 0 slew pins, setup -49.4 ps (u_wedge7/scan_in[1], long nets kept), hold +10.0 ps; 103 cells changed, 455 nets routed again (268 scan-enable); route attempt 1 stopped on DRT-1231 after 25 min, attempt 2 ended with 325 markers, stuck for its last 23 iterations, along the spine on scan-enable nets against the rails; stage FAIL after 4501 s"
 ci_local_10,both,c515148,CI,,,,,,,.ci/run on a clean clone with an empty HOME passes (exit 0) in about 15 min
+ir_top_9,clu_top,fb64346,own check,,,,,,,"make -f flow/checks.mk ir-top on top_final_7 with IR_TOP_SIGNOFF set to its sign-off folder, each partition at 16.5 mW: IR PASS, VDD_CL 0.7124% at a contact of u_wedge6, VDD_AON 0.9224% at clkbuf_leaf_6_clock_leaf2_net (276.0, 238.4) um, VSS 0.6076% at wire6024; limit 1.75%"

@@ -160,9 +160,11 @@ passes on its netlists and catches a clamp held open (power_cycle_gl_5),
 `make -f flow/views.mk views` writes every hand-off view from it and
 passes its UPF check (views_7), the clamp check passes (576 of 576) and
 flat timing of the whole hierarchy passes in every mode (flat_timing_7).
-The top's own IR check stopped before its analysis there, because the
-variable for the partitions' power was not set when it was called outside
-`make signoff`, and scan shift was not run on it.
+The top's own IR check passes on it too (0.71% VDD_CL, 0.92% VDD_AON,
+0.61% VSS, ir_top_9); in ir_top_8 it had stopped before its analysis
+because it was called outside `make signoff` without the sign-off folder
+that it reads, which it now names by default and reports plainly when
+missing.
 
 The fourth release run (signoff_run_4) repairs the top's slew at global
 route: a repeater at least every 100 um on the first repair, then two
