@@ -155,3 +155,4 @@ top_route_7,clu_top,97f7751,detailed route,-59.6,-781.2,-10.9,,,,"release run si
 top_eco_8,clu_top,97f7751,eco,-49.4,,10.0,,,,"signoff_run_4's ECO, one round: on its estimate 0 slew pins, setup -49.4 ps (u_wedge7/scan_in[1], long nets kept), hold +10.0 ps; 103 cells changed, 455 nets routed again (268 scan-enable); route attempt 1 stopped on DRT-1231 after 25 min, attempt 2 ended with 325 markers, stuck for its last 23 iterations, along the spine on scan-enable nets against the rails; stage FAIL after 4501 s"
 ci_local_10,both,c515148,CI,,,,,,,.ci/run on a clean clone with an empty HOME passes (exit 0) in about 15 min
 ir_top_9,clu_top,fb64346,own check,,,,,,,"make -f flow/checks.mk ir-top on top_final_7 with IR_TOP_SIGNOFF set to its sign-off folder, each partition at 16.5 mW: IR PASS, VDD_CL 0.7124% at a contact of u_wedge6, VDD_AON 0.9224% at clkbuf_leaf_6_clock_leaf2_net (276.0, 238.4) um, VSS 0.6076% at wire6024; limit 1.75%"
+top_eco_9,clu_top,7230593,eco,-49.4,,10.0,,,,"signoff_run_4's second ECO with a 2-um scan-enable halo: same repairs (103 cells), 353 nets routed again (166 scan-enable); route attempts 1 and 2 stopped on DRT-1231 (an SE pin of net5754, then entry_q[3]/D), attempt 3 stuck at 1318 markers; stage FAIL after 4918 s"

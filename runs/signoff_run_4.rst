@@ -99,4 +99,14 @@ stopped on DRT-1231 at the SE pin of
 UTC on the same D pin as in the first ECO
 (``g_column[1].g_fifo[1].u_wedge_fifo.g_entry[1].entry_q[3]$_DFF_P_/D``),
 after its first iteration had left 1,614 violations. The third attempt
-started then.
+stuck at 1,318 markers from its fifth iteration to its last::
+
+   [ERROR FLW-0125] the ECO's route ends with 1318 markers
+   top-eco           4918 s   FAIL (exit 2)
+
+So the smaller halo did not help: fewer scan-enable nets were routed again,
+but the router stopped twice on pins without access points, and each net
+routed again after such a stop made the spine worse. Both ECOs changed the
+same 103 cells, most of them in the spine, which now also holds the
+global route's repeaters. The top's later stages did not run in this
+session.
