@@ -22,9 +22,11 @@ pins over the limit in the flow's extracted report, where signoff_run_3's
 had 55. The partition's sign-off passes again there (SIGNOFF PASS, 29
 checks, and with `--release`). The top's ECO then failed: its route stuck
 at 325 markers, on scan-enable nets that it had routed again in the spine
-(runs/signoff_run_4.rst). The run goes on from the ECO with fewer of those
-nets routed again and a new stage that repairs setup by threshold voltage
-alone. No release is tagged, and Status lists the open items.
+(runs/signoff_run_4.rst), and a second ECO that routed fewer of them
+again stuck at 1,318 markers, so that run signed off no top. A new stage
+that repairs setup by threshold voltage alone, with no net routed again,
+is written and tried (eco_vt_1). No release is tagged, and Status lists
+the open items.
 
 RTL freeze: the RTL was frozen at d2cf287. Two changes followed, each with
 its reason from a report: the clamp enables moved into a register pair at
@@ -184,11 +186,15 @@ Open, each in `signoff/pending` with its figure:
   now go in at global route (above); the run that carries them past the
   ECO and into sign-off has not finished.
 - The top's ECO in signoff_run_4 ended its route with 325 markers on
-  scan-enable nets that it routed again in the spine. It now routes such a
-  net again only for flops within 2 um of a changed cell, and a new stage
-  (`top-eco-vt`) repairs setup by threshold voltage alone on the paths
-  that the ECO keeps (worst `u_wedge7/scan_in[1]`, -49.4 ps on the ECO's
-  estimate). The run continues from the ECO with both.
+  scan-enable nets that it routed again in the spine (top_eco_8). With
+  such nets routed again only for flops within 2 um of a changed cell,
+  its route stopped twice on pins without access points and then stuck at
+  1,318 markers (top_eco_9). Both changed the same 103 cells, most of them
+  in the spine, which now also holds the global route's repeaters. A new
+  stage (`top-eco-vt`) repairs setup by threshold voltage alone on the
+  paths that the ECO keeps (worst `u_wedge7/scan_in[1]`, -49.4 ps on the
+  ECO's estimate); it has run only on top_grt_1's routed database
+  (eco_vt_1).
 - `make signoff` has not yet given SIGNOFF PASS at the top, so its later
   stages (views, scan, power cycle, IR, clamps, flat timing) have not run
   on a database of signoff_run_4; their last results are on top_final_7.
