@@ -72,10 +72,10 @@ top_route_6 was built with the RTL of 3afc1b1, and the release run's top
 | Top global-route overflow before detailed routing | none | 212 after the second route (10 rounds), in M6 and M7 over the partitions' pins, which the detailed router cleared; 191 in signoff_run_2 | signoff_run_4 (top_grt_4); signoff_run_2 |
 | Top detailed routing | clean | 0 violations in 58 min (signoff_run_4); its ECO routed 455 nets again and stuck at 325 markers (stage failed); in signoff_run_3 the first ECO round routed 494 nets again with 0 markers, and sign-off's routing and LVS checks pass on that database | signoff_run_4; signoff_run_3; top_final_7 |
 | Top DRC in sign-off | no marker beyond a stock block's | none in the 396 of 1,978 windows that the deck ran | top_final_7 |
-| Top setup at SS, hold at FF (sign-off) | at least 0 | +5.9 ps (func, cl_off), +7.0 ps at FF, on the first ECO round's database; -59.7 ps and -15.7 ps before the ECO in the flow's extracted report; -137.3 ps after the ECO of signoff_run_2 | top_final_7; signoff_run_2 |
+| Top setup at SS, hold at FF (sign-off) | at least 0 | +5.9 ps (func, cl_off), +7.0 ps at FF, on the first ECO round's database of signoff_run_3; on signoff_run_4's routed database with setup repaired by threshold voltage alone, setup passes and hold misses by 10.9 ps on 8 endpoints (no hold repair ran) | top_final_7; top_final_8 |
 | Top clock slew at the registers, TT | at most 60 ps | passes | top_final_7 |
-| Top port registers from their mean | at most 47.05 ps | passes | top_final_7 |
-| Top slew limit | every pin | sign-off: 27 pins over at SS, worst 0.385 ns (34, worst 0.744 ns, after the ECO of signoff_run_2); flow's extracted report before the ECO: 3 pins, worst 406.2 ps (55, worst 471.5 ps, in signoff_run_3) | top_final_7; signoff_run_4 (top_route_7) |
+| Top port registers from their mean | at most 47.05 ps | passes (top_final_7); 49.6 ps for `u_power_ctrl.all_clamped` on signoff_run_4's routed database, the other 173 within | top_final_7; top_final_8 |
+| Top slew limit | every pin | 3 pins over at SS, worst 0.406 ns, on signoff_run_4's routed database with no post-route ECO (27 pins, worst 0.385 ns, in top_final_7; 34, worst 0.744 ns, after the ECO of signoff_run_2) | top_final_8; top_final_7 |
 | Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS in sign-off | top_final_7 |
 | Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_8 on top_final_7 |
 | Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
@@ -181,10 +181,16 @@ failed on 325 markers (runs/signoff_run_4.rst).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's electrical check: 27 pins over the slew limit at SS, worst
-  0.385 ns, in the last sign-off of the top (top_final_7). The repeaters
-  now go in at global route (above); the run that carries them past the
-  ECO and into sign-off has not finished.
+- The top's electrical check. The repeaters now go in at global route
+  (above). signoff_run_4's routed database, finished with only the
+  threshold-voltage stage and signed off by hand as top_final_8, has 3
+  pins over the slew limit at SS (worst `_44872_/Y` 0.406 ns; 27 in
+  top_final_7). On top_final_8 setup passes, hold misses by 10.9 ps on 8
+  endpoints and one port register (`u_power_ctrl.all_clamped`) is 49.6 ps
+  from the mean against 47.05 ps (runs/top_final_8.rst). The pins and the
+  hold misses need few cell changes: a trial ECO with its setup repairs
+  switched off cleared both on its estimate with 63 changed cells, and
+  its route was still running at the end of the session (top_eco_10).
 - The top's ECO in signoff_run_4 ended its route with 325 markers on
   scan-enable nets that it routed again in the spine (top_eco_8). With
   such nets routed again only for flops within 2 um of a changed cell,
