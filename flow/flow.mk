@@ -489,6 +489,10 @@ ECO_GATE_STAGES ?= 6
 # Nets longer than this keep their routes: no upsizing of their drivers,
 # no setup or hold repair on them (um)
 ECO_LONG_NET ?= 50
+# Setup repairs in the ECO round: reset feed, clock gate skew and
+# repair_timing (1), or slew, load and hold only (0), leaving setup to
+# top-eco-vt (top_eco_10 tried 0)
+ECO_SETUP ?= 1
 
 ECO_LAST := 5_4_eco_$(ECO_ROUNDS)
 
@@ -518,7 +522,7 @@ top-eco:
 	    ECO_WIRE_SCALE_C=$(ECO_WIRE_SCALE_C) ECO_SE_HALO=$(ECO_SE_HALO) \
 	    ECO_REPEATERS=$(ECO_REPEATERS) ECO_RESET_CLUSTER=$(ECO_RESET_CLUSTER) ECO_RESET_STEP=$(ECO_RESET_STEP) \
 	    ECO_GATE_HOLD_MARGIN=$(ECO_GATE_HOLD_MARGIN) ECO_GATE_GUARD=$(ECO_GATE_GUARD) \
-	    ECO_GATE_STAGES=$(ECO_GATE_STAGES) ECO_LONG_NET=$(ECO_LONG_NET)) || exit 1; \
+	    ECO_GATE_STAGES=$(ECO_GATE_STAGES) ECO_LONG_NET=$(ECO_LONG_NET) ECO_SETUP=$(ECO_SETUP)) || exit 1; \
 	done
 	$(call eco_report,$(ECO_LAST),slow)
 	$(call eco_report,$(ECO_LAST),fast)

@@ -48,15 +48,25 @@ Sign-off read the same figures as the flow's report:
 - **Pass:** placement, size, structure, design, grid, equivalence, macros,
   crossings, coverage, parasitics, corners, bench (16 of 16), power,
   exceptions, constrained, sdc, gatesim (24 of 24), LVS, IR, routing, rtl
-  and mutants. DRC's result is in the run record table below if it finished.
+  and mutants. DRC passes on the 396 of 1,978 windows that the deck ran
+  (2101 s).
+
+The verdict was ``SIGNOFF FAIL clu_top (not signed off): 27 passed;
+failed: slack, clocks; open: electrical``. The checkout it ran in had no
+pending rows for slack and clocks yet; they are listed now.
 
 A minimal ECO for hold and slew
 -------------------------------
 
 What is left needs few cell changes. A trial ECO round with its setup
-repairs switched off (``ECO_SETUP=0`` in a working-tree copy of
-``top_eco.tcl``, not committed) ran on this database in a third build
+repairs switched off (``ECO_SETUP=0``, a switch of ``top_eco.tcl`` that
+was committed after the trial, default 1) ran on this database in a third build
 folder (top_eco_10). It upsized 7 drivers, which cleared the three slew
 pins on its estimate, and repaired hold to +10.0 ps, with setup at +0.8
 ps. It changed 63 cells and routed 242 nets again, 116 of them
-scan-enable. Its route had not finished when this record was written.
+scan-enable. Its route's first attempt stopped on DRT-1231 at the SE pin
+of ``g_merge[0].u_merge_stage.g_buffer[1].u_buffer.g_entry[0].entry_q[45]$_DFF_P_``
+(net ``net5754``), the same pin as in the second ECO of signoff_run_4, and
+the second attempt had not finished when this record was written. That
+pin's flop stands among cells that each ECO changes; a way to keep its
+access point is the next thing to find.

@@ -88,12 +88,21 @@ close $stream
 set_wire_rc -signal -resistance [expr {$wire_r * $::env(ECO_WIRE_SCALE_R)}] \
   -capacitance [expr {$wire_c * $::env(ECO_WIRE_SCALE_C)}]
 eco_report "with the scaled wire estimate"
-# Failing paths from the core reset synchronizer get a short feed
-# (top_eco_reset_fanout.tcl)
-source [file join [file dirname [info script]] top_eco_reset_fanout.tcl]
-feed_reset_fanout {u_core_reset.u_sync.data_out$_DFF_P_} $::env(ECO_SETUP_MARGIN) $::env(ECO_RESET_CLUSTER) \
-  [expr {$::env(ECO_REPEATERS) ? 0 : $::env(ECO_RESET_STEP)}]
-eco_report "after the reset feed"
+# ECO_SETUP (1 by default) runs the setup repairs: the reset feed, clock
+# gate skew and repair_timing. With 0 the round repairs slew, load and hold
+# only and leaves setup to the threshold-voltage stage (top_eco_vt.tcl),
+# which routes nothing again: the setup repairs changed 103 cells, most of
+# them in the spine, and both ECOs of signoff_run_4 ended their routes with
+# markers there (top_eco_8, top_eco_9).
+set eco_setup [expr {![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP)}]
+if {$eco_setup} {
+  # Failing paths from the core reset synchronizer get a short feed
+  # (top_eco_reset_fanout.tcl)
+  source [file join [file dirname [info script]] top_eco_reset_fanout.tcl]
+  feed_reset_fanout {u_core_reset.u_sync.data_out$_DFF_P_} $::env(ECO_SETUP_MARGIN) $::env(ECO_RESET_CLUSTER) \
+    [expr {$::env(ECO_REPEATERS) ? 0 : $::env(ECO_RESET_STEP)}]
+  eco_report "after the reset feed"
+}
 
 # Without ECO_REPEATERS no repair adds repeaters: in top_eco_5 the
 # repeaters of repair_design on long nets came out of the route with up to
@@ -115,9 +124,11 @@ eco_report "after upsizing"
 # Clock gates whose enables miss setup get useful skew
 # (top_eco_gate_skew.tcl)
 source [file join [file dirname [info script]] top_eco_gate_skew.tcl]
-utl::info FLW 152 "[skew_clock_gates $::env(ECO_SETUP_MARGIN) $::env(ECO_GATE_HOLD_MARGIN) \
-  $::env(ECO_GATE_GUARD) $::env(ECO_GATE_STAGES)] delay stages at clock gates"
-eco_report "after clock gate skew"
+if {$eco_setup} {
+  utl::info FLW 152 "[skew_clock_gates $::env(ECO_SETUP_MARGIN) $::env(ECO_GATE_HOLD_MARGIN) \
+    $::env(ECO_GATE_GUARD) $::env(ECO_GATE_STAGES)] delay stages at clock gates"
+  eco_report "after clock gate skew"
+}
 if {[design_is_routed]} {
   utl::warn FLW 111 "repair_design changed no net; repair_timing estimates changed nets from the global route"
 }
@@ -154,8 +165,10 @@ foreach net $kept_nets {
   $net setDoNotTouch 1
 }
 utl::info FLW 143 "[llength $kept_nets] nets longer than $::env(ECO_LONG_NET) um and [dict size $kept] cells on them kept from setup repair"
-repair_timing_helper -setup -skip_pin_swap -max_buffer_percent 20 -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args
-eco_report "after setup repair"
+if {$eco_setup} {
+  repair_timing_helper -setup -skip_pin_swap -max_buffer_percent 20 -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args
+  eco_report "after setup repair"
+}
 dict for {name inst} $kept {
   $inst setDoNotTouch 0
 }
