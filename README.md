@@ -78,7 +78,7 @@ top_route_6 was built with the RTL of 3afc1b1, and the release run's top
 | Top slew limit | every pin | 3 pins over at SS, worst 0.406 ns, on signoff_run_4's routed database with no post-route ECO (27 pins, worst 0.385 ns, in top_final_7; 34, worst 0.744 ns, after the ECO of signoff_run_2) | top_final_8; top_final_7 |
 | Top static IR drop at the bump sites, each partition at 16.5 mW | at most 1.75% | 0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS in sign-off | top_final_7 |
 | Clamp check on the top's final database | no partition output unclamped | 576 of 576 | clamps_8 on top_final_7 |
-| Scan shift through every chain | every chain, `pwr_cl_iso` low | partition final netlist PASS (scan_shift_5); top final netlist of top_route_4 PASS (scan_shift_3); top_route_5's not finished, 2,000 of 5,474 shifts without error (scan_shift_6) | see runs/scan_shift_1.rst |
+| Scan shift through every chain | every chain, `pwr_cl_iso` low | top final netlist of top_final_7 with the partition: SCAN PASS, 37 chains, 5,474 shifts, `pwr_cl_iso` low at every strobe (scan_shift_7); partition final netlist PASS (scan_shift_5) | see runs/scan_shift_1.rst; runs/runs.csv |
 | Flat timing of the hierarchy, every mode | at least 0 | FLAT PASS: func setup +5.9 ps at SS, hold +6.8 ps at FF (both at the top); into the partitions +49.1 ps and +20.6 ps; shift and cl_off pass too (-30.9 ps and -3.4 ps in flat_timing_6) | flat_timing_7 on top_final_7 |
 | Power-cycle simulation on the final netlists | no unknown in always-on state, events exact after restore | all seven cuts pass on the netlists of top_final_7 with the 9-cycle lead (four runs), and the netlist with one clamp held open fails as it must; run by hand, not yet as a stage of `make signoff` | power_cycle_gl_5 |
 
@@ -203,7 +203,9 @@ Open, each in `signoff/pending` with its figure:
   (eco_vt_1).
 - `make signoff` has not yet given SIGNOFF PASS at the top, so its later
   stages (views, scan, power cycle, IR, clamps, flat timing) have not run
-  on a database of signoff_run_4; their last results are on top_final_7.
+  on a database of signoff_run_4. Their last results are on top_final_7,
+  where scan shift (scan_shift_7) and the own top IR check (ir_top_9)
+  now pass as well, run by hand.
 - A rerun of `top-eco` alone, without a new route, would take the result
   of `top-eco-vt` as its routed input, since it knows only its own
   rounds' databases (a known weakness of the stage chain).
