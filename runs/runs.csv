@@ -160,3 +160,4 @@ eco_vt_2,clu_top,0bf251e,eco,7.5,0.0,-10.9,,,,"make -f flow/flow.mk top-eco-vt E
 top_final_8,clu_top,0bf251e,signoff,7.5,,-10.9,,,,"signoff_run_4's routed top with only top-eco-vt (eco_vt_2), finished and signed off by hand (signoff run -j 11): SIGNOFF FAIL, 27 passed; failed slack (hold -10.9 ps at FF, 8 endpoints) and clocks (port skew 49.6 ps, u_power_ctrl.all_clamped); open electrical (3 pins, worst _44872_/Y 0.406 ns); setup passes; DRC PASS on 396 windows (2101 s), LVS, routing, IR, gatesim 24/24, bench 16/16, mutants pass; the checkout had no pending rows for slack and clocks yet"
 scan_shift_7,clu_top,fb64346,scan shift simulation,,,,,,,"make -f tb/sim.mk scan-top on top_final_7's netlist with the partition of signoff_run_3: 37 chains, 10,992 scan flops, 5,474 shift cycles with 0 errors; SCAN PASS; pwr_cl_iso low in 5,475 of 5,475 strobes with scan_mode high; about 75 min on one thread"
 top_eco_10,clu_top,b22c50e,eco,0.8,,10.0,,,,"trial ECO round with ECO_SETUP=0 on eco_vt_2's database (third build folder, four threads): 7 drivers upsized, 0 slew pins and hold +10.0 ps, setup +0.8 ps on its estimate; 63 cells changed, 242 nets routed again (116 scan-enable); route attempt 1 stopped on DRT-1231 at the SE pin of g_merge[0]...g_entry[0].entry_q[45] (net5754), as in top_eco_9; attempt 2 not finished when the session ended its work"
+ci_local_11,both,2ea0207,CI,,,,,,,.ci/run on a clean clone with an empty HOME passes (exit 0) in about 16 min
