@@ -457,8 +457,10 @@ top-port-nets:
 # 922 markers after a DRT-1231 retry.
 ECO_ROUNDS ?= 1
 ECO_ROUTE_ATTEMPTS ?= 4
-# Port registers more than this many ps early get delay buffers (ps)
+# Port registers more than this many ps early get delay buffers, and
+# those more than ECO_PORT_LATE late lose stages of their own chain (ps)
 ECO_PORT_EARLY ?= 30
+ECO_PORT_LATE ?= 40
 # Repair margins on the extracted wires: slew and load (%), setup (ps)
 ECO_SLEW_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 20
@@ -491,8 +493,12 @@ ECO_GATE_STAGES ?= 6
 ECO_LONG_NET ?= 50
 # Setup repairs in the ECO round: reset feed, clock gate skew and
 # repair_timing (1), or slew, load and hold only (0), leaving setup to
-# top-eco-vt (top_eco_10 tried 0)
-ECO_SETUP ?= 1
+# top-eco-vt, which moves nothing (top_eco_10 tried 0)
+ECO_SETUP ?= 0
+# Detailed route of the ECO: every signal net again from its guides (1),
+# or only the changed nets around the others (0), which ended with markers
+# or on pins without access point in top_eco_8, 9 and 10
+ECO_ROUTE_ALL ?= 1
 
 ECO_LAST := 5_4_eco_$(ECO_ROUNDS)
 
@@ -505,7 +511,7 @@ endef
 
 .PHONY: top-eco
 top-eco:
-	routed=1; for result in $(TOP)/results/5_4_eco.odb $(TOP)/results/5_4_eco_[0-9].odb; do \
+	routed=1; for result in $(TOP)/results/5_4_eco.odb $(TOP)/results/5_4_eco_[0-9].odb $(TOP)/results/5_4_eco_vt.odb; do \
 	  if [ -f $$result ] && cmp -s $(TOP)/results/5_route.odb $$result; then routed=0; fi; \
 	done; \
 	if [ $$routed = 1 ]; then cp $(TOP)/results/5_route.odb $(TOP)/results/5_4_eco_in.odb; fi
@@ -516,13 +522,14 @@ top-eco:
 	  $(call eco_report,$${input},fast) && \
 	  $(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_IN=$$input ECO_OUT=5_4_eco_$$round ECO_SPEF=$(TOP)/objects/$$input.spef \
-	    ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY) \
+	    ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY) ECO_PORT_LATE=$(ECO_PORT_LATE) \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW) ECO_WIRE_SCALE_R=$(ECO_WIRE_SCALE_R) \
 	    ECO_WIRE_SCALE_C=$(ECO_WIRE_SCALE_C) ECO_SE_HALO=$(ECO_SE_HALO) \
 	    ECO_REPEATERS=$(ECO_REPEATERS) ECO_RESET_CLUSTER=$(ECO_RESET_CLUSTER) ECO_RESET_STEP=$(ECO_RESET_STEP) \
 	    ECO_GATE_HOLD_MARGIN=$(ECO_GATE_HOLD_MARGIN) ECO_GATE_GUARD=$(ECO_GATE_GUARD) \
-	    ECO_GATE_STAGES=$(ECO_GATE_STAGES) ECO_LONG_NET=$(ECO_LONG_NET) ECO_SETUP=$(ECO_SETUP)) || exit 1; \
+	    ECO_GATE_STAGES=$(ECO_GATE_STAGES) ECO_LONG_NET=$(ECO_LONG_NET) ECO_SETUP=$(ECO_SETUP) \
+	    ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)) || exit 1; \
 	done
 	$(call eco_report,$(ECO_LAST),slow)
 	$(call eco_report,$(ECO_LAST),fast)
@@ -532,17 +539,23 @@ top-eco:
 # no cell moves and nothing is routed again. Endpoints below the setup
 # margin (ps) get their path's cells swapped, and swaps on paths below the
 # hold margin (ps) at FF go back. 5_route.odb becomes this stage's result,
-# which top-eco does not know as one of its own: a rerun of top-eco without
-# a new route would take it as its routed input.
+# which top-eco knows as one of its own, so a rerun of top-eco without a
+# new route starts from 5_4_eco_in.odb.
 ECO_VT_SETUP_MARGIN ?= 20
 ECO_VT_HOLD_MARGIN ?= 10
+# Port registers later than this after the mean get the fastest threshold
+# voltage on their own clock chain (ps; the limit is 47.05), and drivers of
+# pins above this slew get it too (ps; the limit is 320)
+ECO_VT_PORT_LATE ?= 40
+ECO_VT_SLEW ?= 300
 
 .PHONY: top-eco-vt
 top-eco-vt:
 	rm -f $(TOP)/objects/5_4_eco_vt.spef $(TOP)/results/5_4_eco_vt.odb
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
 	  ECO_VT_IN=$(ECO_LAST) ECO_VT_OUT=5_4_eco_vt ECO_VT_SPEF=$(TOP)/objects/$(ECO_LAST).spef \
-	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN))
+	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
+	  ECO_VT_PORT_LATE=$(ECO_VT_PORT_LATE) ECO_VT_SLEW=$(ECO_VT_SLEW))
 	$(call eco_report,5_4_eco_vt,slow)
 	$(call eco_report,5_4_eco_vt,fast)
 	cp $(TOP)/results/5_4_eco_vt.odb $(TOP)/results/5_route.odb

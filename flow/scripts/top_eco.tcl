@@ -56,7 +56,7 @@ global_route -start_incremental
 # Port registers still early on the extracted wires get their own delay
 # buffers, which hold repair below then sees
 source [file join [file dirname [info script]] top_port_trim.tcl]
-trim_port_registers eco $::env(ECO_PORT_EARLY)
+trim_port_registers eco $::env(ECO_PORT_EARLY) $::env(ECO_PORT_LATE)
 
 # Repairs with the flow's margins. Nets that a repair changes are estimated
 # from placement, every other net keeps its extracted parasitics. With the
@@ -288,8 +288,10 @@ proc near_changed {inst} {
   }
   return 0
 }
+# With ECO_ROUTE_ALL (below) every net is routed again anyway.
 set scan_enable_nets 0
-foreach inst [$block getInsts] {
+set route_all [expr {![info exists ::env(ECO_ROUTE_ALL)] || $::env(ECO_ROUTE_ALL)}]
+foreach inst [expr {$route_all ? {} : [$block getInsts]}] {
   set iterm [$inst findITerm SE]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![near_changed $inst]} {
     continue
@@ -311,6 +313,26 @@ utl::info FLW 114 "[dict size $touched] nets to route again, $scan_enable_nets o
 # two congestion rounds run; the detailed router takes the rest
 global_route -end_incremental -congestion_iterations 2 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/${eco_out}_congestion.rpt
+
+# With ECO_ROUTE_ALL (1 by default) every signal net loses its wires here,
+# after the incremental global route has given the changed nets their
+# guides, and the detailed router routes the whole top again from the
+# guides, as the route stage did. Routed around the finished route, the
+# changed nets and the scan-enable nets near them ended with 325 markers
+# (top_eco_8), 1,318 markers (top_eco_9) or a stop on a pin without access
+# point in each try (top_eco_8, top_eco_9, top_eco_10), all in the spine.
+# The full route of signoff_run_4 (top_route_7) ended with 0 markers in
+# 57 minutes.
+if {$route_all} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 126 "every signal net with guides is routed again from them ($destroyed nets lost their wires)"
+}
 
 # Detailed route of the nets without wires. The router can stop on a pin of
 # a net that was not touched, which new neighbours left without an access

@@ -58,6 +58,84 @@ proc path_cells {path_ends} {
 }
 
 vt_report "input"
+
+# Port registers more than ECO_VT_PORT_LATE ps after the mean arrival of
+# clk's registers, at either corner, have the buffers of their own clock
+# chain (each driving only the next, up to the first shared net) swapped to
+# the fastest threshold voltage. The post-route ECO's port trim only delays
+# early registers, and in top_final_8 u_power_ctrl.all_clamped stood 49.6
+# ps late at SS against the 47.05 ps limit, behind two delay buffers of its
+# own (clock_port_delay_37393_0 and _1, 36.7 ps at SS).
+source [file join [file dirname [info script]] top_clock_measure.tcl]
+proc port_lateness {} {
+  set ports [port_path_cells]
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set sums {}
+  dict for {pin corners} $arrivals {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  set means [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set lateness {}
+  dict for {pin corners} $arrivals {
+    if {[dict exists $ports [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      dict set lateness $pin [tcl::mathfunc::max {*}[dict values [dict map {corner time} $corners {
+        expr {$time - [dict get $means $corner]}}]]]
+    }
+  }
+  return $lateness
+}
+proc own_clock_chain {pin} {
+  set chain {}
+  while {[llength $chain] < 20} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] != 2 || [get_ports -quiet -of_objects $net] ne ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $inst ref_name]]} {
+      break
+    }
+    lappend chain $inst
+    set pin [get_pins -of_objects $inst -filter "direction==input"]
+  }
+  return $chain
+}
+set late_limit [expr {$::env(ECO_VT_PORT_LATE) * 1e-12}]
+set port_swaps 0
+dict for {pin late} [port_lateness] {
+  if {$late <= $late_limit} {
+    continue
+  }
+  set count 0
+  foreach inst [own_clock_chain $pin] {
+    set master [get_property $inst ref_name]
+    set faster [fastest_cell $master]
+    if {$faster eq "" || [pin_shapes [[ord::get_db] findMaster $master]] ne [pin_shapes [[ord::get_db] findMaster $faster]]} {
+      continue
+    }
+    replace_cell $inst $faster
+    incr count
+  }
+  utl::info FLW 166 [format "port register %s %.1f ps late: %d buffers of its own clock chain swapped" \
+    [get_full_name $pin] [expr {$late * 1e12}] $count]
+  incr port_swaps $count
+}
+set latest [tcl::mathfunc::max 0 {*}[dict values [port_lateness]]]
+utl::info FLW 167 [format "%d clock buffers swapped for late port registers; the latest port register now %.1f ps after the mean" \
+  $port_swaps [expr {$latest * 1e12}]]
+
+# Drivers of pins above ECO_VT_SLEW ps (limit 320) take the fastest
+# threshold voltage of their cell, which keeps the footprint and the route
+# (upsize_slow_drivers with no span allowed for upsizing). top_final_8 had
+# three pins over the limit at SS.
+utl::info FLW 168 "[upsize_slow_drivers $::env(ECO_VT_SLEW) -1] drivers of pins above $::env(ECO_VT_SLEW) ps swapped"
+vt_report "after the port and slew swaps"
 set margin $::env(ECO_VT_SETUP_MARGIN)
 set hold_margin $::env(ECO_VT_HOLD_MARGIN)
 set swapped {}

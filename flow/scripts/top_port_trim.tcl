@@ -75,7 +75,37 @@ proc port_trim_means {arrivals} {
   return [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
-proc trim_port_registers {label early_ps} {
+# Up to count delay stages of a register's own chain (clock_port_*, each
+# driving only the next) are taken out from its clock pin up
+proc advance_port_register {iterm count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [$iterm getNet]
+    set stage ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set stage [$candidate getInst]
+      }
+    }
+    if {$stage eq "" || ![string match clock_port_* [$stage getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set upstream [[$stage findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upstream
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# A port register more than late_ps late at either corner loses delay
+# stages of its own chain, one at a time while it stays late beyond late_ps
+# and no corner comes out more than early_ps early; an empty late_ps leaves
+# late registers as they are. In top_final_8 u_power_ctrl.all_clamped stood
+# 49.6 ps late at SS and 0.7 ps early at FF behind two stages of its own.
+proc trim_port_registers {label early_ps {late_ps ""}} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set stage_delay {slow 18e-12 fast 9e-12}
@@ -138,6 +168,23 @@ proc trim_port_registers {label early_ps} {
       incr late
       utl::warn FLW 123 [format "port register %s %.1f ps late at SS, %.1f at FF" [get_full_name $pin] \
         [expr {-[dict get $early slow] * 1e12}] [expr {-[dict get $early fast] * 1e12}]]
+    }
+    if {$late_ps ne "" && [tcl::mathfunc::min {*}[dict values $early]] < -$late_ps * 1e-12} {
+      set count 0
+      set shifted $early
+      while {[tcl::mathfunc::min {*}[dict values $shifted]] < -$late_ps * 1e-12} {
+        set next [dict map {corner value} $shifted {expr {$value + [dict get $stage_delay $corner]}}]
+        if {[tcl::mathfunc::max {*}[dict values $next]] > $limit} {
+          break
+        }
+        set shifted $next
+        incr count
+      }
+      set removed [advance_port_register $iterm $count]
+      utl::info FLW 127 [format "port register %s %.1f ps late at SS, %.1f at FF: %d of %d stages of its own chain taken out" \
+        [get_full_name $pin] [expr {-[dict get $early slow] * 1e12}] [expr {-[dict get $early fast] * 1e12}] $removed $count]
+      incr trimmed [expr {$removed > 0}]
+      continue
     }
     if {[tcl::mathfunc::max {*}[dict values $early]] <= $limit} {
       continue
