@@ -163,6 +163,47 @@ dict for {name inst} [path_cells $setup_paths] {
 utl::info FLW 163 "[dict size $swapped] cells swapped to the fastest threshold voltage"
 vt_report "after the swaps"
 
+# Clock gates whose enable still has less than ECO_VT_GATE_MARGIN ps of
+# setup take the next faster threshold voltage themselves. The swaps above
+# leave clock gates alone, and the enable's setup time is most of what is
+# left: in signoff_run_5 the one endpoint still failing after them (-0.47
+# ps at SS) was the enable of an ICGx2_ASAP7_75t_R, whose setup time there
+# is 73 ps, behind a data path that was all SLVT; as ICGx2_ASAP7_75t_L it
+# passed with +20.0 ps. Such a gate's registers then get their clock a
+# little earlier, which the hold rounds below and the stage's report at FF
+# see.
+proc next_faster_cell {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master_name - base vt]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+  if {[[ord::get_db] findMaster $name] eq "NULL" || [get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
+}
+set gate_swaps 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_VT_GATE_MARGIN)] {
+  set pin [get_property [lindex [get_property $path_end points] end] pin]
+  set inst [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  if {![string match ICG* $master] || [dict exists $swapped [get_full_name $inst]]} {
+    continue
+  }
+  set faster [next_faster_cell $master]
+  if {$faster eq "" || [pin_shapes [[ord::get_db] findMaster $master]] ne [pin_shapes [[ord::get_db] findMaster $faster]]} {
+    continue
+  }
+  utl::info FLW 169 [format "clock gate %s: enable at %.1f ps of setup, %s to %s" [get_full_name $inst] \
+    [get_property $path_end slack] $master $faster]
+  replace_cell $inst $faster
+  dict set swapped [get_full_name $inst] $master
+  incr gate_swaps
+}
+utl::info FLW 170 "$gate_swaps clock gates swapped to a faster threshold voltage"
+vt_report "after the clock gate swaps"
+
 # Swaps on paths now short of the hold margin go back, until none is left
 for {set round 1} {$round <= 5} {incr round} {
   set undone 0
