@@ -10,16 +10,23 @@ the ports and registers is given in the interface specification, and its
 design in the specification. This page gives what the chip team needs to
 place, supply, clock, reset, test and program the block.
 
-The block is not signed off (see Known limits and open items). Each figure
-below names the run that gave it.
+The block is signed off. Its final databases come from release run
+signoff_run_5 of ``make signoff`` (commit 0436c20), and the sign-off of the
+top's final database, run top_final_9b, reads ``SIGNOFF PASS clu_top: 29
+passed`` (verdict ``PASS`` in its report). The partition did not change
+after release run signoff_run_4, whose sign-off of it reads ``SIGNOFF PASS
+clu_wedge: 28 passed`` (verdict ``PASS``). Both levels pass with
+``--release`` on these databases as well (wedge_release_11 and
+top_release_1), and this is release 1.0. Each figure below names the run that gave it,
+and Known limits and open items says what was not run.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final databases of both
-levels, last from top_final_7 and the partition of release run
-signoff_run_3 (run views_7). The page Hand-off views lists each file and how it is
-written.
+levels, last in release run signoff_run_5 from the top signed off as
+top_final_9b and the partition of signoff_run_4 (run views_8). The page
+Hand-off views lists each file and how it is written.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +69,10 @@ the pin's center in y, measured from the die's south edge, and a bus runs
 from its lowest bit to its highest at the pitch given.
 
 The table is written by ``make -f flow/checks.mk pin-map`` from the final
-database of top_route_4b. It covers all 330 ports.
+database of signoff_run_5 (top_final_9b), where it reads the same as on
+top_route_4b, so the pins have not moved since. It covers all 330 ports.
 
-.. Written by flow/scripts/report_pins.tcl (make -f flow/checks.mk pin-map) from top_route_4b.
+.. Written by flow/scripts/report_pins.tcl (make -f flow/checks.mk pin-map) from top_final_9b.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +281,7 @@ the ``shift`` mode both clocks run at 100 MHz.
 
 The chip team needs the latency from each clock pin to the mean arrival at
 the port registers, since the port budgets count from there. Sign-off run
-top_final_3 gives, with the farthest port register from the mean:
+top_final_9b gives, with the farthest port register from the mean:
 
 .. list-table::
    :header-rows: 1
@@ -286,37 +294,39 @@ top_final_3 gives, with the farthest port register from the mean:
      - Farthest from the mean, SS, TT, FF
    * - ``clk`` in ``func``
      - 174
-     - 807.6 ps
-     - 628.2 ps
-     - 524.5 ps
-     - 64.6, 70.7, 74.7 ps
+     - 728.5 ps
+     - 568.7 ps
+     - 476.3 ps
+     - 41.4, 34.7, 31.3 ps
    * - ``clk`` in ``shift``
      - 177
-     - 807.6 ps
-     - 628.2 ps
-     - 524.5 ps
-     - 60.1, 66.0, 70.0 ps
+     - 728.5 ps
+     - 568.7 ps
+     - 476.3 ps
+     - 52.7, 34.7, 31.3 ps
    * - ``clk`` in ``cl_off``
      - 174
-     - 807.7 ps
-     - 629.4 ps
-     - 526.2 ps
-     - 64.7, 71.9, 76.3 ps
+     - 729.1 ps
+     - 568.8 ps
+     - 476.0 ps
+     - 42.1, 34.8, 30.9 ps
    * - ``pclk``
-     - 102
-     - 118.3 ps
-     - 89.4 ps
-     - 74.4 ps
-     - 5.4, 5.7, 6.0 ps
+     - 103
+     - 134.4 ps
+     - 103.8 ps
+     - 87.7 ps
+     - 3.6, 3.1, 3.2 ps
 
 Sign-off holds every port register within 5% of the period from the mean
-(47.05 ps for ``clk`` in ``func`` and ``cl_off``, 500 ps in ``shift``). The
-``clk`` port registers miss that in both functional modes, with 73 of 174
-beyond it, and the farthest is the isolation flop behind ``pwr_cl_iso``,
-64.6 ps early at SS. Because ``clk`` reaches the port registers 524.5 to
-807.7 ps after the pin, a chip flop that exchanges data
-with the block should be clocked at about that latency, or its own budget
-will shift by the difference.
+(47.05 ps for ``clk`` in ``func`` and ``cl_off``, 500 ps in ``shift`` and
+for ``pclk``), and every one is within it. The farthest ``clk`` port
+register in the functional modes is
+``g_merge[3].u_merge_stage.source_q[0]``, 41.4 ps early at SS in ``func``
+and 42.1 ps in ``cl_off``. In ``shift`` it is
+``u_core_regs.snapshot_cuts[8]``, 52.7 ps late at SS. Because ``clk``
+reaches the port registers 476.0 to 729.1 ps after the pin, a chip flop
+that exchanges data with the block should be clocked at about that
+latency, or its own budget will shift by the difference.
 
 Port timing
 -----------
@@ -327,7 +337,7 @@ budget is the time that the outside may use after that mean arrival, and an
 output budget is the time that the outside needs before the next one. For
 example, at SS a chip flop that drives ``cell_data`` must have its data at
 the pin within 420 ps after the ``clk`` edge has reached the block's port
-registers, which is 807.6 + 420 = 1,227.6 ps after that edge at the ``clk``
+registers, which is 728.5 + 420 = 1,148.5 ps after that edge at the ``clk``
 pin. Every minimum delay is 0, so the outside must hold its data until that
 same mean arrival.
 
@@ -381,10 +391,12 @@ are locked for sign-off. The scan budgets are a quarter of the mode's
 they have no budget of their own (see Scan for when they may change). Every
 port is characterized with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
-The worst slack of each port group in sign-off run top_final_3 is given
-below, over the SS, TT and FF corners, with the corner in parentheses. A
-figure counts the endpoints whose worst path starts or ends at a port of the
-group, so an input that is never an endpoint's worst path gives none.
+The worst slack of each port group in sign-off run top_final_9b is given
+below, over the SS, TT and FF corners, with the corner in parentheses. It
+is read from the endpoint table that sign-off writes for each mode and
+corner (``timing/MODE/CORNER/sta.tsv``). A figure counts the endpoints whose
+worst path starts or ends at a port of the group, so an input that is never
+an endpoint's worst path gives none.
 
 .. list-table::
    :header-rows: 1
@@ -397,87 +409,86 @@ group, so an input that is never an endpoint's worst path gives none.
      - ``cl_off`` setup
      - ``cl_off`` hold
    * - ``cell_*``
-     - -149.3 (SS)
-     - -10.1 (FF)
-     - +8,909.7 (SS)
-     - -10.1 (FF)
-     - -148.5 (SS)
-     - -7.7 (FF)
+     - +49.6 (SS)
+     - +28.4 (FF)
+     - +9,108.6 (SS)
+     - +28.4 (FF)
+     - +49.0 (SS)
+     - +27.8 (FF)
    * - ``clu_ready``
-     - -23.3 (SS)
-     - +70.8 (TT)
-     - +9,035.7 (SS)
-     - +70.8 (TT)
-     - -22.5 (SS)
-     - +71.3 (TT)
+     - +78.0 (SS)
+     - +25.7 (SS)
+     - +9,137.0 (SS)
+     - +25.7 (SS)
+     - +77.4 (SS)
+     - +26.3 (SS)
    * - ``clu_valid``, ``clu_data``, ``clu_last``
-     - +176.4 (SS)
-     - -11.0 (FF)
-     - +9,235.4 (SS)
-     - -11.0 (FF)
-     - +175.6 (SS)
-     - -13.4 (FF)
+     - +88.3 (SS)
+     - +43.5 (FF)
+     - +9,147.3 (SS)
+     - +43.5 (FF)
+     - +88.9 (SS)
+     - +44.1 (FF)
    * - ``pwr_cl_iso``
-     - +368.9 (SS)
-     - +12.5 (FF)
+     - +272.0 (SS)
+     - +83.1 (FF)
      -
      -
-     - +368.1 (SS)
-     - +10.1 (FF)
+     - +272.6 (SS)
+     - +83.7 (FF)
    * - ``apb_*`` inputs
-     - +4,287.2 (SS)
-     - +22.1 (FF)
-     - +4,287.2 (SS)
-     - +22.1 (FF)
-     - +4,287.2 (SS)
-     - +22.1 (FF)
+     - +4,230.1 (SS)
+     - +34.1 (FF)
+     - +4,230.1 (SS)
+     - +34.1 (FF)
+     - +4,230.1 (SS)
+     - +34.1 (FF)
    * - ``apb_*`` outputs
-     - +4,699.1 (SS)
-     - +65.7 (FF)
-     - +4,699.1 (SS)
-     - +65.7 (FF)
-     - +4,699.1 (SS)
-     - +65.7 (FF)
+     - +4,570.0 (SS)
+     - +80.5 (FF)
+     - +4,570.0 (SS)
+     - +80.5 (FF)
+     - +4,570.0 (SS)
+     - +80.5 (FF)
    * - ``scan_in``
-     - -413.7 (SS)
-     - +6.3 (FF)
-     - +6,380.5 (SS)
-     - +6.3 (FF)
-     - -412.9 (SS)
-     - +8.7 (FF)
+     - +56.3 (SS)
+     - +11.8 (FF)
+     - +6,850.6 (SS)
+     - +11.8 (FF)
+     - +55.7 (SS)
+     - +11.2 (FF)
    * - ``scan_out``
      -
      -
-     - +6,849.7 (SS)
-     - +32.1 (FF)
+     - +6,851.5 (SS)
+     - +124.8 (FF)
      -
      -
    * - ``rst_n``, ``pwr_cl_alert``, ``pwr_cl_good``
-     - +880.7 (SS)
+     - +850.1 (SS)
      -
-     - +9,939.7 (SS)
+     - +9,909.1 (SS)
      -
-     - +880.7 (SS)
+     - +850.1 (SS)
      -
    * - ``presetn``
-     - +9,914.3 (SS)
+     - +9,856.5 (SS)
      -
-     - +9,914.3 (SS)
+     - +9,856.5 (SS)
      -
-     - +9,914.3 (SS)
+     - +9,856.5 (SS)
      -
 
-Slack is in ps. Four groups miss. At SS, ``cell_valid[1]`` and
-``cell_valid[0]`` miss setup into their input registers (-149.3 and -48.8
-ps), and ``clu_ready`` misses by up to 23.3 ps at 40 of the 66 output
-registers that it reaches. At FF, output hold misses on 58 of the 66
-cluster outputs in ``func`` and 62 in ``cl_off``, and input hold on three
-cell inputs. The
-``scan_in`` miss is chain 28's input, which the flow's constraints of that
-run timed in ten cycles and so never repaired. No hold figure is given for
-``clu_ready`` at FF, because at each of its endpoints another path has less
-hold slack. All of these belong to the open timing item (see Known limits
-and open items).
+Slack is in ps, and every group passes. The closest are input hold on
+``scan_in`` (+11.2 ps at FF in ``cl_off``, ``scan_in[32]`` into the top's
+chain), input hold on the cell inputs (+27.8 ps at FF, ``cell_data[92]``),
+output hold on the cluster outputs (+43.5 ps at FF, ``clu_data[6]``) and
+input setup on ``cell_data[24]`` (+49.6 ps at SS). The worst output setup,
++88.3 ps at ``clu_valid``, starts at the core reset synchronizer. The
+worst ``scan_in`` setup is chain 29's input to ``u_wedge7`` (+56.3 ps).
+``clu_ready`` has its least hold slack at SS (+25.7 ps, against +27.9 ps at
+FF). The ``scan_en`` and ``scan_mode`` inputs are constant in each mode and
+give no figure.
 
 Supplies and bumps
 ------------------
@@ -492,7 +503,7 @@ Supplies and bumps
    * - VDD_AON
      - 0.7 V
      - the top: router, FIFOs, merge, APB block, power controller, clamps
-     - 14.1 mW (20 mA)
+     - 14.9 mW (21 mA)
    * - VDD_CL
      - 0.7 V, switchable
      - the eight partitions
@@ -502,14 +513,14 @@ Supplies and bumps
      - both domains
      -
 
-The power figures come from run ir_lock_1, a sign-off run of power and IR
-drop alone on the database of top_route_4b. The top's own cells are taken
-at the workload's activity from a simulation without cell delays, so
-glitches are left out. Each partition counts at the specification's 16.5 mW
-(its logic at the partition's own sign-off power and its eleven SRAMs at the
-specification's IR figures), because the kit's SRAM views carry placeholder
-power (run signoff_wedge_5 gives 70.76 mW a partition with them). All of
-these are estimates.
+The power figures come from the power check of sign-off run top_final_9b,
+146.9 mW in all, of which 132.0 mW are the partitions. The top's own cells
+are taken at the workload's activity from a simulation without cell delays,
+so glitches are left out. Each partition counts at the specification's 16.5
+mW (its logic at the partition's own sign-off power and its eleven SRAMs at
+the specification's IR figures), because the kit's SRAM views carry
+placeholder power (the partition's sign-off in signoff_run_4 gives 70.74 mW
+a partition with them). All of these are estimates.
 
 VDD_CL comes from the board regulator, which cuts it on a latch-up
 overcurrent (see Reset and power cycle). Both supplies are at the same
@@ -640,7 +651,8 @@ add. ``make -f flow/checks.mk ir-maps`` draws a map of every rail from a
 sign-off folder and reads the drop at each partition instance. The maps are
 kept as ``runs/ir_top_vdd_cl.png``, ``runs/ir_top_vdd_aon.png``,
 ``runs/ir_top_vss.png``, ``runs/ir_wedge_vdd.png`` and
-``runs/ir_wedge_vss.png``. The top counts each partition at the
+``runs/ir_wedge_vss.png``, drawn from the sign-off folders of top_final_9b
+and of the partition in signoff_run_4. The top counts each partition at the
 specification's 16.5 mW.
 
 .. list-table::
@@ -655,37 +667,38 @@ specification's 16.5 mW.
      - 5.02 mV, 0.72%
      - 1.75%
      - the supply point of ``u_wedge3`` at (144.1, 108.2)
-     - top_final_7
+     - top_final_9b
    * - top, VDD_AON
      - 6.77 mV, 0.97%
      - 1.75%
-     - a clock buffer at (276.0, 238.4), on the spine next to partition
-       column 3
-     - top_final_7
+     - clock buffer ``clkbuf_leaf_6_clock_leaf2_net`` at (276.0, 238.4), on
+       the spine next to partition column 3
+     - top_final_9b
    * - top, VSS
-     - 4.32 mV, 0.62%
+     - 4.33 mV, 0.62%
      - 1.75%
-     - a clock buffer at (12.2, 221.4), at the spine's west end
-     - top_final_7
+     - clock buffer ``clkbuf_2_0_0_clock_leaf0_net_regs`` at (12.2, 221.4),
+       at the spine's west end
+     - top_final_9b
    * - partition, VDD (VDD_CL)
      - 2.34 mV, 0.33%
      - 0.45%
      - record SRAM ``u_assign.u_record_store.g_macro[3]`` at (74.7, 32.3)
-     - signoff_run_3
+     - signoff_run_4
    * - partition, VSS
      - 1.94 mV, 0.28%
      - 0.45%
      - record SRAM ``u_assign.u_record_store.g_macro[1]`` at (53.9, 31.5)
-     - signoff_run_3
+     - signoff_run_4
 
 Top positions are in um in the die, and partition positions in the
 partition's own frame, whose spine edge is y = 0. The partition's figures
 count each SRAM at the kit's placeholder power plus the specification's
 figure. For example, a cell in ``u_wedge3`` sees at most 0.72% + 0.33% =
-1.05% on VDD_CL, within the 2.24%. The top of top_final_7 was built on the
+1.05% on VDD_CL, within the 2.24%. The top of top_final_9b was built on the
 partition whose own drop is given here.
 
-The drop at each partition's supply point in the top's map (top_final_7) is:
+The drop at each partition's supply point in the top's map (top_final_9b) is:
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +717,7 @@ The drop at each partition's supply point in the top's map (top_final_7) is:
      - 3.43 mV, 0.49%
    * - ``u_wedge3``
      - 5.02 mV, 0.72%
-     - 3.48 mV, 0.50%
+     - 3.49 mV, 0.50%
    * - ``u_wedge4``
      - 4.57 mV, 0.65%
      - 3.08 mV, 0.44%
@@ -866,8 +879,11 @@ registers. The power-cycle simulation now includes that cut, which the
 regulator model must refuse because ``pwr_cl_iso`` is low, a latch-up late
 in the sweep, cut as soon as ``pwr_cl_iso`` rises, and a cut decided in the
 last cycle of ``pwr_cl_iso`` high with ``pwr_cl_good`` falling 6 cycles
-later, the 5 cycles and one for the pin's late settling. It has not yet run
-on final netlists built from this contract.
+later, the 5 cycles and one for the pin's late settling. In release run
+signoff_run_5 the ``power-cycle-gl`` stage ran all four of its runs
+(fill,readout, restore,alert, ready,unwarned and late) on the final netlists
+of both levels. Each passed with no top output and no always-on flop
+unknown and every event after a restore as the model gives it.
 
 Scan
 ----
@@ -900,14 +916,15 @@ Scan
      - 1,479 or 1,480
    * - 32 to 35, the top by column group
      - ``clk``
-     - 2,712 or 2,713
+     - 2,716 or 2,717
    * - 36, the APB block
      - ``pclk``
      - 125
 
-The lengths are those of the final netlists of top_route_4b and
-wedge_eco_2, through which the scan shift simulation passed on every chain
-(run scan_shift_3).
+The lengths are those of the final netlists of release run signoff_run_5,
+through which its ``scan-top`` stage shifted every chain for 5,474 cycles
+with no error (``SCAN PASS``), with ``pwr_cl_iso`` low at each of the 5,475
+strobes while ``scan_mode`` was high.
 
 .. list-table::
    :header-rows: 1
@@ -998,39 +1015,64 @@ names the wedges concerned.
 Known limits and open items
 ---------------------------
 
-The design is not signed off. The partition passes its sign-off in full,
-also with ``--release`` (signoff_run_3). The top's first ECO round of that
-run, signed off as top_final_7, passes every check but the electrical one.
-Each open item stands in ``signoff/pending`` with its figure:
+The block is signed off. The second invocation of release run
+signoff_run_5 ended with ``MAKE SIGNOFF PASS``: the top's sign-off
+(top_final_9b) and the partition's (signoff_run_4) give ``SIGNOFF PASS``,
+and every project check of the run passes. The top's sign-off passed 29
+checks, among them setup (+5.2 ps at SS), hold (+6.4 ps at FF), clocks
+(port registers within 42.1 ps of the mean in the functional modes),
+electrical (no pin over the slew limit, worst 0.286 ns against 0.32 ns),
+routing, DRC, LVS, static IR drop, the bench (12 of 12 tests) and the
+gate-level bench (24 of 24). ``signoff run --release`` passes at both
+levels on the same databases (wedge_release_11, 29 checks, and
+top_release_1, 30 checks with the record). The project checks that ran on the final databases are
+listed below. The earlier checks (the reset simulation, the partition's scan
+shift, floorplan and IR drop, the spine band and the top's placed
+floorplan) were skipped, since nothing that they read had changed, and
+their results stand from the earlier release runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure
+   * - Check
+     - Result
      - Run
-   * - Electrical
-     - 27 pins over the slew limit at SS, worst 0.385 ns, on long nets of
-       the top's logic; the ECO no longer buffers or upsizes such nets
-       after routing
-     - top_final_7
-   * - Release run
-     - the second ECO round's route ended with 922 markers, so the run's
-       top sign-off, views, scan, IR, clamp and flat-timing stages did not
-       run; the ECO now runs one round and fails on any marker
-     - signoff_run_3
-   * - Regulator contract
-     - the power-cycle simulation passes all seven cuts on the netlists of
-       top_final_7 and catches a clamp held open, but has not yet run as a
-       stage of ``make signoff``
-     - power_cycle_gl_5
+   * - Flat timing of the hierarchy
+     - ``FLAT PASS`` in every mode at SS and FF, func setup +5.2 ps at SS
+       and hold +5.0 ps at FF, into the partitions +21.2 ps and +22.2 ps
+     - signoff_run_5
+   * - Scan shift through every chain
+     - ``SCAN PASS``, 37 chains, 5,474 shift cycles
+     - signoff_run_5
+   * - Power cycles on the final netlists
+     - all four runs pass
+     - signoff_run_5
+   * - Top IR drop at each partition's grid contacts
+     - ``IR PASS``, worst 0.92% on VDD_AON (0.71% VDD_CL, 0.60% VSS)
+     - signoff_run_5
+   * - Clamps
+     - 576 partition outputs, each into exactly one clamp
+     - signoff_run_5
+   * - Floorplan and scan targets on both final databases
+     - pass, SLVT 16.4% of the partition's cells and 3.3% of the top's
+     - signoff_run_5
+   * - Hand-off views with their GDS, SDC and UPF checks
+     - ``VIEWS PASS``
+     - views_8
 
-top_final_7 passes setup (+5.9 ps at SS), hold (+7.0 ps at FF), routing,
-LVS, the clock checks, the levels check and static IR drop (0.72% VDD_CL,
-0.97% VDD_AON, 0.62% VSS). Flat timing of the hierarchy passes in every
-mode on it (flat_timing_7). The hand-off views were written from top_final_7
-(views_7), and the clock latency and port timing figures earlier on
-this page come from top_final_3 unless a run is named.
+The limits that remain are those of the checks themselves:
+
+- The DRC deck ran on 396 of the top's 1,978 windows, and markers in the 17
+  rules that stock blocks also break (449,987 of them) are not judged.
+- The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device, and the partition is traced only to
+  its pins at the top.
+- The mutants check still lists the survivors 21 and 93 of the top's draw,
+  which are proved equivalent to the design on their own (runs mutants_3
+  and mutants_4).
+- The power-cycle simulation on a netlist with one clamp held open, which
+  must fail, is not a stage of ``make signoff``. It ran by hand on the
+  final netlists of this run and failed as it must (power_cycle_gl_7).
 
 Timing through the SRAMs and all power figures are estimates, since the
 kit's SRAM views are typical only (timed with a 1.5 late and 0.8 early

@@ -17,10 +17,14 @@ run top_route_5 with the same partition (views_5, ``make -f flow/views.mk
 views`` with ``WEDGE_RESULTS`` and ``WEDGE_ABSTRACT`` pointing at that
 partition). They were written a third time from the top of run top_route_6
 and the partition rebuilt with its spine band (wedge_grid_2 after its ECOs)
-(views_6). The latest were written from top_final_7, the top's first ECO
-round in release run signoff_run_3, and that run's partition (views_7,
-``make -f flow/views.mk views``, which ends with ``VIEWS PASS`` after its
-UPF check). The table names the first run.
+(views_6), and a fourth time from top_final_7, the top's first ECO round in
+release run signoff_run_3, and that run's partition (views_7, ``make -f
+flow/views.mk views``, which ends with ``VIEWS PASS`` after its UPF check).
+The latest were written by the ``views`` stage of release run
+signoff_run_5 itself, from its final databases: the top that sign-off
+passed as top_final_9b and the partition of signoff_run_4, which has not
+changed since signoff_run_3 (views_8, 476 s). The table names the first
+run.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +70,25 @@ UPF check). The table names the first run.
        ``check_upf.tcl``
      - top_route_4b (see below)
 
-The top's netlist holds 42,655 instances without its physical cells
-(42,647 cells, the eight partitions) and 180,438 with them. The partition's
-holds 44,126 (44,115 cells and its 11 SRAMs) and 98,257.
+In views_8 the top's netlist holds 45,384 instances without its physical
+cells (45,376 cells and the eight partitions) and 192,488 with them. The
+partition's holds 45,055 (45,044 cells and its 11 SRAMs) and 98,476.
+
+In views_8 the stage checked the following, and its log ends with ``VIEWS
+PASS``:
+
+- the top's GDS against the partition's own (``VIEWS GDS PASS``, 8
+  instances, see GDS below);
+- each of the five written SDC files (three modes at the top, two at the
+  partition), none of which holds a ``source`` line, a path of the sign-off
+  installation or a call of its procedure;
+- the UPF against the top's final database (``UPF PASS``, see Power
+  intent).
+
+The LEF, Liberty, netlist and SPEF files are written without a check of
+their content. Their OpenROAD sessions gave no error, and the only
+warnings are the kit's own (``STA-1212`` on timing groups of output
+ports while its Liberty files are read).
 
 Timing views
 ------------
@@ -80,9 +100,10 @@ without port drivers, because ``write_timing_model`` would otherwise count
 the clock port's driving cell into every arc, and each corner has a session
 of its own, because with several corners loaded every view gets the slow
 corner's clock-to-output. The top reads the partition's model of the same
-corner. For example, clock to ``clu_valid`` at the smallest load is
-437 ps (SS), 320 ps (TT) and 253 ps (FF) at the partition and 1,127 ps,
-878 ps and 733 ps at the top, counted from the ``clk`` pin.
+corner. For example, in views_8 clock to ``clu_valid`` at the smallest load
+(1.44 fF, the later of the rising and falling edges) is 435 ps (SS), 322 ps
+(TT) and 258 ps (FF) at the partition and 1,127 ps, 900 ps and 768 ps at
+the top, counted from the ``clk`` pin.
 
 The kit's SRAM views are typical only, so the partition's models at SS and
 FF rest on the typical SRAM tables with the SDC's derates (1.5 late, 0.8
@@ -138,9 +159,9 @@ The top's final GDS already holds the partition's layout, which the finish
 stage merges in from the partition's final GDS. The target checks that the
 top's file places the partition cell eight times and that the cell holds
 the same shapes on every layer and the same instances as the partition's
-own file. On today's databases it reads::
+own file. On the final databases of signoff_run_5 (views_8) it reads::
 
-    VIEWS GDS PASS: 8 instances of clu_wedge, each with 401617 shapes and 598103 instances as in its own GDS
+    VIEWS GDS PASS: 8 instances of clu_wedge, each with 412448 shapes and 609168 instances as in its own GDS
 
 Note that the cells below the partition are kit cells, which both files
 bring. In the merged file each standard cell's layout therefore holds its
@@ -226,7 +247,8 @@ alone::
 
 The three flavors of ``AND2x2`` have one function and one supply, so the
 UPF now lists all three, and the check passes on that database with the
-same line as above.
+same line as above, as it does on top_final_7 (views_7) and on the final
+database of signoff_run_5 (views_8).
 
 ``make -f flow/views.mk views-cases`` shows each check of the target failing
 on a faulty input: the top's GDS with the partition cell emptied, the
