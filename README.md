@@ -152,9 +152,13 @@ with its post-route ECO, sign-off of both levels with and without
 `--release`, the power-cycle simulation, the UPF, the hand-off views and
 the integration notes. The routed partition, with its spine band at the
 bottom, is drawn in `runs/wedge_final.png` (wedge_grid_2). Every project
-check passes in signoff_run_5: the four-state reset simulation, scan shift
-at both levels, the spine band, floorplan and SLVT checks, the clamp check,
-the own IR checks, flat timing and the views with their UPF check.
+check passes in signoff_run_5. Scan shift at the top, the power-cycle
+simulation, the floorplan and SLVT check of both final databases, the clamp
+check, the top's own IR check, flat timing and the views with their UPF
+check ran there on the final databases. The four-state reset simulation,
+the partition's scan shift, floorplan and own IR checks, the spine band
+and the top's placed floorplan check were skipped, because nothing that
+they read had changed since they passed in earlier release runs.
 
 The top's post-route stages, as signoff_run_5 ran them
 (runs/signoff_run_5.rst):
