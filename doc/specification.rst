@@ -349,9 +349,10 @@ The synthesis run of the partition replaces this with the real figure.
      -
      - 6,998.9
 
-At 54% this needs 12,961 um² of core. We take 70 x 185 um (12,950 um²,
-54.0%). The long side runs north to south, so the pins sit on the 70 um
-edge that faces the spine. The partition has 168 signal pins, which take
+At 54% this needs 12,961 um² of core. Synthesis gave more cells than this
+estimate, and the partition as built is 78.192 x 216 um (see Sizes as built).
+The long side runs north to south, so the pins sit on the 78.192 um edge
+that faces the spine. The partition has 168 signal pins, which take
 about 32 um of that edge at four M5 tracks (0.192 um) apart.
 
 Inside a partition the data flow runs from the spine edge outward. The four
@@ -360,9 +361,10 @@ they stand just beyond the spine band, see below). The three
 cell buffers stand in one column along one long side (126 um of height) and
 the four histogram SRAMs along the other (134.4 um), with their pin edges
 turned toward the logic between them. The two columns take 25.1 um of the
-70 um width and leave about 45 um for the logic and the halos. The tallest
-column, 134.4 um of histogram SRAMs, and the 16.8 um record row together
-leave about 34 um of the 185 um height for halos and the pin area.
+78.192 um width and leave about 53 um for the logic and the halos. The
+tallest column, 134.4 um of histogram SRAMs, and the 16.8 um record row
+together leave about 65 um of the 216 um height for halos, the spine band
+and the pin area.
 
 Spine band
 ~~~~~~~~~~
@@ -421,9 +423,8 @@ taps and macros then take about 8,920 um² at the start of placement, so the
 54% starting utilization needs about 16,500 um² of core. We keep the height
 at 216 um (25 rows of 8.64 um, so that the mirrored copies stay on the track
 grid) and take a width of 78.192 um, a multiple of the 0.432 um site pitch,
-which gives a core of 77.328 x 213.84 um and 53.9%. The die follows from the
-same strips, channels and spine as below: 15.12 + 3 x 89.856 + 78.192 +
-62.208 = 425.088 um wide and 5.4 + 2 x 216 + 11.88 + 5.4 = 454.68 um tall.
+which gives a core of 77.328 x 213.84 um and 53.9%. The die grows with the
+partition to 425.088 x 454.68 um (see Die).
 Every SRAM stands on a 2.16 um step in y, the least step on both the row
 grid and the M4 track grid, because the SRAM pins are M4 squares that the
 router can reach only on a track.
@@ -433,8 +434,8 @@ its floor of 12, and the function cannot shrink further without dropping a
 part of it. The plan is now 37,500 cells a partition and 38,000 in the top,
 against the 24,000 and 15,000 first estimated. Both lie within sign-off's
 size check at their level (run top_final_3: 38,057 synthesized cells at the
-top, run signoff_wedge_5: 37,425 in a partition). The tables below keep the first
-estimates, against which the built sizes are compared.
+top, run signoff_wedge_5: 37,425 in a partition). The table under Partition
+size keeps the first estimate, against which the built sizes are compared.
 
 Die
 ~~~
@@ -452,32 +453,42 @@ so the merge chain meets the wedges in order as it runs east.
      - Size (um)
      - Holds
    * - West strip
-     - 15 wide
+     - 15.12 wide
      - input registers, the router's admission and FIFO-occupancy state
    * - Partition columns
-     - 4 x 70, at an 82 um pitch
-     - the eight partitions
+     - 4 x 78.192, at an 89.856 um pitch
+     - the eight partitions, 216 um tall
    * - Channels between columns
-     - 3 x 12
-     - routing and repeaters
+     - 3 x 11.664
+     - routing, repeaters, and spine logic up to 150 um from the spine
    * - Spine
-     - 12 tall
+     - 11.88 tall
      - wedge FIFOs, settings, wedge output buffers, merge chain
    * - East strip
-     - 62 wide
+     - 62.208 wide
      - PLL keep-out, APB block, power controller, last merge stage, output registers
+   * - North and south margins
+     - 5.4 tall
+     - no cells
 
-The width is 15 + 4 x 70 + 3 x 12 + 62 = 393 um. The height of the two rows
-and the spine is 2 x 185 + 12 = 382 um, and we make the outline square at
-393 x 393 um, which leaves 5.5 um to the north and south edges. The channels
-and the spine are at the 12 um limit.
+The width is 15.12 + 3 x 89.856 + 78.192 + 62.208 = 425.088 um, and the
+height is 5.4 + 2 x 216 + 11.88 + 5.4 = 454.68 um. The channels (11.664 um)
+and the spine (11.88 um) are within the 12 um limit. The core takes the
+whole width of the die and stops 0.54 um short of its north and south
+edges. Cells may stand in a channel only up to 150 um from the spine, so
+that each column's FIFOs and merge stage fit beside their partition pins,
+and the north and south margins between the strips are closed to them.
 
-The PLL keep-out is 60 x 60 um at the northeast corner, from x = 333 um and
-from y = 333 um. It holds no cells, no routing on any layer and no bump. The
-east strip is the keep-out's 60 um plus 2 um to the last partition column.
-The top's cells (15,000 planned) share about 47,000 um² outside the
-partitions and the keep-out, so the top is limited by wiring along the spine
-rather than by area.
+First plan, before synthesis at full size: a 393 x 393 um die with
+70 x 185 um partitions at an 82 um pitch, 12 um channels and spine, and
+seven bump rows from y = 46.5 to 346.5 um.
+
+The PLL keep-out is 60 x 60 um at the northeast corner, from x = 365.088 um
+and from y = 394.68 um. It holds no cells, no routing on any layer and no
+bump. The east strip is the keep-out's 60 um plus 2.208 um to the last
+partition column. The top's cells (38,000 planned) share about 54,600 um²
+outside the partitions and the keep-out, so the top is limited by wiring
+along the spine rather than by area.
 
 Cells enter on the west edge. Clusters, APB and the power pins leave on the
 east edge, and ``clk`` enters on the east edge just below the keep-out, where
@@ -487,12 +498,12 @@ Bumps
 ~~~~~
 
 Bumps lie on a 50 um grid. One row runs along the middle of the spine
-(y = 196.5 um), which puts seven rows from y = 46.5 to 346.5 um, three over
-each partition row. The eight columns lie at x = 23 + 50 i um, which keeps
-every column at least 6 um from a partition edge and runs one column down the
-middle of the channel between partition columns 1 and 2. Supply and VSS
-sites alternate in a checkerboard. A supply site whose center is over a
-partition is VDD_CL, and any other supply site is VDD_AON.
+(y = 227.34 um), which puts nine rows from y = 27.34 to 427.34 um, four over
+each partition row. The eight columns lie at x = 23 + 50 i um, from 23 to
+373 um. Supply and VSS sites alternate in a checkerboard, and the spine's
+site at x = 23 um is a supply site. A supply site whose center is over a
+partition is VDD_CL, and any other supply site is VDD_AON. A site whose
+16 um pad would reach the PLL keep-out or the die's edge is left out.
 
 .. list-table::
    :header-rows: 1
@@ -503,36 +514,41 @@ partition is VDD_CL, and any other supply site is VDD_AON.
      - VSS
      - Total
    * - Over partitions
-     - 20
+     - 28
      -
-     - 16
-     - 36
-   * - Spine, channel and east strip
+     - 28
+     - 56
+   * - Spine and east strip
      -
      - 8
-     - 11
-     - 19
-   * - In the keep-out (x = 373, y = 346.5)
+     - 7
+     - 15
+   * - Total
+     - 28
+     - 8
+     - 35
+     - 71
+   * - In the keep-out (x = 373, y = 427.34)
      -
      -
      -
      - 1, not placed
 
-As built, on the 425.088 x 454.68 um die, the grid keeps the same rules:
-the spine's row lies at y = 227.34 um, which gives nine rows from y = 27.34
-to 427.34 um, and the eight columns stay at x = 23 + 50 i um. The site in
-the spine's row at x = 23 um is a supply site. That gives 28 VDD_CL, 8
-VDD_AON and 35 VSS sites, and the one site at x = 373, y = 427.34 um falls in
-the keep-out. ``make -f flow/checks.mk top-bumps`` derives the sites from the
-top's floorplan and writes them, as the M9 strap points under each pad, to
+``make -f flow/checks.mk top-bumps`` derives the sites from the top's
+floorplan and writes them, as the M9 strap points under each pad, to
 ``signoff/clu_top.bumps.toml``, which sign-off's configuration includes.
+The integration notes give the map site by site.
 
-The partition pitch (82 um) does not match the bump pitch (50 um). Columns 0
-and 3 have two bump columns over each partition and columns 1 and 2 only one,
-so a partition has two or three VDD_CL bumps of its own. The keep-out removes
-one site in the east strip and none over a partition, but the mesh stops at
-its edge, so the northeast corner of the partition beside it is fed only from
-the west and south. We therefore do not rely on the bumps over a partition.
+The partition pitch (89.856 um) does not match the bump pitch (50 um).
+Partition columns 0 to 2 have two bump columns over each partition and
+column 3 only one, because the column at x = 373 um stands in the east
+strip. A partition thus has four VDD_CL bumps of its own, or two in
+column 3. The column at x = 273 um lies 0.024 um inside the east edge of
+partition column 2, so its supply sites are VDD_CL although almost half of
+each pad lies over the channel. The keep-out removes one site in the east
+strip and none over a partition, but the mesh stops at its edge, so the
+northeast corner of the partition beside it is fed only from the west and
+south. We therefore do not rely on the bumps over a partition.
 The M8 and M9 mesh carries VDD_CL, VDD_AON and VSS interleaved over the whole
 die outside the keep-out, so every VDD_CL bump serves every partition. Below
 M8 each domain has its own grid: M1 rails and M5 and M6 straps inside a
