@@ -259,7 +259,7 @@ map-cases:
 	  $(MAKE) --no-print-directory -f $(ROOT_DIR)/flow/checks.mk bump-map BUMP_TOML=$(CASE_DIR)/bumps_no_aon.toml \
 	    CHECKS_DIR=$(CASE_DIR)/bumps_no_aon)
 
-check-cases: clamp-cases flat-cases ir-cases ir-partition-cases ir-top-cases bump-cases map-cases
+check-cases: clamp-cases flat-cases ir-cases ir-partition-cases ir-top-cases bump-cases map-cases hold-report-case
 
 # A partition copy without the VSS pins, and one without its core M5 straps
 # of VDD in the east half. The straps case runs both copies at 1.5 %, since
@@ -306,3 +306,79 @@ ir-top-cases:
 	@$(call expect_fail,$(CASE_DIR)/ir_top_east_bumps.log,IR FAIL: worst drop,\
 	  $(IR_TOP_CASE) IR_TOP_LIMIT_PCT=$(IR_TOP_CASE_LIMIT_PCT) IR_TOP_BUMPS=$(CASE_DIR)/ir_top_east_bumps.toml \
 	    IR_TOP_DIR=$(CASE_DIR)/ir_top_east_bumps)
+
+# Hold buffers of one database by the path that each chain fixes, at FF on
+# the level's functional flow SDC, and its cells by function. Power at TT
+# by the same groups needs the workload's activity, a VCD or SAIF, with the
+# scope of the level's instance in it.
+HOLD_LEVEL          ?= clu_wedge
+HOLD_ODB            ?= $(ROOT_DIR)/build/flow/$(HOLD_LEVEL)/results/4_cts.odb
+HOLD_SDC            ?= $(ROOT_DIR)/flow/$(HOLD_LEVEL)/$(HOLD_LEVEL).sdc
+HOLD_SPEF           ?=
+HOLD_OUT            ?= $(CHECKS_DIR)/hold/$(HOLD_LEVEL)
+HOLD_ACTIVITY       ?=
+HOLD_ACTIVITY_SCOPE ?=
+
+.PHONY: hold-report hold-report-case
+
+# hold_session PHASE: one corner in an ORFS session of its own
+define hold_session
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT_DIR)/flow/$(HOLD_LEVEL)/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(HOLD_OUT)/work RESULTS_DIR=$(HOLD_OUT)/work LOG_DIR=$(HOLD_OUT) \
+  REPORTS_DIR=$(HOLD_OUT)/work OBJECTS_DIR=$(HOLD_OUT)/work NUM_CORES=$(THREADS) WEDGE_VIEWS=$(WEDGE_VIEWS) \
+  run RUN_SCRIPT=$(SCRIPTS)/report_hold_buffers.tcl RUN_LOG_NAME_STEM=$(1) HOLD_PHASE=$(1) \
+  HOLD_LEVEL=$(HOLD_LEVEL) HOLD_ODB=$(HOLD_ODB) HOLD_SDC=$(HOLD_SDC) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT) \
+  HOLD_ACTIVITY=$(HOLD_ACTIVITY) HOLD_ACTIVITY_SCOPE=$(HOLD_ACTIVITY_SCOPE)
+endef
+
+# A session that stops leaves its marker out, and the report then fails
+# with the session's error
+hold-report:
+	mkdir -p $(HOLD_OUT)
+	rm -f $(HOLD_OUT)/*.csv $(HOLD_OUT)/*.done $(HOLD_OUT)/*.txt $(HOLD_OUT)/*.log
+	$(call hold_session,timing) > /dev/null || true
+	$(if $(HOLD_ACTIVITY),$(call hold_session,power) > /dev/null || true)
+	$(PYTHON) $(SCRIPTS)/report_hold_buffers.py $(HOLD_OUT) $(if $(HOLD_ACTIVITY),--power) \
+	  | tee $(HOLD_OUT)/report.txt
+
+# The report seen to fail on a copy of the database in which one chain's
+# last hold buffer drives nothing
+HOLD_CASE_DIR := $(CASE_DIR)/hold_report
+
+hold-report-case:
+	mkdir -p $(HOLD_CASE_DIR)
+	CASE_IN=$(HOLD_ODB) CASE_OUT=$(HOLD_CASE_DIR)/open_chain.odb \
+	  openroad -no_init -exit $(CASES)/hold_report_bad.tcl > $(HOLD_CASE_DIR)/open_chain.make.log
+	@$(call expect_fail,$(HOLD_CASE_DIR)/open_chain.log,HOLD REPORT FAIL: 1 chain ends without a sink,\
+	  $(MAKE) --no-print-directory -f $(ROOT_DIR)/flow/checks.mk hold-report HOLD_ODB=$(HOLD_CASE_DIR)/open_chain.odb \
+	    HOLD_OUT=$(HOLD_CASE_DIR)/open_chain)
+
+# Hold slack at FF on the same endpoints, from the estimate that the tree
+# stage's repair used to the extracted wires of the routed database, for the
+# endpoints that repair left near its margin; the margin of each level is
+# set from it (HOLD_DRIFT_LEVEL clu_wedge or clu_top)
+HOLD_DRIFT_LEVEL    ?= clu_wedge
+HOLD_DRIFT_TREE_ODB ?= $(ROOT_DIR)/build/flow/$(HOLD_DRIFT_LEVEL)/results/4_cts.odb
+HOLD_DRIFT_ODB      ?= $(ROOT_DIR)/build/flow/$(HOLD_DRIFT_LEVEL)/results/6_final.odb
+HOLD_DRIFT_SPEF     ?= $(basename $(HOLD_DRIFT_ODB)).spef
+HOLD_DRIFT_MARGIN   ?= 10
+HOLD_DRIFT_DIR      ?= $(CHECKS_DIR)/hold_drift/$(HOLD_DRIFT_LEVEL)
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HOLD_DRIFT_LIBS = $(LIBS_FF) $(if $(filter clu_top,$(HOLD_DRIFT_LEVEL)),$(WEDGE_VIEWS)/clu_wedge_ff.lib,\
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(KIT_LIB)/$(macro).lib))
+HOLD_DRIFT_CLOCK_WIRE = $(if $(filter clu_top,$(HOLD_DRIFT_LEVEL)),-layers {M2 M3 M4 M5},-layer M5)
+# hold_endpoints ODB SPEF OUT
+hold_endpoints = HOLD_ENDPOINT_ODB=$(1) HOLD_ENDPOINT_SPEF=$(2) HOLD_ENDPOINT_OUT=$(3) \
+  HOLD_ENDPOINT_SDC=$(ROOT_DIR)/flow/$(HOLD_DRIFT_LEVEL)/$(HOLD_DRIFT_LEVEL).sdc \
+  HOLD_ENDPOINT_LIBS="$(HOLD_DRIFT_LIBS)" HOLD_ENDPOINT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  HOLD_ENDPOINT_CLOCK_WIRE="$(HOLD_DRIFT_CLOCK_WIRE)" \
+  openroad -no_init -exit -threads $(THREADS) $(SCRIPTS)/report_hold_endpoints.tcl
+
+.PHONY: hold-drift hold-drift-case
+hold-drift:
+	mkdir -p $(HOLD_DRIFT_DIR)
+	$(call hold_endpoints,$(HOLD_DRIFT_TREE_ODB),,$(HOLD_DRIFT_DIR)/tree.csv) > $(HOLD_DRIFT_DIR)/tree.log
+	$(call hold_endpoints,$(HOLD_DRIFT_ODB),$(HOLD_DRIFT_SPEF),$(HOLD_DRIFT_DIR)/routed.csv) > $(HOLD_DRIFT_DIR)/routed.log
+	$(PYTHON) $(SCRIPTS)/report_hold_drift.py $(HOLD_DRIFT_DIR)/tree.csv $(HOLD_DRIFT_DIR)/routed.csv \
+	  --margin $(HOLD_DRIFT_MARGIN) | tee $(HOLD_DRIFT_DIR)/drift.txt
+	grep -q '^HOLD DRIFT PASS' $(HOLD_DRIFT_DIR)/drift.txt
