@@ -90,7 +90,7 @@ by place alone, so nearly every link crosses between clock gates, whose
 trees share only the clock port with the free registers' tree. The SRAM
 class (923 chains, 1,704 buffers) comes from skew and the macros' own
 50 ps hold constraint: the SRAM clock pins hang on the tree builder's macro
-tree, which reached them about 60 ps before the registers that drive them.
+tree, which reached them about 60 ps after the registers that drive them.
 The derate (0.8 early on the SRAM cells) scales the macros' delays, not
 their hold constraint. At the top, the chains within one gate group come
 from the tree below the cut leaves (a buffer 118 ps behind its parent on a
