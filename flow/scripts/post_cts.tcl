@@ -1,6 +1,9 @@
 # Gated groups, leaves and SRAM clocks balanced against the free registers
 source [file join [file dirname [info script]] wedge_clock_balance.tcl]
 
+# Scan chains again, by leaf and clock arrival
+source [file join [file dirname [info script]] wedge_scan_order.tcl]
+
 # Timing repair after the tree. The port budgets count from the mean clock
 # arrival at the port registers, so the SDC is read again once the tree
 # exists; SDC_FILE is unset at this stage, hence TIMING_SDC.

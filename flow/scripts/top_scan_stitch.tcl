@@ -9,37 +9,10 @@
 # columns. SDFH has only QN, so every stage inverts; the shift test
 # accounts for that.
 
+source [file join [file dirname [info script]] scan_links.tcl]
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-
-# Clock port of a flop: back through buffers and clock gates to a port
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 80} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [$driver getInst]
-    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-    set next [$cell findITerm $input]
-    if {$next eq "NULL" || [$next getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$next getNet]
-  }
-  return ""
-}
 
 # Columns and spine, from the partitions. The flow sources this file
 # inside a procedure, so what walk_key reads is declared global.
@@ -114,12 +87,7 @@ proc scan_group {inst} {
     if {[regexp {^clock_leaf(\d|_east)_net$} [$net getName]]} {
       return [$net getName]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver_inst $net]
     if {$driver eq ""} {
       return ""
     }
@@ -140,11 +108,9 @@ proc scan_group {inst} {
 global scan_grouped
 set grouped [expr {[info exists scan_grouped] && $scan_grouped}]
 
-set flops_of {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend flops_of [clock_root $inst] $inst
-  }
+set flops_of [scan_flops_by_clock $block]
+if {$grouped} {
+  set old_inputs [scan_input_nets [concat {*}[dict values $flops_of]]]
 }
 
 set stitched 0
@@ -177,6 +143,9 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
       lappend walk {*}[dict get $members [lindex $item 1]]
     }
     utl::info FLW 23 "$clock: [dict size $members] clock groups along the walk"
+    source /opt/signoff/sdc.tcl
+    set leaf_of [read_scan_arrivals $walk fast]
+    set tolerance [skew_tolerance]
   }
   set total [llength $walk]
   set count [llength $chains]
@@ -185,66 +154,55 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     set first [expr {$strip * $total / $count}]
     set last [expr {($strip + 1) * $total / $count - 1}]
     set order [lrange $walk $first $last]
-
-    # A chain must not end on a synchronizer's first stage
-    if {[string match *stage1* [[lindex $order end] getName]]} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-    }
-
     set chain [lindex $chains $strip]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_chain_[$inst getName]"]
-        [$inst findITerm QN] connect $previous
+
+    # Within each run of one clock group through one segment of the walk,
+    # the leaves go from the latest clock at FF to the earliest, as in the
+    # partition (leaf_order in scan_links.tcl). Each run keeps its first and
+    # last flop of the walk, so that the steps between runs, and so between
+    # channels, stay where the walk has them.
+    if {$grouped} {
+      set runs {}
+      set run_key ""
+      foreach inst $order {
+        set key [list [scan_group $inst] [lindex [walk_key $inst] 0]]
+        if {$key ne $run_key} {
+          lappend runs {}
+          set run_key $key
+        }
+        lset runs end [concat [lindex $runs end] [list $inst]]
       }
+      set order {}
+      set totals {leaves 0 groups 0 late 0}
+      foreach run $runs {
+        if {[llength $run] < 3} {
+          lappend order {*}$run
+          continue
+        }
+        set shares {}
+        foreach inst [lrange $run 1 end-1] {
+          dict lappend shares [dict get $leaf_of $inst] $inst
+        }
+        lassign [leaf_order $shares [center_of [lindex $run 0]] $tolerance] part counts
+        lappend order [lindex $run 0] {*}$part [lindex $run end]
+        dict for {name value} $counts {
+          dict incr totals $name $value
+        }
+      }
+      utl::info FLW 184 [format "chain %d: %d runs, %d links between leaves within them, %d to a leaf\
+        later by more than %.0f ps" $chain [llength $runs] [dict get $totals leaves] \
+        [dict get $totals late] $tolerance]
     }
 
-    # The RTL ties scan_out low; the port now takes the chain's last stage
-    # through a buffer of its own at the pin, since that stage also drives
-    # logic (without it, top_final_4 found scan_out[32] and [36] driven
-    # from logic with no port buffer). Stitched again after the clock
-    # tree, the buffer stays and takes the new last stage.
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set buffer [$block findInst "scan_out_buffer_$chain"]
-    if {$buffer ne "NULL"} {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $previous
-    } else {
-      set tied [$out_port getNet]
-      $out_port disconnect
-      set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-      $out_port connect $port_net
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
-        "scan_out_buffer_$chain"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $port_net
-      set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-      set margin [ord::microns_to_dbu 2.0]
-      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $margin)}]
-      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $margin)}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      # The tie cell that held the port low goes with its net
-      set loads [$tied getITerms]
-      if {[llength [$tied getBTerms]] == 0 && [llength $loads] <= 1} {
-        foreach iterm $loads {
-          if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$iterm getInst]
-          }
-        }
-        odb::dbNet_destroy $tied
-      }
-    }
+    set order [end_off_synchronizer $order]
+    stitch_chain $block $chain $order
     incr stitched [llength $order]
     utl::info FLW 21 "chain $chain: [llength $order] flops from $clock"
   }
 }
 utl::info FLW 22 "$stitched flops stitched"
 if {$grouped} {
+  utl::info FLW 185 "[remove_idle_buffers $block $old_inputs] buffers of the old chains removed"
   global port_nets_sourced
   set port_nets_sourced 1
   source [file join [file dirname [info script]] top_port_nets.tcl]
