@@ -139,6 +139,14 @@ if {$::sdc_mode ne "shift" && !$::scan_held} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 
+  # The clk chains' scan_out ports are sampled only in shift, at 10 ns.
+  # Sign-off's functional modes false-path them and its shift mode times
+  # them at 10 ns. A partition chain ends in whichever leaf its scan order
+  # ends in, up to 216 um from the partition's pin, so one core cycle here
+  # would send repair after a path that no mode of operation has.
+  set_multicycle_path -setup 10 -to $clk_scan_outputs
+  set_multicycle_path -hold 9 -to $clk_scan_outputs
+
   # scan_en is timed on clk, so its paths into the pclk registers would
   # otherwise take the one-core-cycle crossing bound above, counted from
   # the port registers' mean clock arrival once the tree is built. It
