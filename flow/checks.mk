@@ -259,7 +259,8 @@ map-cases:
 	  $(MAKE) --no-print-directory -f $(ROOT_DIR)/flow/checks.mk bump-map BUMP_TOML=$(CASE_DIR)/bumps_no_aon.toml \
 	    CHECKS_DIR=$(CASE_DIR)/bumps_no_aon)
 
-check-cases: clamp-cases flat-cases ir-cases ir-partition-cases ir-top-cases bump-cases map-cases hold-report-case
+check-cases: clamp-cases flat-cases ir-cases ir-partition-cases ir-top-cases bump-cases map-cases hold-report-case \
+  worst-paths-case
 
 # A partition copy without the VSS pins, and one without its core M5 straps
 # of VDD in the east half. The straps case runs both copies at 1.5 %, since
@@ -382,3 +383,54 @@ hold-drift:
 	$(PYTHON) $(SCRIPTS)/report_hold_drift.py $(HOLD_DRIFT_DIR)/tree.csv $(HOLD_DRIFT_DIR)/routed.csv \
 	  --margin $(HOLD_DRIFT_MARGIN) | tee $(HOLD_DRIFT_DIR)/drift.txt
 	grep -q '^HOLD DRIFT PASS' $(HOLD_DRIFT_DIR)/drift.txt
+
+
+# Worst paths of one level's database: five setup paths at SS and five hold
+# paths at FF in each of the modes of signoff/LEVEL.toml, with the clock
+# arrival at launch and capture, one openroad session a mode and corner.
+# WORST_ODB defaults to the database that sign-off reads. The parasitics are
+# WORST_SIGNOFF/parasitics/SS.spef and FF.spef, which sign-off extracts from
+# that database, unless WORST_SPEF names one SPEF for both corners. Before
+# routing, WORST_ESTIMATE=1 times a placed database on estimated wires
+# (labelled as such). WORST_RUN names the run in the excerpt for runs/.
+WORST_LEVEL    ?= clu_wedge
+WORST_ODB      ?=
+WORST_SPEF     ?=
+WORST_SIGNOFF  ?= $(ROOT_DIR)/build/signoff/$(WORST_LEVEL)
+WORST_ESTIMATE ?=
+WORST_RUN      ?=
+WORST_OUT      ?= $(CHECKS_DIR)/worst/$(WORST_LEVEL)
+WORST = FLAT_LIBS_SS="$(LIBS_SS)" FLAT_LIBS_FF="$(LIBS_FF)" \
+  $(PYTHON) $(SCRIPTS)/report_worst_paths.py --threads $(THREADS)
+worst_inputs = --level $(1) $(if $(WORST_ODB),--odb $(WORST_ODB)) \
+  $(if $(filter clu_top,$(1)),--var wedge_views=$(WEDGE_VIEWS)) \
+  $(if $(WORST_ESTIMATE),--estimate,$(if $(WORST_SPEF),--spef $(WORST_SPEF),--signoff $(WORST_SIGNOFF)))
+
+.PHONY: worst-paths worst-paths-case
+
+worst-paths:
+	mkdir -p $(WORST_OUT)
+	$(WORST) $(call worst_inputs,$(WORST_LEVEL)) $(if $(WORST_RUN),--run "$(WORST_RUN)") --out $(WORST_OUT) \
+	  | tee $(WORST_OUT)/worst.log
+	grep -q '^WORST PATHS PASS' $(WORST_OUT)/worst.log
+
+# A SPEF that is not there, an SDC without a clock, and one whose clock
+# constrains no path, each on the partition's database placed after its tree
+# with estimated wires
+WORST_CASE_ODB ?= $(ROOT_DIR)/build/flow/clu_wedge/results/4_cts.odb
+WORST_CASE = $(WORST) --level clu_wedge --odb $(WORST_CASE_ODB) --corners SS
+
+worst-paths-case:
+	mkdir -p $(CASE_DIR)
+	printf '# no clock\nset_load 10 [all_outputs]\n' > $(CASE_DIR)/worst_no_clock.sdc
+	printf '# clk with every path from it false\ncreate_clock -name clk -period 941 [get_ports clk]\nset_false_path -from [get_clocks clk]\n' \
+	  > $(CASE_DIR)/worst_no_path.sdc
+	for name in no_clock no_path; do \
+	  printf '[[mode]]\nname = "func"\nsdc = ["%s"]\n' $(CASE_DIR)/worst_$$name.sdc > $(CASE_DIR)/worst_$$name.toml; \
+	done
+	@$(call expect_fail,$(CASE_DIR)/worst_missing_spef.log,WORST PATHS FAIL: SPEF .*worst_missing.spef does not exist,\
+	  $(WORST_CASE) --spef $(CASE_DIR)/worst_missing.spef --out $(CASE_DIR)/worst_missing_spef)
+	@$(call expect_fail,$(CASE_DIR)/worst_no_clock.log,WORST PATHS FAIL: func SS: the SDC defines no clock,\
+	  $(WORST_CASE) --config $(CASE_DIR)/worst_no_clock.toml --estimate --out $(CASE_DIR)/worst_no_clock)
+	@$(call expect_fail,$(CASE_DIR)/worst_no_path.log,WORST PATHS FAIL: func SS: 0 setup paths found,\
+	  $(WORST_CASE) --config $(CASE_DIR)/worst_no_path.toml --estimate --out $(CASE_DIR)/worst_no_path)

@@ -25,6 +25,7 @@ SIGNOFF_WEDGE_CORES ?= 5
 SIGNOFF_TOP_CORES   ?= 11
 CHECK_THREADS       ?= 1
 FLAT_THREADS        ?= 2
+WORST_THREADS       ?= 2
 
 # Extra arguments of both sign-off runs, for example --record
 SIGNOFF_ARGS ?=
@@ -110,13 +111,14 @@ STAMP_clamps           := $(CHECKS_DIR)/clamps/clamps.stamp
 STAMP_ir-partition     := $(CHECKS_DIR)/ir_partition/ir-partition.stamp
 STAMP_ir-top           := $(CHECKS_DIR)/ir_top/ir-top.stamp
 STAMP_flat-timing      := $(CHECKS_DIR)/flat/flat-timing.stamp
+STAMP_worst-paths      := $(CHECKS_DIR)/worst/worst-paths.stamp
 STAMP_views            := $(VIEWS_DIR)/views.stamp
 
 WEDGE_STAGES := wedge-synth wedge-floorplan wedge-place wedge-cts wedge-route wedge-final wedge-eco \
   wedge-eco-slew wedge-views
 TOP_STAGES := top-synth top-floorplan top-place top-cts top-global-route top-route top-port-nets top-eco top-eco-vt top-final
 CHECK_STAGES := reset-x scan-wedge scan-top power-cycle-gl floorplan-wedge floorplan-top floorplan-final \
-  spine-band clamps ir-partition ir-top flat-timing views
+  spine-band clamps ir-partition ir-top flat-timing worst-paths views
 
 .PHONY: all record summary $(WEDGE_STAGES) $(TOP_STAGES) signoff-wedge signoff-top $(CHECK_STAGES)
 
@@ -338,6 +340,18 @@ flat-timing: signoff-wedge signoff-top
 	$(call stage,$@,signoff-wedge signoff-top,--rule flow/checks.mk:$@ \
 	  --inputs $(SCRIPTS)/report_flat_timing.py $(SCRIPTS)/report_flat_timing.tcl,\
 	  $(CHECKS) $@ THREADS=$(FLAT_THREADS))
+
+# Worst paths of both final databases on the wires that sign-off extracted,
+# in every sign-off mode, with the excerpt of each level for runs/
+WORST_PATHS = $(CHECKS) worst-paths THREADS=$(WORST_THREADS) WORST_LEVEL=$(1) WORST_ODB=$(2) \
+  WORST_SIGNOFF=$(SIGNOFF_DIR)/$(1) WORST_OUT=$(CHECKS_DIR)/worst/$(1)
+
+worst-paths: signoff-wedge signoff-top
+	$(call stage,$@,signoff-wedge signoff-top,--rule flow/checks.mk:$@ \
+	  --inputs $(SCRIPTS)/report_worst_paths.py $(SCRIPTS)/report_worst_paths.tcl $(SCRIPTS)/report_flat_timing.py \
+	  signoff/clu_wedge.toml signoff/clu_top.toml --clean $(CHECKS_DIR)/worst/clu_wedge $(CHECKS_DIR)/worst/clu_top \
+	  --outputs $(CHECKS_DIR)/worst/clu_wedge/worst_paths_excerpt.txt $(CHECKS_DIR)/worst/clu_top/worst_paths_excerpt.txt,\
+	  bash -c '$(call WORST_PATHS,clu_wedge,$(WEDGE_DB)) && $(call WORST_PATHS,clu_top,$(TOP_DB))')
 
 # Hand-off views (flow/views.mk)
 views: wedge-views top-final
