@@ -106,6 +106,63 @@ source [file join [file dirname [info script]] top_clock_measure.tcl]
 set port_registers [port_path_cells]
 utl::info FLW 64 "[dict size $port_registers] cells on port paths"
 
+# Registers that take data straight from an input port's register in the
+# same column share its port leaf. The input stage's registers feed the
+# router's lane registers. With the two on separate leaves, 146 such paths
+# missed hold by up to 20 ps at FF in release 1.0, from a skew of +9 to +11
+# ps and the derate on about 200 ps of clock path that the two did not
+# share. They are not port registers to the port trim (top_post_cts.tcl).
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set clock_sinks {}
+foreach iterm $sinks {
+  dict set clock_sinks [[$iterm getInst] getName] 1
+}
+set input_registers {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[string match scan_* $name] || $name in $clock_ports} {
+    continue
+  }
+  foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [dict exists $clock_sinks [$inst getName]] && [$inst findITerm QN] ne "NULL"} {
+      dict set input_registers [$inst getName] 1
+    }
+  }
+}
+proc sink_column {inst} {
+  upvar taps_x taps_x east_edge east_edge
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x > $east_edge} {
+    return east
+  }
+  set column 0
+  for {set other 1} {$other < 4} {incr other} {
+    if {abs($x - [lindex $taps_x $other]) < abs($x - [lindex $taps_x $column])} {
+      set column $other
+    }
+  }
+  return $column
+}
+set partners 0
+foreach name [dict keys $input_registers] {
+  set column [sink_column [$block findInst $name]]
+  foreach pin [get_fanout -from [sta::find_pin $name/QN] -endpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set partner [[$iterm getInst] getName]
+    if {[dict exists $clock_sinks $partner] && ![dict exists $port_registers $partner] &&
+        [sink_column [$iterm getInst]] eq $column} {
+      dict set port_registers $partner 1
+      incr partners
+    }
+  }
+}
+utl::info FLW 65 "$partners registers fed by input port registers join their leaves"
+
 # Leaf for the port registers of one column or strip, below that column's
 # leaf, so that the tree builder balances them as one tree
 proc port_leaf {column} {

@@ -286,6 +286,101 @@ legalize_around $held
 utl::info FLW 77 "leaf nets cut: [llength $moved] leaf buffers after the cut"
 estimate_parasitics -placement
 
+# Nets above the cut leaves. The cut hangs each square's buffer on the net
+# that fed the old leaf buffer, so that net now reaches every square of the
+# old leaf. In the tree of release 1.0 one such net took 118 ps at FF from
+# its driver to its last load. Wire delay keeps nearly all of its value at
+# FF, where delay buffers lose half of theirs, so no count of them balances
+# it at both corners. A net below the trunk whose wire delay is over 20 ps
+# at FF gets its loads regrouped, by halving the longer side until a group
+# spans at most 24 um and eight loads, each group behind a buffer at its
+# centroid. Every load of the net goes one level down alike.
+proc split_places {places span count} {
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $places] <= 1 || ($width + $height <= $span && [llength $places] <= $count)} {
+    return [list $places]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_places [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+    [split_places [lrange $sorted $half end] $span $count]]
+}
+proc pin_arrival {iterm corner} {
+  set pin [sta::get_port_pin_error pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict exists $found clk $corner] ? [dict get $found clk $corner] : ""}]
+}
+sta::worst_slack_cmd max
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || [string match clock_* [$net getName]]} {
+    continue
+  }
+  if {[llength [lmap iterm $loads {expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : 1}}]]} {
+    continue
+  }
+  set start [pin_arrival $driver fast]
+  set ends [lmap iterm $loads {pin_arrival $iterm fast}]
+  if {$start eq "" || "" in $ends} {
+    continue
+  }
+  set wire [expr {[tcl::mathfunc::max {*}$ends] - $start}]
+  if {$wire > 20e-12} {
+    lappend long_nets [list $net $loads $wire]
+  }
+}
+set regroup_span [ord::microns_to_dbu 24]
+set regrouped {}
+foreach item $long_nets {
+  lassign $item net loads wire
+  set places [lmap iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  set index 0
+  foreach group [split_places $places $regroup_span 8] {
+    set name clock_regroup_[$net getId]_$index
+    set buffer [odb::dbInst_create $block $square_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach place $group {
+      [lindex $place 0] disconnect
+      [lindex $place 0] connect $output
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 2}]] / [llength $group]}]
+    $buffer setLocation [expr {$x - [$square_master getWidth] / 2}] \
+      [expr {$core_y + $row_height * round(double($y - $core_y) / $row_height)}]
+    $buffer setPlacementStatus PLACED
+    lappend regrouped $buffer
+    incr index
+  }
+  utl::info FLW 81 [format "%s: %d loads, %.0f ps of wire at FF, regrouped under %d buffers" \
+    [$net getName] [llength $loads] [expr {$wire * 1e12}] $index]
+}
+global_connect
+set held [lmap inst [clock_cells] {expr {$inst in $regrouped ? [continue] : $inst}}]
+legalize_around $held
+utl::info FLW 82 "[llength $long_nets] clock nets regrouped under [llength $regrouped] buffers"
+estimate_parasitics -placement
+
 # Delay buffers ahead of one input pin, next to its instance
 proc delay_stages {name iterm count} {
   global block delay_master
@@ -326,6 +421,34 @@ proc stage_count {early} {
   }
   return [expr {max(0, min(30, int(round($stages))))}]
 }
+
+# Mean arrival of each leaf's registers at each corner, and the leaf's
+# group; a leaf is the cell that drives a register's clock pin
+proc leaf_means {} {
+  set sums {}
+  set groups {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set found [clock_group $pin]
+    if {$found eq "" || ![dict exists $corners slow] || ![dict exists $corners fast]} {
+      continue
+    }
+    set leaf [[net_driver [[[sta::sta_to_db_pin $pin] getNet] getName]] getName]
+    foreach corner {slow fast} {
+      dict lappend sums $leaf $corner [dict get $corners $corner]
+    }
+    dict set groups $leaf [lindex $found 0]
+  }
+  set means [dict map {leaf values} $sums {
+    set mean {}
+    foreach corner {slow fast} {
+      set list [lmap {c v} $values {expr {$c eq $corner ? $v : [continue]}}]
+      dict set mean $corner [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    }
+    set mean
+  }]
+  return [list $means $groups]
+}
+
 set target ""
 for {set round 0} {$round < 5} {incr round} {
   sta::worst_slack_cmd max
@@ -409,9 +532,134 @@ for {set round 0} {$round < 5} {incr round} {
   }
   estimate_parasitics -placement
 }
+# Late leaves. A leaf whose registers are late against its group's mean
+# (one far from the branch that feeds it, such as the register 120 um below
+# the spine that the tree of column 1 reaches through 170 um of wire) hangs
+# instead on the net of one of its own ancestors, below the group's clock
+# gate or the column's leaf root, the one whose skipped buffers best match
+# its lateness at both corners. Only the buffers' own delay counts, since
+# the wire to a far leaf stays about as long from any of them. A buffer left
+# with no load goes.
+lassign [group_means] means leaves
+lassign [leaf_means] leaf_arrivals leaf_groups
+set lifted 0
+set emptied 0
+set moves {}
+dict for {leaf group} $leaf_groups {
+  if {![dict exists $means $group]} {
+    continue
+  }
+  set late [dict map {corner time} [dict get $leaf_arrivals $leaf] {expr {$time - [dict get $means $group $corner]}}]
+  if {[dict get $late fast] < 15e-12} {
+    continue
+  }
+  set inst [$block findInst $leaf]
+  set input [$inst findITerm A]
+  if {$inst eq "NULL" || $input eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set parent [net_driver [[$input getNet] getName]]
+  if {$parent eq "" || [string match ICG* [[$parent getMaster] getName]]} {
+    continue
+  }
+  set best ""
+  set best_worst [expr {max(abs([dict get $late slow]), abs([dict get $late fast]))}]
+  set gain {slow 0.0 fast 0.0}
+  set driver $parent
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach corner {slow fast} {
+      set out [pin_arrival [$driver findITerm Y] $corner]
+      set in [pin_arrival [$driver findITerm A] $corner]
+      if {$out eq "" || $in eq ""} {
+        set gain ""
+        break
+      }
+      dict set gain $corner [expr {[dict get $gain $corner] + $out - $in}]
+    }
+    if {$gain eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set above [net_driver [$net getName]]
+    if {$above eq "" || [string match clock_leaf* [$above getName]] || [string match clock_tap* [$above getName]]} {
+      break
+    }
+    set worst [expr {max(abs([dict get $late slow] - [dict get $gain slow]), abs([dict get $late fast] - [dict get $gain fast]))}]
+    if {$worst < $best_worst - 5e-12} {
+      set best $net
+      set best_worst $worst
+    }
+    if {[string match ICG* [[$above getMaster] getName]]} {
+      break
+    }
+    set driver $above
+  }
+  if {$best ne ""} {
+    lappend moves [list $input $best]
+  }
+}
+set olds {}
+foreach move $moves {
+  lassign $move input best
+  lappend olds [[$input getNet] getName]
+  $input disconnect
+  $input connect $best
+  incr lifted
+}
+foreach name [lsort -unique $olds] {
+  set old [$block findNet $name]
+  while {$old ne "NULL" && [llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 0} {
+    set driver [net_driver [$old getName]]
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    set tree_cells [lmap cell $tree_cells {expr {$cell eq $driver ? [continue] : $cell}}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    incr emptied
+    set old $next
+  }
+}
+utl::info FLW 87 "$lifted late leaves hung higher on their own path, $emptied buffers left without load removed"
+estimate_parasitics -placement
+
 # Port registers on their own leaves, against the mean arrival of every
-# register, which is what the port budgets count from. Each one that is
-# still early gets delay buffers ahead of its own clock pin.
+# register, which is what the port budgets count from. The registers on
+# input and on output port paths
+proc port_sides {} {
+  set sides {}
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || $name in $clock_ports} {
+      continue
+    }
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL"} {
+        dict set sides [$inst getName] input 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} {
+      continue
+    }
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL"} {
+        dict set sides [$inst getName] output 1
+      }
+    }
+  }
+  return $sides
+}
+set ::port_side_cells [port_sides]
+
+# Port registers on their leaves with their arrivals, and the mean arrival
+# of every register at each corner. Registers that only share a port leaf,
+# fed by an input register (top_clock_trunk.tcl), are left out.
 proc port_spread {} {
   set sums {}
   set ports {}
@@ -419,8 +667,8 @@ proc port_spread {} {
     dict for {corner time} $corners {
       dict lappend sums $corner $time
     }
-    set found [clock_group $pin]
-    if {[string match clock_ports_* [lindex $found 0]]} {
+    if {[dict exists $::port_side_cells [[[sta::sta_to_db_pin $pin] getInst] getName]] &&
+        [string match clock_ports_* [lindex [clock_group $pin] 0]]} {
       dict set ports $pin $corners
     }
   }
@@ -438,19 +686,112 @@ proc report_port_spread {label} {
   }
 }
 report_port_spread "port registers before trim"
+
+# Port registers are held from 40 ps before to 30 ps after the mean at both
+# corners, inside the sign-off's window of 5% of the period (47.05 ps).
+# Repair and legalization moved them by up to 5 ps. A port leaf or a port
+# register outside that gets the count of stages that leaves its largest
+# offset smallest at either corner. One inside is left alone, because an
+# input register moved later costs hold on its port, the largest class of
+# hold repair at this level.
+set port_window {early -40e-12 late 30e-12}
+proc outside_window {offsets} {
+  upvar port_window port_window
+  foreach offset $offsets {
+    foreach corner {slow fast} {
+      set time [dict get $offset $corner]
+      if {$time < [dict get $port_window early] || $time > [dict get $port_window late]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc worst_offset {offsets shift} {
+  global stage_delay
+  set worst 0
+  foreach offset $offsets {
+    foreach corner {slow fast} {
+      set worst [expr {max($worst, abs([dict get $offset $corner] + $shift * [dict get $stage_delay $corner]))}]
+    }
+  }
+  return $worst
+}
+
+# Port leaves, by stages added ahead of the leaf or taken off the end of
+# its chain of delay stages
+lassign [port_spread] means ports
+set offsets {}
+set destroyed {}
+dict for {pin corners} $ports {
+  dict lappend offsets [lindex [clock_group $pin] 0] \
+    [dict map {corner time} $corners {expr {$time - [dict get $means $corner]}}]
+}
+dict for {group list} $offsets {
+  set root [$block findInst $group]
+  set chain {}
+  set pin [$root findITerm A]
+  while {1} {
+    set driver [net_driver [[$pin getNet] getName]]
+    if {$driver eq "" || ![string match *_delay* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set pin [$driver findITerm A]
+  }
+  set best 0
+  if {[outside_window $list]} {
+    for {set shift [expr {-[llength $chain]}]} {$shift <= 10} {incr shift} {
+      if {[worst_offset $list $shift] < [worst_offset $list $best] - 1e-13} {
+        set best $shift
+      }
+    }
+  }
+  if {$best > 0} {
+    delay_stages clock_port_leaf_delay_[$root getId] [$root findITerm A] $best
+  }
+  for {set removed 0} {$removed < -$best} {incr removed} {
+    set stage [lindex $chain $removed]
+    set output [[$stage findITerm Y] getNet]
+    set input [[$stage findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    lappend destroyed $stage
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  }
+  utl::info FLW 86 [format "%s: %+d stages, worst port offset %.0f ps from the mean" $group $best \
+    [expr {[worst_offset $list $best] * 1e12}]]
+}
+set tree_cells [lmap inst $tree_cells {expr {$inst in $destroyed ? [continue] : $inst}}]
+estimate_parasitics -placement
+
+# Port registers still outside, each by stages ahead of its clock pin
 lassign [port_spread] means ports
 set trimmed 0
 dict for {pin corners} $ports {
-  set early [dict map {corner time} $corners {expr {[dict get $means $corner] - $time}}]
-  set count [stage_count $early]
-  if {$count > 0} {
+  set offset [list [dict map {corner time} $corners {expr {$time - [dict get $means $corner]}}]]
+  set best 0
+  if {[outside_window $offset]} {
+    for {set count 1} {$count <= 10} {incr count} {
+      if {[worst_offset $offset $count] < [worst_offset $offset $best] - 1e-13} {
+        set best $count
+      }
+    }
+  }
+  if {$best > 0} {
     set iterm [sta::sta_to_db_pin $pin]
-    delay_stages clock_port_delay_[[$iterm getInst] getId] $iterm $count
+    delay_stages clock_port_delay_[[$iterm getInst] getId] $iterm $best
     incr trimmed
   }
 }
 estimate_parasitics -placement
 report_port_spread "port registers after trim of $trimmed"
+
 legalize_around $tree_cells
 global_connect
 
@@ -496,3 +837,4 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns -digits 1
