@@ -310,8 +310,10 @@ ir-top-cases:
 
 # Hold buffers of one database by the path that each chain fixes, at FF on
 # the level's functional flow SDC, and its cells by function. Power at TT
-# by the same groups needs the workload's activity, a VCD or SAIF, with the
-# scope of the level's instance in it.
+# by the same groups comes from sign-off's table of the workload's power by
+# instance (HOLD_POWER_TABLE, power/instances.tsv of a sign-off folder), or
+# from the workload's activity, a VCD or SAIF with the scope of the level's
+# instance in it.
 HOLD_LEVEL          ?= clu_wedge
 HOLD_ODB            ?= $(ROOT_DIR)/build/flow/$(HOLD_LEVEL)/results/4_cts.odb
 HOLD_SDC            ?= $(ROOT_DIR)/flow/$(HOLD_LEVEL)/$(HOLD_LEVEL).sdc
@@ -319,6 +321,7 @@ HOLD_SPEF           ?=
 HOLD_OUT            ?= $(CHECKS_DIR)/hold/$(HOLD_LEVEL)
 HOLD_ACTIVITY       ?=
 HOLD_ACTIVITY_SCOPE ?=
+HOLD_POWER_TABLE    ?=
 
 .PHONY: hold-report hold-report-case
 
@@ -329,7 +332,7 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT_DIR)/
   REPORTS_DIR=$(HOLD_OUT)/work OBJECTS_DIR=$(HOLD_OUT)/work NUM_CORES=$(THREADS) WEDGE_VIEWS=$(WEDGE_VIEWS) \
   run RUN_SCRIPT=$(SCRIPTS)/report_hold_buffers.tcl RUN_LOG_NAME_STEM=$(1) HOLD_PHASE=$(1) \
   HOLD_LEVEL=$(HOLD_LEVEL) HOLD_ODB=$(HOLD_ODB) HOLD_SDC=$(HOLD_SDC) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT) \
-  HOLD_ACTIVITY=$(HOLD_ACTIVITY) HOLD_ACTIVITY_SCOPE=$(HOLD_ACTIVITY_SCOPE)
+  HOLD_ACTIVITY=$(HOLD_ACTIVITY) HOLD_ACTIVITY_SCOPE=$(HOLD_ACTIVITY_SCOPE) HOLD_POWER_TABLE=$(HOLD_POWER_TABLE)
 endef
 
 # A session that stops leaves its marker out, and the report then fails
@@ -338,8 +341,8 @@ hold-report:
 	mkdir -p $(HOLD_OUT)
 	rm -f $(HOLD_OUT)/*.csv $(HOLD_OUT)/*.done $(HOLD_OUT)/*.txt $(HOLD_OUT)/*.log
 	$(call hold_session,timing) > /dev/null || true
-	$(if $(HOLD_ACTIVITY),$(call hold_session,power) > /dev/null || true)
-	$(PYTHON) $(SCRIPTS)/report_hold_buffers.py $(HOLD_OUT) $(if $(HOLD_ACTIVITY),--power) \
+	$(if $(HOLD_ACTIVITY)$(HOLD_POWER_TABLE),$(call hold_session,power) > /dev/null || true)
+	$(PYTHON) $(SCRIPTS)/report_hold_buffers.py $(HOLD_OUT) $(if $(HOLD_ACTIVITY)$(HOLD_POWER_TABLE),--power) \
 	  | tee $(HOLD_OUT)/report.txt
 
 # The report seen to fail on a copy of the database in which one chain's

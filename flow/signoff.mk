@@ -112,13 +112,14 @@ STAMP_ir-partition     := $(CHECKS_DIR)/ir_partition/ir-partition.stamp
 STAMP_ir-top           := $(CHECKS_DIR)/ir_top/ir-top.stamp
 STAMP_flat-timing      := $(CHECKS_DIR)/flat/flat-timing.stamp
 STAMP_worst-paths      := $(CHECKS_DIR)/worst/worst-paths.stamp
+STAMP_hold-report      := $(CHECKS_DIR)/hold/hold-report.stamp
 STAMP_views            := $(VIEWS_DIR)/views.stamp
 
 WEDGE_STAGES := wedge-synth wedge-floorplan wedge-place wedge-cts wedge-route wedge-final wedge-eco \
   wedge-eco-slew wedge-views
 TOP_STAGES := top-synth top-floorplan top-place top-cts top-global-route top-route top-port-nets top-eco top-eco-vt top-final
 CHECK_STAGES := reset-x scan-wedge scan-top power-cycle-gl floorplan-wedge floorplan-top floorplan-final \
-  spine-band clamps ir-partition ir-top flat-timing worst-paths views
+  spine-band clamps ir-partition ir-top flat-timing worst-paths hold-report views
 
 .PHONY: all record summary $(WEDGE_STAGES) $(TOP_STAGES) signoff-wedge signoff-top $(CHECK_STAGES)
 
@@ -352,6 +353,28 @@ worst-paths: signoff-wedge signoff-top
 	  signoff/clu_wedge.toml signoff/clu_top.toml --clean $(CHECKS_DIR)/worst/clu_wedge $(CHECKS_DIR)/worst/clu_top \
 	  --outputs $(CHECKS_DIR)/worst/clu_wedge/worst_paths_excerpt.txt $(CHECKS_DIR)/worst/clu_top/worst_paths_excerpt.txt,\
 	  bash -c '$(call WORST_PATHS,clu_wedge,$(WEDGE_DB)) && $(call WORST_PATHS,clu_top,$(TOP_DB))')
+
+# Hold buffers by class on both levels' tree-stage and final databases, the
+# final ones with power by group from sign-off's workload table, and the
+# hold drift of each level from the tree stage's estimate to the routed
+# extraction
+HOLD_REPORT = $(CHECKS) hold-report THREADS=$(WORST_THREADS) HOLD_LEVEL=$(1) HOLD_ODB=$(2) \
+  HOLD_OUT=$(CHECKS_DIR)/hold/$(1)_$(3) $(4)
+HOLD_DRIFT = $(CHECKS) hold-drift THREADS=$(WORST_THREADS) HOLD_DRIFT_LEVEL=$(1) HOLD_DRIFT_TREE_ODB=$(2) \
+  HOLD_DRIFT_ODB=$(3) HOLD_DRIFT_DIR=$(CHECKS_DIR)/hold/$(1)_drift
+
+hold-report: signoff-wedge signoff-top
+	$(call stage,$@,signoff-wedge signoff-top,--rule flow/checks.mk:$@ --inputs $(SCRIPTS)/report_hold_buffers.tcl \
+	  $(SCRIPTS)/report_hold_buffers.py $(SCRIPTS)/report_hold_endpoints.tcl $(SCRIPTS)/report_hold_drift.py \
+	  --clean '$(CHECKS_DIR)/hold/clu_*',bash -c '\
+	  $(call HOLD_REPORT,clu_wedge,$(WEDGE)/results/4_cts.odb,tree) && \
+	  $(call HOLD_REPORT,clu_wedge,$(WEDGE_DB),final,HOLD_SPEF=$(WEDGE_ECO3)/results/6_final.spef \
+	    HOLD_POWER_TABLE=$(SIGNOFF_DIR)/clu_wedge/power/instances.tsv) && \
+	  $(call HOLD_REPORT,clu_top,$(TOP)/results/4_cts.odb,tree) && \
+	  $(call HOLD_REPORT,clu_top,$(TOP_DB),final,HOLD_SPEF=$(TOP)/results/6_final.spef \
+	    HOLD_POWER_TABLE=$(SIGNOFF_DIR)/clu_top/power/instances.tsv) && \
+	  $(call HOLD_DRIFT,clu_wedge,$(WEDGE)/results/4_cts.odb,$(WEDGE)/results/6_final.odb) && \
+	  $(call HOLD_DRIFT,clu_top,$(TOP)/results/4_cts.odb,$(TOP_DB))')
 
 # Hand-off views (flow/views.mk)
 views: wedge-views top-final

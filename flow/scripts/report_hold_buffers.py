@@ -250,7 +250,7 @@ def main():
             rows.append(["total", sum(int(row["cells"]) for row in power), "", "", "", fmt(total, 3), "100.0"])
             write_csv(folder / "power.csv", headers, rows)
             lines.append(f"Power at TT by group, on {power_meta['activity']} under {power_meta['scope']} "
-                         f"({power_meta['annotated']} register outputs annotated), design total "
+                         f"({power_meta['annotated']} annotated), design total "
                          f"{float(power_meta['design_total_mw']):.3f} mW")
             lines.append(table(headers, rows))
             silent = [row["group"] for row in power if int(row["cells"]) and float(row["total_mw"]) == 0.0]

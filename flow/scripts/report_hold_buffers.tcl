@@ -538,6 +538,73 @@ if {$phase eq "timing"} {
   exit
 }
 
+# Power at TT from sign-off's own table of the workload's power per
+# instance, summed over the cells of each group
+if {[info exists ::env(HOLD_POWER_TABLE)] && $::env(HOLD_POWER_TABLE) ne ""} {
+  set table $::env(HOLD_POWER_TABLE)
+  if {![file readable $table]} {
+    utl::error FLW 212 "power table $table cannot be read"
+  }
+  set sums [dict create]
+  foreach group $groups {
+    dict set sums $group {0 0.0 0.0 0.0 0.0}
+  }
+  set stream [open $table]
+  gets $stream header
+  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    utl::error FLW 213 "$table: unexpected header '$header'"
+  }
+  set seen [dict create]
+  set design 0.0
+  set line_number 1
+  while {[gets $stream line] >= 0} {
+    incr line_number
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} {
+      utl::error FLW 214 "$table line $line_number: cannot read '$line'"
+    }
+    lassign $fields name master internal switching leakage total
+
+    # The table keeps the Verilog names, the database escapes their brackets
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 215 "$table line $line_number: no instance $name in the database"
+    }
+    set group [cell_group $inst]
+    lassign [dict get $sums $group] count internal_sum switching_sum leakage_sum total_sum
+    dict set sums $group [list [incr count] [expr {$internal_sum + $internal}] \
+      [expr {$switching_sum + $switching}] [expr {$leakage_sum + $leakage}] [expr {$total_sum + $total}]]
+    dict set seen [$inst getName] 1
+    set design [expr {$design + $total}]
+  }
+  close $stream
+  set missing [lmap inst [$block getInsts] {
+    expr {[dict exists $seen [$inst getName]] || [cell_group $inst] in {"taps and end caps" fill decap} ?
+      [continue] : [$inst getName]}}]
+  if {[llength $missing]} {
+    utl::error FLW 216 "[llength $missing] instances have no row in $table, such as [lindex $missing 0]"
+  }
+
+  set stream [open [file join $out power_groups.csv] w]
+  puts $stream [csv {group cells internal_mw switching_mw leakage_mw total_mw}]
+  foreach group $groups {
+    lassign [dict get $sums $group] count internal switching leakage total
+    puts $stream [csv [linsert [lmap value [list $internal $switching $leakage $total] {
+      format %.6f [expr {$value * 1e3}]}] 0 $group $count]]
+  }
+  close $stream
+  set stream [open [file join $out power.done] w]
+  puts $stream "activity sign-off's power table $table"
+  puts $stream "scope sign-off's workload"
+  puts $stream "annotated [dict size $seen] instances"
+  puts $stream "design_total_mw [format %.6f [expr {$design * 1e3}]]"
+  close $stream
+  exit
+}
+
 # Power at TT on the workload's activity, summed over the cells of each group
 set activity $::env(HOLD_ACTIVITY)
 set scope $::env(HOLD_ACTIVITY_SCOPE)
@@ -597,6 +664,6 @@ lassign [sta::design_power $scene] internal switching leakage total
 set stream [open [file join $out power.done] w]
 puts $stream "activity $activity"
 puts $stream "scope $scope"
-puts $stream "annotated $annotated of $outputs"
+puts $stream "annotated $annotated of $outputs register outputs"
 puts $stream "design_total_mw [format %.6f [expr {$total * 1e3}]]"
 close $stream
