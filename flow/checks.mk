@@ -260,7 +260,7 @@ map-cases:
 	    CHECKS_DIR=$(CASE_DIR)/bumps_no_aon)
 
 check-cases: clamp-cases flat-cases ir-cases ir-partition-cases ir-top-cases bump-cases map-cases hold-report-case \
-  worst-paths-case
+  worst-paths-case hold-drift-case
 
 # A partition copy without the VSS pins, and one without its core M5 straps
 # of VDD in the east half. The straps case runs both copies at 1.5 %, since
@@ -437,3 +437,12 @@ worst-paths-case:
 	  $(WORST_CASE) --config $(CASE_DIR)/worst_no_clock.toml --estimate --out $(CASE_DIR)/worst_no_clock)
 	@$(call expect_fail,$(CASE_DIR)/worst_no_path.log,WORST PATHS FAIL: func SS: 0 setup paths found,\
 	  $(WORST_CASE) --config $(CASE_DIR)/worst_no_path.toml --estimate --out $(CASE_DIR)/worst_no_path)
+
+# The drift seen to fail when the routed database shares too few endpoints
+# with the tree stage (here the routed table holds one endpoint)
+hold-drift-case:
+	mkdir -p $(CASE_DIR)/hold_drift
+	$(call hold_endpoints,$(HOLD_DRIFT_TREE_ODB),,$(CASE_DIR)/hold_drift/tree.csv) > $(CASE_DIR)/hold_drift/tree.log
+	head -n 2 $(CASE_DIR)/hold_drift/tree.csv > $(CASE_DIR)/hold_drift/one_endpoint.csv
+	@$(call expect_fail,$(CASE_DIR)/hold_drift/one_endpoint.log,HOLD DRIFT FAIL: only .* endpoints near the margin,\
+	  $(PYTHON) $(SCRIPTS)/report_hold_drift.py $(CASE_DIR)/hold_drift/tree.csv $(CASE_DIR)/hold_drift/one_endpoint.csv)
