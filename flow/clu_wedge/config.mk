@@ -74,6 +74,9 @@ export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 export SCAN_CHAINS = clk {0 1 2 3}
+# Hold repair margin over the 8 ps uncertainty: near the margin, hold slack
+# lost up to 9.9 ps from the tree stage's estimate to the routed extraction
+# on release 1.0's tree and up to 8.4 ps on the balanced one (hold_drift_1)
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
