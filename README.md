@@ -100,6 +100,44 @@ u_wedge3, 6.77 mV on VDD_AON at a clock buffer on the spine at (276.0,
 238.4) um and 4.33 mV on VSS at a clock buffer at the spine's west end,
 (12.2, 221.4) um (top_final_9b).
 
+## Release 1.1, in progress
+
+Release 1.1 takes out most of the hold buffers at their cause: scan links
+between clock groups, gated groups and SRAM clocks skewed against the free
+registers, and long clock nets in the top's tree. Its flow changes are in,
+but its release run (`make signoff` from an empty build folder) has not run
+yet, so the targets table above is still release 1.0's and nothing of 1.1
+is signed off. The figures below come from development runs of the
+changed flow, each named with its run in `runs/runs.csv`.
+
+What changed since 1.0:
+
+- Partition clock tree (runs/wedge_clock_1.rst). The SRAM clock pins stay
+  off the tree builder's macro tree and hang on the register tree with a
+  lead of 90 ps at SS and 50 ps at FF. Every subtree that is early against
+  the latest clock-gate group gets delay buffers.
+- Scan order after the tree at both levels (runs/scan_order_1.rst). Each
+  chain takes whole clock leaves, from the latest clock to the earliest
+  within 5 ps, so a scan link needs no hold delay. The chain count, their
+  lengths and the scan ports are unchanged. The top's flow SDC gives the clk
+  chains' scan_out ports ten core cycles, as sign-off times them only in
+  shift.
+- Top clock tree below the trunk (runs/top_clock_1.rst). Long clock nets
+  left by the leaf cut are regrouped, late leaves hang higher up their own
+  path, and port registers move only when they leave a window of 40 ps
+  early and 30 ps late of the mean.
+- Reports: hold buffers by class, cells by function and power by group
+  (`hold-report`), hold drift from the tree stage's estimate to the routed
+  extraction (`hold-drift`), and the five worst setup and hold paths of each
+  mode (`worst-paths`). `make signoff` runs the last three as stages.
+
+| Figure | Release 1.0 | 1.1 so far | Runs |
+| --- | --- | --- | --- |
+| Partition hold buffers at the tree stage | 5,769 (2,586 endpoints) | 603 (354 endpoints) | base_wedge_cts_1; dev_wedge_1 |
+| Partition setup after the tree stage's repair | +2.5 ps | +8.3 ps | base_wedge_cts_1; dev_wedge_1 |
+| Top hold buffers at the tree stage, estimate on partition views of the tree stage | 2,481 | 1,608 | base_top_cts_1; top_dev_2 |
+| Partition hold drift near the margin, worst and 1st percentile | -9.9 ps, -5.0 ps | -8.4 ps, -3.2 ps | hold_drift_1 |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -136,6 +174,7 @@ Nothing else is installed by CI.
 | `make -f flow/checks.mk top-bumps` | the top's bump sites from its floorplan, written as sign-off's power sources to `signoff/clu_top.bumps.toml` |
 | `signoff run signoff/clu_wedge.toml` | the partition's sign-off, on the ECO's database |
 | `make -f flow/checks.mk ir-partition ir-top clamps flat-timing ir-maps` | the project's own checks: partition IR at the specification's SRAM power, top IR with each partition's current at its grid contacts, clamps, flat timing, IR maps (`check-cases` runs each on its faulty inputs) |
+| `make -f flow/checks.mk hold-report hold-drift worst-paths` | hold buffers of a database by the path each chain fixes, with cells by function and power by group (`HOLD_ODB`, `HOLD_POWER_TABLE`); endpoint hold slack from the tree stage's estimate to the routed extraction; the five worst setup and hold paths of each sign-off mode with their clock arrivals |
 | `make -f tests/equivalence/equivalence.mk equivalence equivalence-bad` | formal proofs that the surviving mutants are equivalent to the design, and two that must fail |
 | `make -f tb/sim.mk reset-x scan-wedge scan-top power-cycle-gl` | four-state reset simulation in Icarus, scan shift through every chain, power cycles on the final netlists (`power-cycle-gl` takes `TOP_DB` and `WEDGE_DB`; `power-cycle-gl-bad` runs it on a netlist with one clamp held open) |
 | `make signoff` | both levels from the checkout to GDS with their ECOs, sign-off of each level, the project's own checks and the views; each stage runs again only when what it reads has changed, and `build/signoff_run/summary.txt` gives the commit, each stage's time and the verdict |
@@ -191,11 +230,29 @@ Open items and known weaknesses:
   the hierarchy, which reads the partitions' netlists and parasitics
   instead of their timing views, gives 4.3 ps of hold at the top
   (flat_timing_8).
-- The top's clock tree has a net of about 90 um in the
+- The top's clock tree in release 1.0 has a net of about 90 um in the
   `clock_leaf0_net_regs` tree (from `wire6026` to `clkbuf_leaf_48`), which
   put the FIFO output registers of column 1 about 165 ps after their entry
-  registers at FF (top_final_8). Hold repair covers it, and the tree itself
-  was not rebuilt.
+  registers at FF (top_final_8). Hold repair covers it there. The 1.1 flow
+  regroups such nets after the leaf cut, which took the latest leaf from
+  85 to 61 ps after its group at FF at the tree stage (top_clock_1); it
+  has not yet run through routing.
+- The top's tree stage still needs about 1,600 hold buffers in 1.1's flow
+  (top_dev_2, an estimate on partition views of the tree stage), against a
+  quarter of 1.0's count as the aim. 870 of them sit on the cell_* input
+  registers: their input delays count from the mean clock arrival, and the
+  5% derate on both clock paths (about 56 ps at FF, with no credit for
+  shared path on an input delay) falls on every input. Clocking the input
+  registers early moves the misses into the router (runs/top_clock_1.rst).
+  The kit's delay cells for hold repair took the partition's tree stage
+  from 603 to 385 hold buffers but stalled the top's repair at -16 ps, and
+  are not used.
+- The top's scan shift is one simulation of all 37 chains. Running groups
+  of chains side by side needs a chain-subset option in the locked scan
+  bench (row `scan_top_split` in `signoff/pending`).
+- The partition's clock balance stops when no tree net is early enough to
+  hang an SRAM on, or when an SRAM clock pin is left off the clock. Neither
+  stop has been seen to fire.
 - Sign-off's DRC deck ran on 396 of the top's 1,978 windows (a seeded
   draw), and the kit has no LVS deck, so LVS traces metal and vias to the
   cells' pins and extracts no device.
