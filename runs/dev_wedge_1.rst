@@ -8,7 +8,7 @@ same placed database as 1.0 byte for byte), tree 188 s, route 2,813 s,
 finish 189 s, hold ECO 2,838 s, slew ECO 230 s, views 85 s, 1 h 53 min in
 all beside other runs. Release 1.0's partition was rebuilt to its routed
 database (before its post-route ECOs) at eight threads for comparison
-(base_wedge_cts_1, continued).
+(base_wedge_route_1).
 
 The tree stage's repair found 354 hold endpoints and inserted 603 hold
 buffers (1.0: 2,586 and 5,769); setup after repair was +8.26 ps (+2.48)::

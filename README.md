@@ -134,8 +134,12 @@ What changed since 1.0:
 | Figure | Release 1.0 | 1.1 so far | Runs |
 | --- | --- | --- | --- |
 | Partition hold buffers at the tree stage | 5,769 (2,586 endpoints) | 603 (354 endpoints) | base_wedge_cts_1; dev_wedge_1 |
-| Partition setup after the tree stage's repair | +2.5 ps | +8.3 ps | base_wedge_cts_1; dev_wedge_1 |
-| Top hold buffers at the tree stage, estimate on partition views of the tree stage | 2,481 | 1,608 | base_top_cts_1; top_dev_2 |
+| Partition hold buffers, routed | 6,002 (1.0 rebuilt at eight threads, before its post-route ECOs) | 689 (also after the ECOs) | base_wedge_route_1; dev_wedge_2 |
+| Partition cell area in sign-off | 5,867.5 um² | 5,480.1 um² | signoff_run_4; dev_wedge_2 |
+| Partition power at TT on sign-off's workload | 70.739 mW, hold buffers 0.152 mW | 70.425 mW, hold buffers 0.021 mW | signoff_run_4, base_wedge_route_1; dev_wedge_2 |
+| Partition setup at SS, hold at FF in sign-off | +14.9 ps, +7.1 ps | +13.9 ps, +6.3 ps (development run: 27 checks pass, the record check fails on 1.0's cell area) | wedge_release_11; dev_wedge_2 |
+| Partition scan shift on the final netlist | SCAN PASS | SCAN PASS, chains of 1,479 to 1,480 | scan_shift_5; dev_wedge_2 |
+| Top hold buffers at the tree stage, estimate from 1.0's placement | 2,481 | 1,615 on the 1.1 partition's final views | base_top_cts_1; top_dev_3 |
 | Partition hold drift near the margin, worst and 1st percentile | -9.9 ps, -5.0 ps | -8.4 ps, -3.2 ps | hold_drift_1 |
 
 ## Layout of the repository
@@ -238,8 +242,8 @@ Open items and known weaknesses:
   85 to 61 ps after its group at FF at the tree stage (top_clock_1); it
   has not yet run through routing.
 - The top's tree stage still needs about 1,600 hold buffers in 1.1's flow
-  (top_dev_2, an estimate on partition views of the tree stage), against a
-  quarter of 1.0's count as the aim. 870 of them sit on the cell_* input
+  (top_dev_3, an estimate from 1.0's placement), against a
+  quarter of 1.0's count as the aim. 874 of them sit on the cell_* input
   registers: their input delays count from the mean clock arrival, and the
   5% derate on both clock paths (about 56 ps at FF, with no credit for
   shared path on an input delay) falls on every input. Clocking the input
