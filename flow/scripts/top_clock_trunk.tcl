@@ -299,6 +299,15 @@ set_wire_rc -clock -layers {M2 M3 M4 M5}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 \
   -sink_clustering_max_diameter 20 -repair_clock_nets -clk_nets [join $tree_nets " "]]
 
+# Clock net of every clock gate as the tree builder gets it, so that the
+# stage after the tree can find a gate whose clock it has lost
+set ::gate_clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    dict set ::gate_clock_nets [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+
 # The channels are closed beyond TOP_CHANNEL_REACH and along the die's north
 # and south margins by hard blockages, which kept global placement near the
 # spine. The tree builder moved the buffers of a tree at the edge of the

@@ -30,6 +30,30 @@ foreach inst [$tree_block getInsts] {
     incr rejoined
   }
 }
+
+# On 1.0's placement the tree builder left one FIFO entry's clock gate
+# (g_column[1].g_fifo[0] entry 1) with its clock input open, and its 50
+# registers without a clock. Such a gate takes back the net that it had
+# before the tree; the balance below then delays it to its group's target.
+set reclocked 0
+foreach inst [$tree_block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![info exists ::gate_clock_nets] || ![dict exists $::gate_clock_nets $name]} {
+    utl::error FLW 162 "clock gate $name has no clock, and its net before the tree is not known"
+  }
+  set net [$tree_block findNet [dict get $::gate_clock_nets $name]]
+  if {$net eq "NULL"} {
+    utl::error FLW 163 "clock gate $name has no clock, and its net [dict get $::gate_clock_nets $name] is gone"
+  }
+  [$inst findITerm CLK] connect $net
+  utl::info FLW 164 "clock gate $name joined again to [$net getName], its net before the tree"
+  incr reclocked
+}
+utl::info FLW 165 "$reclocked clock gates joined again to their nets before the tree"
+
 set_wire_rc -clock -layers {M2 M3 M4 M5}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -381,23 +405,8 @@ legalize_around $held
 utl::info FLW 82 "[llength $long_nets] clock nets regrouped under [llength $regrouped] buffers"
 estimate_parasitics -placement
 
-# Delay buffers ahead of one input pin, next to its instance
-proc delay_stages {name iterm count} {
-  global block delay_master
-  set box [[$iterm getInst] getBBox]
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set net [$iterm getNet]
-    set inst [odb::dbInst_create $block $delay_master ${name}_$stage]
-    set output [odb::dbNet_create $block ${name}_${stage}_net]
-    $output setSigType CLOCK
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus PLACED
-    $iterm disconnect
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $iterm connect $output
-  }
-}
+# Delay buffers ahead of a pin, and their count for an early arrival
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # One target for the whole die at each corner, so that scan links and buses
 # between columns see no skew: the latest of the columns' partition clock
@@ -413,14 +422,6 @@ proc delay_stages {name iterm count} {
 set tree_cells [clock_cells]
 utl::info FLW 75 "[llength $tree_cells] clock cells from the tree stage"
 set stage_delay {slow 18e-12 fast 9e-12}
-proc stage_count {early} {
-  global stage_delay
-  set stages 0.0
-  foreach corner {slow fast} {
-    set stages [expr {$stages + [dict get $early $corner] / [dict get $stage_delay $corner] / 2}]
-  }
-  return [expr {max(0, min(30, int(round($stages))))}]
-}
 
 # Mean arrival of each leaf's registers at each corner, and the leaf's
 # group; a leaf is the cell that drives a register's clock pin
