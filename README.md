@@ -125,7 +125,8 @@ What changed since 1.0:
 - Top clock tree below the trunk (runs/top_clock_1.rst). Long clock nets
   left by the leaf cut are regrouped, late leaves hang higher up their own
   path, and port registers move only when they leave a window of 40 ps
-  early and 30 ps late of the mean.
+  early and 30 ps late of the mean. A clock gate that the tree builder
+  leaves without a clock is joined again to its net before the tree.
 - Reports: hold buffers by class, cells by function and power by group
   (`hold-report`), hold drift from the tree stage's estimate to the routed
   extraction (`hold-drift`), and the five worst setup and hold paths of each
@@ -139,7 +140,7 @@ What changed since 1.0:
 | Partition power at TT on sign-off's workload | 70.739 mW, hold buffers 0.152 mW | 70.425 mW, hold buffers 0.021 mW | signoff_run_4, base_wedge_route_1; dev_wedge_2 |
 | Partition setup at SS, hold at FF in sign-off | +14.9 ps, +7.1 ps | +13.9 ps, +6.3 ps (development run: 27 checks pass, the record check fails on 1.0's cell area) | wedge_release_11; dev_wedge_2 |
 | Partition scan shift on the final netlist | SCAN PASS | SCAN PASS, chains of 1,479 to 1,480 | scan_shift_5; dev_wedge_2 |
-| Top hold buffers at the tree stage, estimate from 1.0's placement | 2,481 | 1,615 on the 1.1 partition's final views | base_top_cts_1; top_dev_3 |
+| Top hold buffers at the tree stage, estimate from 1.0's placement | 2,481 | 1,597 on the 1.1 partition's final views | base_top_cts_1; top_dev_5 |
 | Partition hold drift near the margin, worst and 1st percentile | -9.9 ps, -5.0 ps | -8.4 ps, -3.2 ps | hold_drift_1 |
 
 ## Layout of the repository
@@ -242,8 +243,8 @@ Open items and known weaknesses:
   85 to 61 ps after its group at FF at the tree stage (top_clock_1); it
   has not yet run through routing.
 - The top's tree stage still needs about 1,600 hold buffers in 1.1's flow
-  (top_dev_3, an estimate from 1.0's placement), against a
-  quarter of 1.0's count as the aim. 874 of them sit on the cell_* input
+  (top_dev_5, an estimate from 1.0's placement), against a
+  quarter of 1.0's count as the aim. 880 of them sit on the cell_* input
   registers: their input delays count from the mean clock arrival, and the
   5% derate on both clock paths (about 56 ps at FF, with no credit for
   shared path on an input delay) falls on every input. Clocking the input
@@ -251,6 +252,11 @@ Open items and known weaknesses:
   The kit's delay cells for hold repair took the partition's tree stage
   from 603 to 385 hold buffers but stalled the top's repair at -16 ps, and
   are not used.
+- On 1.0's placement the tree builder left one FIFO entry's clock gate
+  without a clock, so that 50 registers had none and fell off the chains.
+  The 1.1 flow joins such a gate again to its net before the tree and
+  stops if that net is unknown (top_dev_5); the cause inside the tree
+  builder was not found.
 - The top's scan shift is one simulation of all 37 chains. Running groups
   of chains side by side needs a chain-subset option in the locked scan
   bench (row `scan_top_split` in `signoff/pending`).
