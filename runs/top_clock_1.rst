@@ -45,7 +45,7 @@ input stage to router misses from 117 to 9.
 
    * - Figure
      - T0 (1.0 scripts)
-     - T13 (committed)
+     - T13 (cd54fb3)
    * - Hold endpoints
      - 1,269
      - 1,197
