@@ -250,6 +250,8 @@ Open items and known weaknesses:
   5% derate on both clock paths (about 56 ps at FF, with no credit for
   shared path on an input delay) falls on every input. Clocking the input
   registers early moves the misses into the router (runs/top_clock_1.rst).
+  The top's global route on that tree adds 119 more, mostly on scan
+  links whose clocks moved with the route's clock wires (top_dev_5_grt).
   The kit's delay cells for hold repair took the partition's tree stage
   from 603 to 385 hold buffers but stalled the top's repair at -16 ps, and
   are not used.
