@@ -182,7 +182,8 @@ Their fixes are part of the interface specification.
        register could not deliver the event's 393 words within 478 cycles.
      - high
      - A four-record output FIFO in the partition, with a place reserved at
-       each readout bubble. The peak workload has 16 clusters per wedge.
+       each readout bubble. The peak workload has ``NUM_SEEDS`` clusters
+       (12) per wedge.
      - bench ``workload`` (event interval figure): 478 cycles in
        signoff_wedge_5 and top_final_3
    * - S3
