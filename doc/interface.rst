@@ -185,7 +185,8 @@ hold in that cycle:
   by the top's own credit counts (below);
 * the previous admitted event opened at least ``MIN_EVENT_GAP`` cycles earlier,
   or no event has been admitted since the run state began;
-* fewer than 16 admitted events have not yet sent their event trailer. The
+* fewer than 16 admitted events have not yet passed their event trailer from
+  the merge chain to the output stage. The
   credits keep this below 16 in the run state, so it binds only when flagged
   events are still queued behind a long output stall after a cut.
 
@@ -372,9 +373,10 @@ APB registers
 -------------
 
 ``apb_pready`` is high in every cycle except while the APB side is in reset,
-so every transfer takes two ``pclk`` cycles. An access to an address not in
-the table, or a write to a read-only register, gets ``apb_pslverr`` and
-changes nothing; a read then returns 0.
+so every transfer takes two ``pclk`` cycles. A write takes effect at the end
+of its setup phase. An access to an address not in the table, or a write to
+a read-only register, gets ``apb_pslverr`` and changes nothing; a read then
+returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -434,6 +436,11 @@ changes nothing; a read then returns 0.
      - RO
      - 0
      - [15:0] cells dropped at wedge ``w``'s FIFO, snapshot
+
+``STATUS[5:1]`` reach ``pclk`` through a synchronizer and change only when two
+``pclk`` samples agree, so a read can show a state up to ten ``pclk`` cycles
+old, a state shorter than two ``pclk`` cycles may not show, and they read 0
+until two samples agree after an APB reset.
 
 The counters behind the snapshots saturate at 65535 and live in the ``clk``
 domain. Snapshot registers are read when ``STATUS[0]`` is low; while it is
@@ -501,9 +508,9 @@ for which a wedge has not yet delivered its wedge trailer into the top is
 owed by that wedge. The top ends each owed event itself: when the merge
 reaches that wedge for that event, it sends a flagged wedge trailer. The top's
 per-wedge output buffers and the wedge FIFOs are emptied when the clamps
-close. Whole clusters that reached the output stage before the cut still
-leave; a cluster cut short is discarded. An alert in any state other than the
-run state sends the controller back to the off state, with the clamps still
+close. Whole clusters that had left the wedge's buffer in the top before the
+cut still leave; a cluster cut short is discarded. An alert in any state
+other than the run state sends the controller back to the off state, with the clamps still
 closed. ``pwr_cl_good`` falling outside the off state counts as an alert. Each of these events still ends with its event
 trailer, whose flagged field names the wedges concerned. An event whose
 window is still open at the cut is ended the same way, so its trailers can
@@ -525,13 +532,15 @@ Resets
        lost without trailers, a cluster being sent can be cut short, and
        numbering restarts at 0. ``clu_valid`` is
        low from the fourth ``clk`` cycle of the reset. The APB side keeps its state.
-       A handshake under way completes after the reset.
+       A handshake under way completes after the reset, and its set may be
+       active or not, so software commits again after a core reset.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - The APB side: staged settings to their reset values, busy cleared,
        ``apb_pready`` low until two ``pclk`` cycles after the reset ends. The
-       ``clk`` side keeps its active settings. A commit under way at the
-       reset may be applied or not; the order is free.
+       ``clk`` side keeps its active settings. A ``COMMAND`` write whose setup
+       phase has ended counts as a commit under way. A commit under way at
+       the reset may be applied or not; the order is free.
 
 Both resets are asynchronous at the pins and synchronized to their own clock
 by two flops; both may be asserted together and in any order. From an

@@ -245,7 +245,7 @@ wedge_synth_1), which gives at most 297 words. The peak workload run of the
 testbench has ``NUM_SEEDS`` clusters in wedges 0 to 7 (wedges 1 to 6 at the
 cell cap) to exercise this.
 
-.. list-table:: Latency from an event's last input cell to its first output word
+.. list-table:: Latency from an event's last input cell to its first cluster out
    :header-rows: 1
 
    * - Step
@@ -268,7 +268,8 @@ cell cap) to exercise this.
 These are design budgets. The workload run of the testbench measures them and
 prints ``FIGURE event_interval_cycles`` (the mean spacing of event trailers
 over the steady part of the run) and ``FIGURE latency_cycles`` (the worst
-latency in the run). Sign-off holds them to 478 and 600.
+latency in the run, to the event's first output word, which in the workload
+run is always a cluster). Sign-off holds them to 478 and 600.
 
 Timing budget
 -------------
@@ -568,7 +569,8 @@ delay. The input registers of the west strip hang on column 0's tap, and the
 east strip's registers on a branch balanced to the same delay.
 
 Port budgets at both levels count from the mean clock arrival at the port
-registers, and every port register must lie within 30 ps of that mean. A
+registers, and every port register must lie within 5% of the period of that
+mean (47.05 ps for ``clk`` in the functional modes). A
 register stage sits between the last merge stage and the output registers, so
 the skew between the spine and the east strip falls on a short hop. Inside the
 partition the port budget is 55% of the period outside and 45% inside, again
