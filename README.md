@@ -105,10 +105,12 @@ u_wedge3, 6.77 mV on VDD_AON at a clock buffer on the spine at (276.0,
 Release 1.1 takes out most of the hold buffers at their cause: scan links
 between clock groups, gated groups and SRAM clocks skewed against the free
 registers, and long clock nets in the top's tree. Its flow changes are in.
-Its release run (signoff_run_6, `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder in a clone at bfb9757) has started and goes on through
-the stage stamps; until it ends, the targets table above is still release
-1.0's and nothing of 1.1 is signed off. The figures below come from development runs of the
+Its first release run (signoff_run_6, from an empty build folder at
+bfb9757) stopped with its session during the partition's route, and its
+build folder did not survive. The release run signoff_run_7 (`make signoff
+SIGNOFF_ARGS=--record` from an empty build folder in a clone at 2c88fb7)
+has started; until it ends, the targets table above is still release 1.0's
+and nothing of 1.1 is signed off. The figures below come from development runs of the
 changed flow, each named with its run in `runs/runs.csv`.
 
 What changed since 1.0:
