@@ -120,8 +120,8 @@ First review
        a 380 ps output delay counted from the clock pin.
      - medium
      - Port budgets count from the mean clock arrival at the port registers,
-       which are held within 5% of the period of it (47.05 ps for ``clk`` in
-       the functional modes). A register stage separates the last
+       which are held within 5% of the period of that mean (47.05 ps for
+       ``clk`` in the functional modes). A register stage separates the last
        merge stage from the output registers. The integration notes give the
        clock latency at the ports.
      - sign-off slack and clocks at the top and flat timing, all three
