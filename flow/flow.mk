@@ -466,6 +466,8 @@ ECO_SLEW_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 20
 # Drivers of pins above this slew are upsized (ps, limit 320)
 ECO_UPSIZE_SLEW ?= 272
+# Passes of that upsizing, one step of drive strength each
+ECO_UPSIZE_STEPS ?= 3
 # Scale of the signal wire estimate for nets that a round changes: the
 # upper quartiles of routed over estimated resistance (1.18) and
 # capacitance (1.40) on the 725 nets above 10 fF that top_eco_4 routed
@@ -524,7 +526,7 @@ top-eco:
 	    ECO_IN=$$input ECO_OUT=5_4_eco_$$round ECO_SPEF=$(TOP)/objects/$$input.spef \
 	    ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PORT_EARLY=$(ECO_PORT_EARLY) ECO_PORT_LATE=$(ECO_PORT_LATE) \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW) ECO_WIRE_SCALE_R=$(ECO_WIRE_SCALE_R) \
+	    ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW) ECO_UPSIZE_STEPS=$(ECO_UPSIZE_STEPS) ECO_WIRE_SCALE_R=$(ECO_WIRE_SCALE_R) \
 	    ECO_WIRE_SCALE_C=$(ECO_WIRE_SCALE_C) ECO_SE_HALO=$(ECO_SE_HALO) \
 	    ECO_REPEATERS=$(ECO_REPEATERS) ECO_RESET_CLUSTER=$(ECO_RESET_CLUSTER) ECO_RESET_STEP=$(ECO_RESET_STEP) \
 	    ECO_GATE_HOLD_MARGIN=$(ECO_GATE_HOLD_MARGIN) ECO_GATE_GUARD=$(ECO_GATE_GUARD) \

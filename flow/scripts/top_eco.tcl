@@ -115,11 +115,24 @@ if {$::env(ECO_REPEATERS)} {
 }
 
 # Drivers of pins above ECO_UPSIZE_SLEW ps take the next stronger cell of
-# their family. Sign-off read up to 0.366 ns on pins that this stage put
-# just under the 0.32 ns limit (top_final_5c), and a slew margin for
-# repair_design misplaced its repeaters (see above).
+# their family, one step a pass, for up to ECO_UPSIZE_STEPS passes while a
+# pin stays above it. Sign-off read up to 0.366 ns on pins that this stage
+# put just under the 0.32 ns limit (top_final_5c), and a slew margin for
+# repair_design misplaced its repeaters (see above). One step was not
+# enough for a BUFx10 from placement repair that drives 81 gate inputs
+# over 36 um: 330.5 ps at SS on the extracted wires, 322.2 ps as BUFx12f,
+# 312.6 ps as BUFx16f and 304.8 ps as BUFx24 (signoff_run_7's routed top).
 source [file join [file dirname [info script]] top_eco_upsize.tcl]
-utl::info FLW 141 "[upsize_slow_drivers $::env(ECO_UPSIZE_SLEW) $::env(ECO_LONG_NET)] drivers upsized"
+set upsized 0
+for {set pass 1} {$pass <= $::env(ECO_UPSIZE_STEPS)} {incr pass} {
+  set count [upsize_slow_drivers $::env(ECO_UPSIZE_SLEW) $::env(ECO_LONG_NET)]
+  utl::info FLW 307 "upsizing pass $pass: $count drivers"
+  incr upsized $count
+  if {$count == 0} {
+    break
+  }
+}
+utl::info FLW 141 "$upsized drivers upsized"
 eco_report "after upsizing"
 # Clock gates whose enables miss setup get useful skew
 # (top_eco_gate_skew.tcl)
