@@ -386,14 +386,51 @@ if {![design_is_routed]} {
   utl::error FLW 119 "the ECO left unrouted nets"
 }
 set stream [open $::env(REPORTS_DIR)/${eco_out}_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+set report [read $stream]
 close $stream
+set markers [regexp -all -line {^\s*violation type:} $report]
 utl::info FLW 120 "detailed route after $attempt attempts: $markers markers"
+# Markers left on a few signal nets: those nets lose their wires and are
+# routed again from their guides around the rest, within the same budget
+# of attempts. In signoff_run_7 the full route ended with 8 shorts, all of
+# scan_in[29] on M6 against u_wedge1's obstruction and its VSS strap.
+while {$markers > 0 && $attempt < $::env(ECO_ROUTE_ATTEMPTS)} {
+  set rerouted {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted $name]} {
+      continue
+    }
+    dict set rerouted $name 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {![dict size $rerouted]} {
+    break
+  }
+  incr attempt
+  utl::info FLW 308 "attempt $attempt: [dict size $rerouted] nets of the markers routed again ([join [dict keys $rerouted] {, }])"
+  set route_log [file join $::env(LOG_DIR) ${eco_out}_route_$attempt.log]
+  if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+    utl::error FLW 115 "detailed route stopped: $message"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 119 "the ECO left unrouted nets"
+  }
+  set stream [open $::env(REPORTS_DIR)/${eco_out}_drc.rpt]
+  set report [read $stream]
+  close $stream
+  set markers [regexp -all -line {^\s*violation type:} $report]
+  utl::info FLW 120 "detailed route after $attempt attempts: $markers markers"
+}
 # A route that ends with markers fails the round: in signoff_run_3 the
 # second round's route ended with 922 (446 shorts) after a DRT-1231 retry,
-# and the stage passed it on
+# and the stage passed it on. The database is kept beside the report, so
+# that the markers can be read in it.
 if {$markers > 0} {
-  utl::error FLW 125 "the ECO's route ends with $markers markers ($::env(REPORTS_DIR)/${eco_out}_drc.rpt)"
+  write_db $::env(RESULTS_DIR)/${eco_out}_markers.odb
+  utl::error FLW 125 "the ECO's route ends with $markers markers ($::env(REPORTS_DIR)/${eco_out}_drc.rpt, database ${eco_out}_markers.odb)"
 }
 
 # Fill and supplies
