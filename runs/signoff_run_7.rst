@@ -1,0 +1,126 @@
+Release run 7 of make signoff (1.1)
+===================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the repository
+(``/work/rel``) with ``build`` linked to an empty folder under /var/cache,
+eight threads a flow stage. The first release run of 1.1 (signoff_run_6)
+had stopped with its session and its build folder did not survive, so this
+run started from an empty build folder again, with no stage stamps of any
+earlier run. The times below are from ``build/signoff_run/history.tsv``.
+
+The run has three invocations so far, each on a checkout with no local
+change but ``runs/signoff.csv``, which the partition's sign-off wrote under
+``--record``. It has not ended: the top's ECO failed in the second
+invocation, and the third was still running when this record was written.
+Nothing of the top is signed off, and release 1.1 is not made.
+
+First invocation (2c88fb7), from 14:01 UTC
+------------------------------------------
+
+::
+
+   reset-x              24 s   pass
+   wedge-synth          60 s   pass
+   wedge-floorplan      74 s   pass
+   wedge-place         275 s   pass
+   floorplan-wedge     106 s   pass
+   wedge-cts           187 s   pass   354 hold endpoints, 603 hold buffers (as dev_wedge_1)
+   wedge-route        2460 s   pass
+   wedge-final         135 s   pass
+   wedge-eco          2977 s   pass
+   wedge-eco-slew      236 s   pass
+   spine-band           31 s   pass
+   wedge-views          87 s   pass
+   scan-wedge          271 s   pass   SCAN PASS
+   signoff-wedge      1186 s   pass   SIGNOFF PASS clu_wedge, 28 passed
+   ir-partition         66 s   pass
+   top-synth            63 s   pass
+   top-floorplan        91 s   pass
+   top-place           850 s   pass
+   floorplan-top       503 s   pass
+   top-cts             399 s   pass   722 hold endpoints, 1,207 hold buffers
+   top-global-route    945 s   pass   overflow 300 after the second route
+   top-route          4102 s   pass   0 violations
+   top-port-nets         2 s   pass
+
+The partition took 1 h 48 min from synthesis to its views. Its sign-off
+figures equal those of the development run dev_wedge_2 (b8f431d): setup
++13.885 ps at SS, hold +6.277 ps at FF, cell area 5,480.1 um², power
+70.425 mW at TT, wire length 221,219 um. Port registers lie within 11.7 ps
+of their mean (33.0 ps in 1.0), clock slew at the registers is 58.5 ps at
+TT (limit 60), IR drop 0.335% on VDD and 0.277% on VSS, mutants 29 of 30
+and 18 of 20, lines and branches 100%.
+
+``signoff run signoff/clu_wedge.toml --release -j 4 --out
+build/signoff/release_clu_wedge`` in the same clone on the same database,
+with the record that signoff-wedge had written: ``SIGNOFF PASS clu_wedge:
+29 passed`` (wedge_release_12), record check included.
+
+The top's tree stage, on the partition's final views (top-cts, 4_1_cts.log):
+the clock target was 759 ps at SS and 548 ps at FF, port registers lay
+from -36 to +17 ps of their mean at SS after the trim, 62 scan inputs
+missed hold before repair, and hold repair found 722 endpoints and
+inserted 1,207 hold buffers; setup after repair +0.82 ps, hold +9.98 ps on
+the placement estimate. The estimate from 1.0's placement had been 1,597
+(top_dev_5); 1.0 itself had 2,481 at this stage (base_top_cts_1).
+
+The global route (5_1_grt.log): the first route's parasitics gave setup
+-115.3 ps and hold -39.4 ps; repair inserted 404 hold buffers at 218
+endpoints. After the second route (overflow 300: M7 211, M6 50, M4 36, M2
+3) and two slew repairs, setup was -28.4 ps (26 endpoints) and hold -31.6
+ps (43 endpoints) on the route's parasitics, with 0 slew violations. Port
+registers lay from -64.2 to +38.7 ps of their mean at SS, 57 beyond 47.05
+ps, all early, and from -31.9 to -6.3 ps at FF. The detailed route ended
+with 0 violations in 68 minutes.
+
+The first invocation was stopped by hand at 17:50 during ``top-eco``,
+after the ECO's input report had shown 42 slew pins on the extracted wires
+(below); that stage has no row in the history.
+
+The slew pins of the routed top (slew_probe_1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's input report at SS (eco_report_5_4_eco_in_electrical.rpt) had 42
+pins over the 320 ps limit: 38 of them are gate inputs of ``net4935``, which
+a BUFx10_ASAP7_75t_L from placement repair (``place4941``) drives into 81
+NAND2 inputs over a box of 6.5 x 36 um, worst 330.5 ps; the others are
+``_44872_/Y`` and ``_44859_/Y``, INVx1 cells that drive 76 um nets to
+partition inputs (``u_wedge5/cell_data[4]`` 338.4 ps), and one scan input
+at 322.1 ps. In a session of its own on that database and its SPEF, with
+cells swapped one at a time: ``place4941`` as BUFx10 SLVT 322.4 ps, BUFx12f
+322.2 ps, BUFx16f 312.6 ps, BUFx24 304.8 ps; ``_44872_`` as INVx1 SLVT
+240.9 ps and INVx2 181.6 ps. The ECO gives a driver one step of drive
+strength and ``top-eco-vt`` the fastest threshold voltage: one step leaves
+``net4935`` at 322.2 ps, and BUFx12f in SLVT was not measured. 7b3bc97 lets
+the ECO take up to three steps while a pin stays above its target.
+
+Second invocation (7b3bc97), from 17:50 UTC
+-------------------------------------------
+
+Every stage before ``top-eco`` was skipped with its inputs unchanged.
+
+::
+
+   top-eco            4464 s   FAIL (exit 2)
+
+On the extracted wires the routed database had setup -44.0 ps (49
+endpoints), hold -20.1 ps (15 endpoints) and 44 slew violations. 57 port
+registers got delay buffers, none was late. The upsizing took three
+passes (12, 2 and 2 drivers), and the scaled wire estimate still showed 39
+slew violations after it; hold repair brought hold to +10.0 ps on that
+estimate, setup stayed at -75.4 ps on it (setup is left to
+``top-eco-vt``). 130 cells changed and every signal net with guides was
+routed again from them. The detailed route ended after its iterations with
+8 markers, all shorts of ``scan_in[29]`` on M6 at y = 102.53 um, x = 70.7
+to 78.3 um, against ``u_wedge1``'s obstruction and the VSS strap, and the
+stage failed (FLW-0125) without writing its database.
+
+Third invocation (da31799), from 19:10 UTC
+------------------------------------------
+
+da31799 gives the ECO a retry for markers: the signal nets that the
+markers name lose their wires and are routed again around the rest,
+within the stage's budget of route attempts, and a route that still ends
+with markers is written as ``5_4_eco_1_markers.odb`` before the stage
+fails. The invocation reruns ``top-eco`` from the routed database and
+every stage after it.

@@ -104,14 +104,22 @@ u_wedge3, 6.77 mV on VDD_AON at a clock buffer on the spine at (276.0,
 
 Release 1.1 takes out most of the hold buffers at their cause: scan links
 between clock groups, gated groups and SRAM clocks skewed against the free
-registers, and long clock nets in the top's tree. Its flow changes are in.
-Its first release run (signoff_run_6, from an empty build folder at
-bfb9757) stopped with its session during the partition's route, and its
-build folder did not survive. The release run signoff_run_7 (`make signoff
-SIGNOFF_ARGS=--record` from an empty build folder in a clone at 2c88fb7)
-has started; until it ends, the targets table above is still release 1.0's
-and nothing of 1.1 is signed off. The figures below come from development runs of the
-changed flow, each named with its run in `runs/runs.csv`.
+registers, and long clock nets in the top's tree. It also brings the
+documents' statements of STATUS lag, APB write timing, resets during a
+commit, the bound of 16 outstanding events, clusters after a cut, the
+port-register spread and the latency's end point to what the design does.
+
+Release 1.1 is not made, and nothing of its top is signed off. Its release
+run, signoff_run_7 (runs/signoff_run_7.rst), started from an empty build
+folder at 2c88fb7 in a clone of its own and has three invocations so far.
+The partition passed every stage and its sign-off, also with `--release`
+(wedge_release_12). The top reached its detailed route with 0 violations;
+its ECO then failed once with 8 shorts on one net (top_eco_12). The third
+invocation, at da31799, runs the ECO again with a retry for such markers;
+the top's sign-off, its scan shift and the other top checks are still to
+run. An earlier release run (signoff_run_6) stopped with its session and
+its build folder was lost, so it gave no result. Until a release run ends
+with `MAKE SIGNOFF PASS`, the targets table above is release 1.0's.
 
 What changed since 1.0:
 
@@ -135,16 +143,20 @@ What changed since 1.0:
   extraction (`hold-drift`), and the five worst setup and hold paths of each
   mode (`worst-paths`). `make signoff` runs the last three as stages.
 
-| Figure | Release 1.0 | 1.1 so far | Runs |
+| Figure | Release 1.0 | 1.1 so far | Runs, commit |
 | --- | --- | --- | --- |
-| Partition hold buffers at the tree stage | 5,769 (2,586 endpoints) | 603 (354 endpoints) | base_wedge_cts_1; dev_wedge_1 |
-| Partition hold buffers, routed | 6,002 (1.0 rebuilt at eight threads, before its post-route ECOs) | 689 (also after the ECOs) | base_wedge_route_1; dev_wedge_2 |
-| Partition cell area in sign-off | 5,867.5 um² | 5,480.1 um² | signoff_run_4; dev_wedge_2 |
-| Partition power at TT on sign-off's workload | 70.739 mW, hold buffers 0.152 mW | 70.425 mW, hold buffers 0.021 mW | signoff_run_4, base_wedge_route_1; dev_wedge_2 |
-| Partition setup at SS, hold at FF in sign-off | +14.9 ps, +7.1 ps | +13.9 ps, +6.3 ps (development run: 27 checks pass, the record check fails on 1.0's cell area) | wedge_release_11; dev_wedge_2 |
-| Partition scan shift on the final netlist | SCAN PASS | SCAN PASS, chains of 1,479 to 1,480 | scan_shift_5; dev_wedge_2 |
-| Top hold buffers at the tree stage, estimate from 1.0's placement | 2,481 | 1,597 on the 1.1 partition's final views | base_top_cts_1; top_dev_5 |
-| Partition hold drift near the margin, worst and 1st percentile | -9.9 ps, -5.0 ps | -8.4 ps, -3.2 ps | hold_drift_1 |
+| Partition hold buffers at the tree stage | 5,769 (2,586 endpoints) | 603 (354 endpoints) | base_wedge_cts_1, 1f2655b; signoff_run_7 (wedge-cts), 2c88fb7 |
+| Partition hold buffers on the final database | 6,002 routed (1.0 rebuilt at eight threads, before its post-route ECOs) | 689 | base_wedge_route_1, 1f2655b; hold_report_2, 2c88fb7 |
+| Partition cell area in sign-off | 5,867.5 um² | 5,480.1 um² | signoff_run_4, 97f7751; signoff_run_7, 2c88fb7 |
+| Partition power at TT on sign-off's workload | 70.739 mW, hold buffers 0.152 mW | 70.425 mW, hold buffers 0.021 mW | signoff_run_4, base_wedge_route_1; signoff_run_7, 2c88fb7 |
+| Partition setup at SS, hold at FF in sign-off | +14.9 ps, +7.1 ps | +13.9 ps, +6.3 ps | wedge_release_11, 0436c20; signoff_run_7, 2c88fb7 |
+| Partition port registers from their mean, SS | 33.0 ps | 11.7 ps | wedge_release_11; signoff_run_7 |
+| Partition sign-off as a whole | SIGNOFF PASS, and with `--release` (29 checks) | SIGNOFF PASS (28 checks), and with `--release` (29 checks) | wedge_release_11; signoff_run_7, wedge_release_12, 2c88fb7 |
+| Partition scan shift on the final netlist | SCAN PASS | SCAN PASS | scan_shift_5; signoff_run_7 (scan-wedge), 2c88fb7 |
+| Partition hold drift near the margin, worst and 1st percentile | -9.9 ps, -5.0 ps | -8.4 ps, -3.2 ps (development run) | hold_drift_1 |
+| Top hold buffers at the tree stage | 2,481 | 1,207 (722 endpoints) | base_top_cts_1, 1f2655b; top_cts_9 (signoff_run_7), 2c88fb7 |
+| Top hold buffers added at the global route | not counted | 404 (218 endpoints) | top_grt_7 (signoff_run_7), 2c88fb7 |
+| Top routed database on its extracted wires, before the ECO | setup -59.6 ps, hold -10.9 ps, 3 slew pins | setup -44.0 ps, hold -20.1 ps, 42 slew pins | top_route_7, 97f7751; top_route_8 (signoff_run_7), 2c88fb7 |
 
 ## Layout of the repository
 
@@ -243,20 +255,31 @@ Open items and known weaknesses:
   put the FIFO output registers of column 1 about 165 ps after their entry
   registers at FF (top_final_8). Hold repair covers it there. The 1.1 flow
   regroups such nets after the leaf cut, which took the latest leaf from
-  85 to 61 ps after its group at FF at the tree stage (top_clock_1); it
-  has not yet run through routing.
-- The top's tree stage still needs about 1,600 hold buffers in 1.1's flow
-  (top_dev_5, an estimate from 1.0's placement), against a
-  quarter of 1.0's count as the aim. 880 of them sit on the cell_* input
-  registers: their input delays count from the mean clock arrival, and the
-  5% derate on both clock paths (about 56 ps at FF, with no credit for
-  shared path on an input delay) falls on every input. Clocking the input
-  registers early moves the misses into the router (runs/top_clock_1.rst).
-  The top's global route on that tree adds 119 more, mostly on scan
-  links whose clocks moved with the route's clock wires (top_dev_5_grt).
-  The kit's delay cells for hold repair took the partition's tree stage
-  from 603 to 385 hold buffers but stalled the top's repair at -16 ps, and
-  are not used.
+  85 to 61 ps after its group at FF at the tree stage (top_clock_1); the
+  routed top of signoff_run_7 has not been measured for it.
+- The top's tree stage needs 1,207 hold buffers in 1.1's release run
+  (top_cts_9), and the global route adds 404 (top_grt_7), against a
+  quarter of 1.0's count (about 650) as the aim; the count on the final
+  database is not yet known. On 1.0's placement, 880 of about 1,600 sat
+  on the cell_* input registers: their input delays count from the mean
+  clock arrival, and the 5% derate on both clock paths (about 56 ps at FF,
+  with no credit for shared path on an input delay) falls on every input.
+  Clocking the input registers early moves the misses into the router
+  (runs/top_clock_1.rst). The kit's delay cells for hold repair took the
+  partition's tree stage from 603 to 385 hold buffers but stalled the
+  top's repair at -16 ps, and are not used.
+- The top's routed database of signoff_run_7 had 42 pins over the 320 ps
+  slew limit at SS, 38 of them on one net of 81 gate inputs behind a BUFx10
+  from placement repair (top_route_8, slew_probe_1). The ECO now upsizes a
+  driver by up to three steps; whether that clears them on the extracted
+  wires is not yet seen. The cause lies before the ECO: the global route's
+  slew repair saw no violation on its own parasitics.
+- The ECO's full route from the guides ended once with 8 shorts of
+  `scan_in[29]` on M6 over `u_wedge1` (top_eco_12). The ECO now routes the
+  nets of such markers again, and keeps a database that still has
+  markers; the retry has not yet been seen to clear them.
+- A top built on the partition's placement-stage views stopped in its tree
+  stage with FLW-0020 (top_dev_6); the cause was not looked into.
 - On 1.0's placement the tree builder left one FIFO entry's clock gate
   without a clock, so that 50 registers had none and fell off the chains.
   The 1.1 flow joins such a gate again to its net before the tree and
