@@ -11,8 +11,9 @@ earlier run. The times below are from ``build/signoff_run/history.tsv``.
 The run has three invocations so far, each on a checkout with no local
 change but ``runs/signoff.csv``, which the partition's sign-off wrote under
 ``--record``. It has not ended: the top's ECO failed in the second
-invocation, and the third was still running when this record was written.
-Nothing of the top is signed off, and release 1.1 is not made.
+invocation on 8 shorts of one net, and in the third its retry left 16, with
+further attempts running when this record was last written. Nothing of the
+top is signed off, and release 1.1 is not made.
 
 First invocation (2c88fb7), from 14:01 UTC
 ------------------------------------------
@@ -123,4 +124,26 @@ markers name lose their wires and are routed again around the rest,
 within the stage's budget of route attempts, and a route that still ends
 with markers is written as ``5_4_eco_1_markers.odb`` before the stage
 fails. The invocation reruns ``top-eco`` from the routed database and
-every stage after it.
+every stage after it (top_eco_13).
+
+The ECO repeated the second invocation's round exactly, as a run at a
+fixed thread count does: the same 57 port trims and 16 upsized drivers,
+the same 22,194 violations after the first iteration of the full route,
+and the same 8 markers at its end (20:26 UTC). The retry then routed
+``scan_in[29]`` again from its guides around the rest. The router checked
+the whole top again (27 violations after its first iteration, then 16 or
+17) and ended with 16 markers, all shorts of ``scan_in[29]`` on M6: 12
+against ``u_wedge1``'s obstruction, 3 against VSS and 1 against VDD_CL, at
+the same place (y = 102.53 um, from x = 70.7 um). A third attempt was
+running at 21:02 UTC, when this record was last written, and the session
+ends before the stage can.
+
+``scan_in[29]`` runs from its port on the west edge to a BUFx16f
+(``wire3893``) at (98.3, 98.8) um, across ``u_wedge1`` (x = 15.1 to 93.3
+um). The route stage had routed it clean; the ECO's incremental global
+route gave it guides on M6 over the partition, where the router does not
+find a track clear of the partition's M6 shapes. A route again from the
+same guides cannot change that, so the retry does not serve this case.
+The next step is new guides for the nets of the markers (or M6 kept out of
+the ECO's guides over a partition), not a further attempt; it was not
+written or run in this session.

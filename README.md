@@ -114,10 +114,10 @@ run, signoff_run_7 (runs/signoff_run_7.rst), started from an empty build
 folder at 2c88fb7 in a clone of its own and has three invocations so far.
 The partition passed every stage and its sign-off, also with `--release`
 (wedge_release_12). The top reached its detailed route with 0 violations;
-its ECO then failed once with 8 shorts on one net (top_eco_12). The third
-invocation, at da31799, runs the ECO again with a retry for such markers;
-the top's sign-off, its scan shift and the other top checks are still to
-run. An earlier release run (signoff_run_6) stopped with its session and
+its ECO then failed with 8 shorts on one net (top_eco_12), and in the
+third invocation, at da31799, the ECO's new retry for such markers left 16
+(top_eco_13). The top's sign-off, its scan shift and the other top checks
+have not run. An earlier release run (signoff_run_6) stopped with its session and
 its build folder was lost, so it gave no result. Until a release run ends
 with `MAKE SIGNOFF PASS`, the targets table above is release 1.0's.
 
@@ -274,10 +274,13 @@ Open items and known weaknesses:
   driver by up to three steps; whether that clears them on the extracted
   wires is not yet seen. The cause lies before the ECO: the global route's
   slew repair saw no violation on its own parasitics.
-- The ECO's full route from the guides ended once with 8 shorts of
-  `scan_in[29]` on M6 over `u_wedge1` (top_eco_12). The ECO now routes the
-  nets of such markers again, and keeps a database that still has
-  markers; the retry has not yet been seen to clear them.
+- The ECO's full route from the guides ends with 8 shorts of
+  `scan_in[29]` on M6 over `u_wedge1` (top_eco_12, top_eco_13). The ECO's
+  incremental global route gives that net guides on M6 over the partition,
+  where no track is clear of the partition's M6 shapes; the route stage had
+  routed it clean. The ECO's retry, which routes the nets of the markers
+  again from the same guides, left 16 (top_eco_13), so it does not serve
+  this case: the net needs new guides.
 - A top built on the partition's placement-stage views stopped in its tree
   stage with FLW-0020 (top_dev_6); the cause was not looked into.
 - On 1.0's placement the tree builder left one FIFO entry's clock gate
