@@ -138,6 +138,11 @@ What changed since 1.0:
   path, and port registers move only when they leave a window of 40 ps
   early and 30 ps late of the mean. A clock gate that the tree builder
   leaves without a clock is joined again to its net before the tree.
+- Top ECO (runs/signoff_run_7.rst). A driver of a pin above the ECO's
+  slew target takes up to three steps of drive strength, one a pass
+  (`ECO_UPSIZE_STEPS`). A route that ends with markers routes the nets of
+  the markers again within the attempt budget, and a database that still
+  has markers is kept as `5_4_eco_N_markers.odb` before the stage fails.
 - Reports: hold buffers by class, cells by function and power by group
   (`hold-report`), hold drift from the tree stage's estimate to the routed
   extraction (`hold-drift`), and the five worst setup and hold paths of each
