@@ -390,10 +390,67 @@ set report [read $stream]
 close $stream
 set markers [regexp -all -line {^\s*violation type:} $report]
 utl::info FLW 120 "detailed route after $attempt attempts: $markers markers"
-# Markers left on a few signal nets: those nets lose their wires and are
-# routed again from their guides around the rest, within the same budget
-# of attempts. In signoff_run_7 the full route ended with 8 shorts, all of
-# scan_in[29] on M6 against u_wedge1's obstruction and its VSS strap.
+# Markers left on a few signal nets: those nets lose their wires, get
+# guides over the box of their pins grown by ECO_RETRY_HALO um on each of
+# ECO_RETRY_LAYERS, beside the guides they had, and are routed again around
+# the rest, within the same budget of attempts; the halo doubles at each
+# further attempt. In signoff_run_7 the full route ended with 8 shorts, all
+# of scan_in[29] on M6 over u_wedge1, against the partition's obstruction
+# and its VSS strap (top_eco_12). The ECO had not touched that net: its
+# guides were the route stage's, on M6 through gcells whose tracks the
+# partition's M6 strap and obstruction mostly cover. The route stage had
+# found a free track there; the ECO's full route did not, and a retry from
+# the same guides ended with 16 markers (top_eco_13). Before the retries
+# the route is written as ECO_OUT_markers.odb, which a round that ends
+# clean deletes and one that fails writes again with its last route.
+proc widen_guides {net halo layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    utl::error FLW 310 "net [$net getName] has no pins"
+  }
+  set halo [ord::microns_to_dbu $halo]
+  # Grown, kept on the die and snapped outward to the gcell grid
+  set grid [$block getGCellGrid]
+  set box {}
+  foreach {values grid_lines low high} [list $xs [$grid getGridX] [$die xMin] [$die xMax] \
+                                             $ys [$grid getGridY] [$die yMin] [$die yMax]] {
+    set lo [expr {max($low, [tcl::mathfunc::min {*}$values] - $halo)}]
+    set hi [expr {min($high, [tcl::mathfunc::max {*}$values] + $halo)}]
+    set snapped_lo $low
+    set snapped_hi $high
+    foreach line $grid_lines {
+      if {$line <= $lo} {
+        set snapped_lo $line
+      }
+      if {$line >= $hi && $line < $snapped_hi} {
+        set snapped_hi $line
+      }
+    }
+    lappend box $snapped_lo $snapped_hi
+  }
+  lassign $box x0 x1 y0 y1
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 311 "no layer $name for the widened guides"
+    }
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return [format "%.2f %.2f %.2f %.2f" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
+if {$markers > 0 && $attempt < $::env(ECO_ROUTE_ATTEMPTS)} {
+  write_db $::env(RESULTS_DIR)/${eco_out}_markers.odb
+}
+set halo $::env(ECO_RETRY_HALO)
 while {$markers > 0 && $attempt < $::env(ECO_ROUTE_ATTEMPTS)} {
   set rerouted {}
   foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
@@ -401,16 +458,19 @@ while {$markers > 0 && $attempt < $::env(ECO_ROUTE_ATTEMPTS)} {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted $name]} {
       continue
     }
-    dict set rerouted $name 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set rerouted $name [widen_guides $net $halo $::env(ECO_RETRY_LAYERS)]
   }
   if {![dict size $rerouted]} {
     break
   }
   incr attempt
-  utl::info FLW 308 "attempt $attempt: [dict size $rerouted] nets of the markers routed again ([join [dict keys $rerouted] {, }])"
+  utl::info FLW 308 "attempt $attempt: [dict size $rerouted] nets of the markers routed again with guides on $::env(ECO_RETRY_LAYERS) over their pins grown by $halo um"
+  dict for {name box} $rerouted {
+    utl::info FLW 309 "  $name: widened guides over ($box) um"
+  }
   set route_log [file join $::env(LOG_DIR) ${eco_out}_route_$attempt.log]
   if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
     utl::error FLW 115 "detailed route stopped: $message"
@@ -423,6 +483,7 @@ while {$markers > 0 && $attempt < $::env(ECO_ROUTE_ATTEMPTS)} {
   close $stream
   set markers [regexp -all -line {^\s*violation type:} $report]
   utl::info FLW 120 "detailed route after $attempt attempts: $markers markers"
+  set halo [expr {2 * $halo}]
 }
 # A route that ends with markers fails the round: in signoff_run_3 the
 # second round's route ended with 922 (446 shorts) after a DRT-1231 retry,
@@ -432,6 +493,8 @@ if {$markers > 0} {
   write_db $::env(RESULTS_DIR)/${eco_out}_markers.odb
   utl::error FLW 125 "the ECO's route ends with $markers markers ($::env(REPORTS_DIR)/${eco_out}_drc.rpt, database ${eco_out}_markers.odb)"
 }
+
+file delete -force $::env(RESULTS_DIR)/${eco_out}_markers.odb
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
