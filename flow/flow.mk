@@ -457,11 +457,12 @@ top-port-nets:
 # 922 markers after a DRT-1231 retry.
 ECO_ROUNDS ?= 1
 ECO_ROUTE_ATTEMPTS ?= 4
-# Nets of the markers that a route leaves are routed again with guides on
-# these layers over their pins grown by this halo (um), doubled at each
-# further attempt (top_eco.tcl)
+# Nets that the markers of the input's route name are routed with guides
+# on these layers over their pins grown by this halo (um), and nets of the
+# markers that the round's route leaves are routed again so with the halo
+# doubled at each attempt (top_eco.tcl)
 ECO_RETRY_LAYERS ?= M5 M6 M7
-ECO_RETRY_HALO ?= 5
+ECO_RETRY_HALO ?= 10
 # Port registers more than this many ps early get delay buffers, and
 # those more than ECO_PORT_LATE late lose stages of their own chain (ps)
 ECO_PORT_EARLY ?= 30
@@ -524,12 +525,14 @@ top-eco:
 	if [ $$routed = 1 ]; then cp $(TOP)/results/5_route.odb $(TOP)/results/5_4_eco_in.odb; fi
 	rm -f $(TOP)/objects/5_4_eco*.spef $(TOP)/results/5_4_eco_[0-9]*.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  input=5_4_eco_$$((round - 1)); [ $$round -gt 1 ] || input=5_4_eco_in; \
+	  input=5_4_eco_$$((round - 1)); drc=$(TOP)/reports/$${input}_drc.rpt; \
+	  [ $$round -gt 1 ] || { input=5_4_eco_in; drc=$(TOP)/reports/5_route_drc.rpt; }; \
 	  $(call eco_report,$${input},slow) && \
 	  $(call eco_report,$${input},fast) && \
 	  $(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_IN=$$input ECO_OUT=5_4_eco_$$round ECO_SPEF=$(TOP)/objects/$$input.spef \
 	    ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) 'ECO_RETRY_LAYERS=$(ECO_RETRY_LAYERS)' ECO_RETRY_HALO=$(ECO_RETRY_HALO) \
+	    ECO_IN_DRC=$$drc \
 	    ECO_PORT_EARLY=$(ECO_PORT_EARLY) ECO_PORT_LATE=$(ECO_PORT_LATE) \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW) ECO_UPSIZE_STEPS=$(ECO_UPSIZE_STEPS) ECO_WIRE_SCALE_R=$(ECO_WIRE_SCALE_R) \

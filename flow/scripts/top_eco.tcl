@@ -327,6 +327,90 @@ utl::info FLW 114 "[dict size $touched] nets to route again, $scan_enable_nets o
 global_route -end_incremental -congestion_iterations 2 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/${eco_out}_congestion.rpt
 
+# Signal nets that markers of a route report name, each once
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 312 "no net $name, which a marker names, in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
+      continue
+    }
+    dict set nets $name $net
+  }
+  return $nets
+}
+
+# Widened guides: a net gets guides over the box of its pins grown by a
+# halo (um) on each of ECO_RETRY_LAYERS, beside the guides it has. In
+# signoff_run_7 the route stage ended with 8 shorts of scan_in[29] on M6
+# over u_wedge1, against the partition's VSS strap and its M6 obstruction
+# (5_route_drc.rpt; the run's records had read 0), and the ECO's full route
+# from the same guides repeated them exactly (top_eco_12), as did a retry
+# of that net alone (16 markers, top_eco_13). Its guides cross, on M6, a
+# column of the partition (x = 75.3 to 77.8 um) whose M6 is obstructed from
+# y = 84.7 to 106.9 um, 8.1 um above the net's pins and 14 um below them,
+# and the layers under M6 are the partition's. ECO_RETRY_HALO (10 um)
+# reaches past that column's upper end.
+proc widen_guides {net halo layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    utl::error FLW 310 "net [$net getName] has no pins"
+  }
+  set halo [ord::microns_to_dbu $halo]
+  # Grown, kept on the die and snapped outward to the gcell grid
+  set grid [$block getGCellGrid]
+  set box {}
+  foreach {values grid_lines low high} [list $xs [$grid getGridX] [$die xMin] [$die xMax] \
+                                             $ys [$grid getGridY] [$die yMin] [$die yMax]] {
+    set lo [expr {max($low, [tcl::mathfunc::min {*}$values] - $halo)}]
+    set hi [expr {min($high, [tcl::mathfunc::max {*}$values] + $halo)}]
+    set snapped_lo $low
+    set snapped_hi $high
+    foreach line $grid_lines {
+      if {$line <= $lo} {
+        set snapped_lo $line
+      }
+      if {$line >= $hi && $line < $snapped_hi} {
+        set snapped_hi $line
+      }
+    }
+    lappend box $snapped_lo $snapped_hi
+  }
+  lassign $box x0 x1 y0 y1
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 311 "no layer $name for the widened guides"
+    }
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return [format "%.2f %.2f %.2f %.2f" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
+
+# Nets that the markers of the input's route name (ECO_IN_DRC) get the
+# widened guides before this round's route, since a route from the same
+# guides repeats them
+set stream [open $::env(ECO_IN_DRC)]
+set input_nets [marker_nets [read $stream]]
+close $stream
+dict for {name net} $input_nets {
+  utl::info FLW 313 "$name, named by the input route's markers: widened guides over ([widen_guides $net $::env(ECO_RETRY_HALO) $::env(ECO_RETRY_LAYERS)]) um"
+}
+utl::info FLW 314 "[dict size $input_nets] nets of the input route's markers ($::env(ECO_IN_DRC)) get widened guides"
+
 # With ECO_ROUTE_ALL (1 by default) every signal net loses its wires here,
 # after the incremental global route has given the changed nets their
 # guides, and the detailed router routes the whole top again from the
@@ -390,74 +474,19 @@ set report [read $stream]
 close $stream
 set markers [regexp -all -line {^\s*violation type:} $report]
 utl::info FLW 120 "detailed route after $attempt attempts: $markers markers"
-# Markers left on a few signal nets: those nets lose their wires, get
-# guides over the box of their pins grown by ECO_RETRY_HALO um on each of
-# ECO_RETRY_LAYERS, beside the guides they had, and are routed again around
-# the rest, within the same budget of attempts; the halo doubles at each
-# further attempt. In signoff_run_7 the full route ended with 8 shorts, all
-# of scan_in[29] on M6 over u_wedge1, against the partition's obstruction
-# and its VSS strap (top_eco_12). The ECO had not touched that net: its
-# guides were the route stage's, on M6 through gcells whose tracks the
-# partition's M6 strap and obstruction mostly cover. The route stage had
-# found a free track there; the ECO's full route did not, and a retry from
-# the same guides ended with 16 markers (top_eco_13). Before the retries
-# the route is written as ECO_OUT_markers.odb, which a round that ends
-# clean deletes and one that fails writes again with its last route.
-proc widen_guides {net halo layers} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set xs {}
-  set ys {}
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if {![llength $xs]} {
-    utl::error FLW 310 "net [$net getName] has no pins"
-  }
-  set halo [ord::microns_to_dbu $halo]
-  # Grown, kept on the die and snapped outward to the gcell grid
-  set grid [$block getGCellGrid]
-  set box {}
-  foreach {values grid_lines low high} [list $xs [$grid getGridX] [$die xMin] [$die xMax] \
-                                             $ys [$grid getGridY] [$die yMin] [$die yMax]] {
-    set lo [expr {max($low, [tcl::mathfunc::min {*}$values] - $halo)}]
-    set hi [expr {min($high, [tcl::mathfunc::max {*}$values] + $halo)}]
-    set snapped_lo $low
-    set snapped_hi $high
-    foreach line $grid_lines {
-      if {$line <= $lo} {
-        set snapped_lo $line
-      }
-      if {$line >= $hi && $line < $snapped_hi} {
-        set snapped_hi $line
-      }
-    }
-    lappend box $snapped_lo $snapped_hi
-  }
-  lassign $box x0 x1 y0 y1
-  foreach name $layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL"} {
-      utl::error FLW 311 "no layer $name for the widened guides"
-    }
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-  }
-  return [format "%.2f %.2f %.2f %.2f" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
-    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
-}
+# Markers left on a few signal nets: those nets lose their wires, get the
+# widened guides (above), and are routed again around the rest, within the
+# same budget of attempts; the halo doubles at each further attempt. Before
+# the retries the route is written as ECO_OUT_markers.odb, which a round
+# that ends clean deletes and one that fails writes again with its last
+# route.
 if {$markers > 0 && $attempt < $::env(ECO_ROUTE_ATTEMPTS)} {
   write_db $::env(RESULTS_DIR)/${eco_out}_markers.odb
 }
-set halo $::env(ECO_RETRY_HALO)
+set halo [expr {2 * $::env(ECO_RETRY_HALO)}]
 while {$markers > 0 && $attempt < $::env(ECO_ROUTE_ATTEMPTS)} {
   set rerouted {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted $name]} {
-      continue
-    }
+  dict for {name net} [marker_nets $report] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
