@@ -72,7 +72,10 @@ endpoints. After the second route (overflow 300: M7 211, M6 50, M4 36, M2
 ps (43 endpoints) on the route's parasitics, with 0 slew violations. Port
 registers lay from -64.2 to +38.7 ps of their mean at SS, 57 beyond 47.05
 ps, all early, and from -31.9 to -6.3 ps at FF. The detailed route ended
-with 0 violations in 68 minutes.
+after 68 minutes with 8 violations, all shorts of ``scan_in[29]`` on M6
+over ``u_wedge1`` (``5_route_drc.rpt``), and the stage passed, since the
+flow's route stage does not fail on markers. This record first said 0
+violations; the report, read in the fifth invocation's session, shows 8.
 
 The first invocation was stopped by hand at 17:50 during ``top-eco``,
 after the ECO's input report had shown 42 slew pins on the extracted wires
@@ -140,10 +143,46 @@ ends before the stage can.
 
 ``scan_in[29]`` runs from its port on the west edge to a BUFx16f
 (``wire3893``) at (98.3, 98.8) um, across ``u_wedge1`` (x = 15.1 to 93.3
-um). The route stage had routed it clean; the ECO's incremental global
-route gave it guides on M6 over the partition, where the router does not
-find a track clear of the partition's M6 shapes. A route again from the
-same guides cannot change that, so the retry does not serve this case.
-The next step is new guides for the nets of the markers (or M6 kept out of
-the ECO's guides over a partition), not a further attempt; it was not
-written or run in this session.
+um). This record first said that the route stage had routed it clean and
+that the ECO's incremental global route had given it new guides; both were
+wrong (fourth invocation, below). A route again from the same guides
+cannot change the result, so the retry does not serve this case. The
+invocation was stopped with its session during the third attempt.
+
+Fourth invocation (4499de9), from 21:52 UTC
+-------------------------------------------
+
+In a new clone at ``/work/rel`` on the same build folder. ``signoff-wedge``
+ran again (1,001 s, SIGNOFF PASS with 28 checks), since 8b991cd changed the
+bench cases' README, which the stage reads with ``tests/cases``, and
+``ir-partition`` after it (64 s, pass). 4499de9 gives the nets of the
+markers guides on M5 to M7 over their pins grown by 5 um for the retry.
+While the ECO's route ran, the route stage's report and the partition's
+abstract were read:
+
+- ``5_route_drc.rpt`` holds the same 8 shorts of ``scan_in[29]``: the
+  route stage had ended with them, and the ECO's route from the same
+  guides repeated them.
+- A copy of the ECO script, stopped after its incremental global route
+  (eco_probe_1), showed that the ECO had not touched ``scan_in[29]`` and
+  that its guides were the route stage's.
+- Those guides cross, on M6, a column of ``u_wedge1`` (x = 75.3 to 77.8 um)
+  whose M6 the partition's abstract obstructs from y = 84.7 to 106.9 um,
+  8.1 um above the net's pins, and the layers below M6 are the partition's.
+  A 5 um halo cannot reach a free track.
+
+``top-eco`` was stopped by hand at 22:12 UTC during its route, so the
+stage has a failed row in this invocation's record.
+
+Fifth invocation (80878d8), from 22:13 UTC
+------------------------------------------
+
+80878d8 gives the nets that the input route's markers name (here
+``scan_in[29]``) the widened guides before the ECO's route, with a halo of
+10 um (guides over x = 0 to 108.87 um, y = 88.35 to 109.44 um), and keeps
+the retry, with the halo doubled, for markers that this route leaves.
+
+``signoff run signoff/clu_wedge.toml --release -j 4 --out
+build/signoff/release_clu_wedge`` in this clone at 80878d8, beside the
+top's ECO: ``SIGNOFF PASS clu_wedge: 29 passed`` (wedge_release_13, 22:14
+to 22:35 UTC), with the same figures as wedge_release_12.

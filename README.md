@@ -140,9 +140,12 @@ What changed since 1.0:
   leaves without a clock is joined again to its net before the tree.
 - Top ECO (runs/signoff_run_7.rst). A driver of a pin above the ECO's
   slew target takes up to three steps of drive strength, one a pass
-  (`ECO_UPSIZE_STEPS`). A route that ends with markers routes the nets of
-  the markers again within the attempt budget, and a database that still
-  has markers is kept as `5_4_eco_N_markers.odb` before the stage fails.
+  (`ECO_UPSIZE_STEPS`). Nets that the markers of the input's route name
+  get guides on M5 to M7 over their pins grown by `ECO_RETRY_HALO` (10 um)
+  before the ECO's route, and nets of markers that this route leaves are
+  routed again so, with the halo doubled at each attempt. The route before
+  those attempts is kept as `5_4_eco_N_markers.odb` while they run, and
+  again if the stage fails.
 - Reports: hold buffers by class, cells by function and power by group
   (`hold-report`), hold drift from the tree stage's estimate to the routed
   extraction (`hold-drift`), and the five worst setup and hold paths of each
