@@ -562,6 +562,9 @@ ECO_VT_SLEW ?= 300
 # Clock gates whose enables have less setup than this take the next faster
 # threshold voltage (ps)
 ECO_VT_GATE_MARGIN ?= 5
+# Passes of the setup swaps, each over the worst path of every endpoint
+# still below the setup margin
+ECO_VT_PASSES ?= 4
 
 .PHONY: top-eco-vt
 top-eco-vt:
@@ -569,7 +572,8 @@ top-eco-vt:
 	$(call orfs,clu_top,$(TOP),run,RUN_SCRIPT=$(SCRIPTS)/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
 	  ECO_VT_IN=$(ECO_LAST) ECO_VT_OUT=5_4_eco_vt ECO_VT_SPEF=$(TOP)/objects/$(ECO_LAST).spef \
 	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
-	  ECO_VT_PORT_LATE=$(ECO_VT_PORT_LATE) ECO_VT_SLEW=$(ECO_VT_SLEW) ECO_VT_GATE_MARGIN=$(ECO_VT_GATE_MARGIN))
+	  ECO_VT_PORT_LATE=$(ECO_VT_PORT_LATE) ECO_VT_SLEW=$(ECO_VT_SLEW) ECO_VT_GATE_MARGIN=$(ECO_VT_GATE_MARGIN) \
+	  ECO_VT_PASSES=$(ECO_VT_PASSES))
 	$(call eco_report,5_4_eco_vt,slow)
 	$(call eco_report,5_4_eco_vt,fast)
 	cp $(TOP)/results/5_4_eco_vt.odb $(TOP)/results/5_route.odb

@@ -139,26 +139,41 @@ vt_report "after the port and slew swaps"
 set margin $::env(ECO_VT_SETUP_MARGIN)
 set hold_margin $::env(ECO_VT_HOLD_MARGIN)
 set swapped {}
-set setup_paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-  -slack_max $margin]
-utl::info FLW 161 "[llength $setup_paths] endpoints below $margin ps of setup"
-dict for {name inst} [path_cells $setup_paths] {
-  set db_inst [sta::sta_to_db_inst $inst]
-  set master [$db_inst getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]] || [string match *u_clamp_* $name] ||
-      [$db_inst isFixed]} {
-    continue
+# The swaps go in passes, up to ECO_VT_PASSES, while some endpoint is below
+# the margin and its worst path has a cell left to swap: once a path is
+# swapped, another path to the same endpoint can be its worst. In
+# signoff_run_7 one pass (220 cells) left g_iso[1].u_wedge_iso's
+# ready_clamp_enable_q at -9.5 ps at SS on a path with five LVT and three
+# RVT cells, none of which the first pass had swapped.
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+  set setup_paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set pass_swaps 0
+  dict for {name inst} [path_cells $setup_paths] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [string match *u_clamp_* $name] ||
+        [$db_inst isFixed]} {
+      continue
+    }
+    set faster [fastest_cell [$master getName]]
+    if {$faster eq ""} {
+      continue
+    }
+    if {[pin_shapes $master] ne [pin_shapes [[ord::get_db] findMaster $faster]]} {
+      utl::warn FLW 162 "$name: $faster has other pins than [$master getName], not swapped"
+      continue
+    }
+    if {![dict exists $swapped $name]} {
+      dict set swapped $name [$master getName]
+    }
+    replace_cell $inst $faster
+    incr pass_swaps
   }
-  set faster [fastest_cell [$master getName]]
-  if {$faster eq ""} {
-    continue
+  utl::info FLW 161 "swap pass $pass: [llength $setup_paths] endpoints below $margin ps of setup, $pass_swaps cells swapped"
+  if {$pass_swaps == 0} {
+    break
   }
-  if {[pin_shapes $master] ne [pin_shapes [[ord::get_db] findMaster $faster]]} {
-    utl::warn FLW 162 "$name: $faster has other pins than [$master getName], not swapped"
-    continue
-  }
-  dict set swapped $name [$master getName]
-  replace_cell $inst $faster
 }
 utl::info FLW 163 "[dict size $swapped] cells swapped to the fastest threshold voltage"
 vt_report "after the swaps"
