@@ -474,6 +474,14 @@ ECO_SETUP_MARGIN ?= 20
 ECO_UPSIZE_SLEW ?= 272
 # Passes of that upsizing, one step of drive strength each
 ECO_UPSIZE_STEPS ?= 3
+# Nets with a pin still above this slew after the upsizing (ps), at least
+# this many loads and a span within ECO_LONG_NET get repeaters from
+# repair_design at this slew margin (%), every other net kept from it,
+ECO_SPLIT_SLEW ?= 300
+ECO_SPLIT_FANOUT ?= 16
+ECO_SPLIT_MARGIN ?= 5
+# and a wire length limit (um), which spreads the repeaters along the wire
+ECO_SPLIT_WIRE ?= 15
 # Scale of the signal wire estimate for nets that a round changes: the
 # upper quartiles of routed over estimated resistance (1.18) and
 # capacitance (1.40) on the 725 nets above 10 fF that top_eco_4 routed
@@ -535,7 +543,8 @@ top-eco:
 	    ECO_IN_DRC=$$drc \
 	    ECO_PORT_EARLY=$(ECO_PORT_EARLY) ECO_PORT_LATE=$(ECO_PORT_LATE) \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW) ECO_UPSIZE_STEPS=$(ECO_UPSIZE_STEPS) ECO_WIRE_SCALE_R=$(ECO_WIRE_SCALE_R) \
+	    ECO_UPSIZE_SLEW=$(ECO_UPSIZE_SLEW) ECO_UPSIZE_STEPS=$(ECO_UPSIZE_STEPS) \
+	    ECO_SPLIT_SLEW=$(ECO_SPLIT_SLEW) ECO_SPLIT_FANOUT=$(ECO_SPLIT_FANOUT) ECO_SPLIT_MARGIN=$(ECO_SPLIT_MARGIN) ECO_SPLIT_WIRE=$(ECO_SPLIT_WIRE) ECO_WIRE_SCALE_R=$(ECO_WIRE_SCALE_R) \
 	    ECO_WIRE_SCALE_C=$(ECO_WIRE_SCALE_C) ECO_SE_HALO=$(ECO_SE_HALO) \
 	    ECO_REPEATERS=$(ECO_REPEATERS) ECO_RESET_CLUSTER=$(ECO_RESET_CLUSTER) ECO_RESET_STEP=$(ECO_RESET_STEP) \
 	    ECO_GATE_HOLD_MARGIN=$(ECO_GATE_HOLD_MARGIN) ECO_GATE_GUARD=$(ECO_GATE_GUARD) \

@@ -134,6 +134,55 @@ for {set pass 1} {$pass <= $::env(ECO_UPSIZE_STEPS)} {incr pass} {
 }
 utl::info FLW 141 "$upsized drivers upsized"
 eco_report "after upsizing"
+
+# Nets that still have a pin above ECO_SPLIT_SLEW ps after the upsizing, at
+# either corner, with at least ECO_SPLIT_FANOUT loads over a span of at
+# most ECO_LONG_NET um, get repeaters from repair_design, with every other
+# net kept from it (dont_touch). In signoff_run_7 the upsizing stopped at
+# BUFx24 in SLVT on net4935 (81 gate inputs over a 7 x 37 um box), and
+# sign-off read 25 of its loads at up to 334.5 ps at FF, against the limit
+# of 320 ps (303.6 ps at SS). With the slew limit alone, repair_design put
+# one BUFx24 beside the driver for 75 of the loads, over the same wire; a
+# wire length limit of ECO_SPLIT_WIRE um spreads its repeaters along the
+# wire (7 on net4935 and net5560, 0 slew violations on the scaled estimate;
+# probe of the same round, eco_probe_2).
+set split_nets {}
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::env(ECO_SPLIT_SLEW)} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [dict exists $split_nets [get_full_name $net]]} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getSigType] in {CLOCK POWER GROUND} || [$db_net isDoNotTouch] ||
+      [net_span $db_net] > $::env(ECO_LONG_NET) ||
+      [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] < $::env(ECO_SPLIT_FANOUT)} {
+    continue
+  }
+  dict set split_nets [get_full_name $net] $db_net
+}
+if {[dict size $split_nets]} {
+  set kept_for_split {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $split_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend kept_for_split $net
+    }
+  }
+  set cells_before_split [llength [$block getInsts]]
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -verbose -max_wire_length $::env(ECO_SPLIT_WIRE) -slew_margin $::env(ECO_SPLIT_MARGIN) \
+    -cap_margin $::env(ECO_SPLIT_MARGIN)
+  set_case_analysis 0 [get_ports scan_mode]
+  foreach net $kept_for_split {
+    $net setDoNotTouch 0
+  }
+  utl::info FLW 315 "[dict size $split_nets] nets with pins above $::env(ECO_SPLIT_SLEW) ps after the upsizing given to repair_design ([join [dict keys $split_nets] {, }]): [expr {[llength [$block getInsts]] - $cells_before_split}] cells added"
+  eco_report "after the split"
+}
 # Clock gates whose enables miss setup get useful skew
 # (top_eco_gate_skew.tcl)
 source [file join [file dirname [info script]] top_eco_gate_skew.tcl]
