@@ -171,8 +171,8 @@ abstract were read:
   8.1 um above the net's pins, and the layers below M6 are the partition's.
   A 5 um halo cannot reach a free track.
 
-``top-eco`` was stopped by hand at 22:12 UTC during its route, so the
-stage has a failed row in this invocation's record.
+``top-eco`` was stopped by hand at 22:12 UTC during its route; a stage
+that is stopped so writes no row to the record.
 
 Fifth invocation (80878d8), from 22:13 UTC
 ------------------------------------------
@@ -186,3 +186,55 @@ the retry, with the halo doubled, for markers that this route leaves.
 build/signoff/release_clu_wedge`` in this clone at 80878d8, beside the
 top's ECO: ``SIGNOFF PASS clu_wedge: 29 passed`` (wedge_release_13, 22:14
 to 22:35 UTC), with the same figures as wedge_release_12.
+
+The ECO (top_eco_14, 3,694 s) made the same round as before: 57 port
+trims, 16 drivers upsized in three passes, 68 hold buffers, 130 changed
+cells. With the widened guides the full route ended with 0 markers in its
+first attempt (53.5 minutes of detailed route). On the extracted wires:
+setup -84.1 ps at SS (77 endpoints, left to ``top-eco-vt``), hold +7.8 ps
+at FF, no slew pin over the limit at SS (worst 307.8 ps, on ``net4935``'s
+loads).
+
+``top-eco-vt`` (top_eco_vt_1, 160 s) swapped 220 cells on the worst paths
+of the 108 endpoints below 20 ps and one clock gate, and read -9.5 ps of
+setup at SS on the extracted wires: ``g_iso[1].u_wedge_iso.cell_ready`` to
+``ready_clamp_enable_q``, on a path with five LVT and three RVT cells that
+the swaps had not reached. ``top-final``, ``floorplan-final`` and
+``clamps`` passed, and the invocation was stopped by hand at 23:29 UTC
+with ``signoff-top`` under way.
+
+Sixth invocation (fb4a66d), from 23:30 UTC
+------------------------------------------
+
+fb4a66d repeats the threshold-voltage swaps in passes while an endpoint
+below the margin has a cell left to swap on its worst path. On the same
+input, in a folder of its own, the second pass swapped 9 more cells and
+the third none (vt_probe_1). In the run, ``top-eco`` was skipped (its
+inputs unchanged) and ``top-eco-vt`` (153 s) read +16.4 ps of setup at SS
+and +7.8 ps of hold at FF on the extracted wires, worst slew 303.6 ps at
+SS. ``top-final`` (417 s), ``floorplan-final``, ``clamps``, ``views`` (865
+s) and ``power-cycle-gl`` (2,062 s) passed.
+
+``signoff-top`` had reported its electrical check failed when the
+invocation was stopped: every other check that had ended passed (timing 45
+of 45 items, bench, gatesim, coverage, equiv, LVS, grid, power), but in
+each mode at FF 25 pins were over the slew
+limit, the worst ``_36908_/A`` at 0.3345 ns (at most 0.32). All 25 are
+loads of ``net4935``, whose driver the ECO's upsizing had taken to BUFx24
+in SLVT, the largest buffer, so a bigger driver was not available; the
+same pins read 303.6 ps at SS. The ECO's own reports judge slew at SS
+only. The invocation was stopped by hand at 00:16 UTC, with sign-off's DRC
+and the top's scan shift under way, so ``signoff-top`` has no row.
+
+Seventh and eighth invocations (c00cb8c), from 00:15 UTC
+--------------------------------------------------------
+
+c00cb8c gives nets that are still above 300 ps of slew after the
+upsizing, with 16 loads or more within 50 um, repeaters from
+repair_design with a wire length limit of 15 um, every other net kept
+from it. On the ECO's input (eco_probe_2), the slew limit alone put one
+BUFx24 beside the driver for 75 of the loads over the same wire; with the
+wire limit, 7 repeaters went along ``net4935`` and ``net5560``, and the
+scaled estimate showed no slew violation. The seventh invocation was
+stopped after 34 s, since the sixth was still running in the same build
+folder; the eighth started at 00:17 UTC.
