@@ -186,9 +186,26 @@ foreach path $paths {
   sta::redirect_string_begin
   report_checks -path_delay $delay -to $pin -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
   set text [sta::redirect_string_end]
-  if {![regexp -line {^\s*(-?[\d.]+)\s+slack} $text -> reported] || abs($reported - [ps $slack]) > 0.11} {
+  # The report has the worst path to the pin in each path group: in shift
+  # mode at SS, u_apb_regs.prdata[10] has one under its set_max_delay
+  # (9,555.3 ps) ahead of the pclk path that was found (4,304.1 ps). The
+  # path kept is the one from the found startpoint (a register by its
+  # instance, a port by its name) with the found slack.
+  set starts [regexp -all -indices -inline -line {^Startpoint: } $text]
+  set chosen ""
+  foreach index $starts next [concat [lrange $starts 1 end] [list [list [string length $text] 0]]] {
+    set chunk [string range $text [lindex $index 0] [expr {[lindex $next 0] - 1}]]
+    if {[regexp -line {^Startpoint: (\S+)} $chunk -> reported_start] &&
+        ($reported_start eq $startpoint || [string first $reported_start/ $startpoint] == 0) &&
+        [regexp -line {^\s*(-?[\d.]+)\s+slack} $chunk -> reported] && abs($reported - [ps $slack]) <= 0.11} {
+      set chosen $chunk
+      break
+    }
+  }
+  if {$chosen eq ""} {
     fail "the report of [get_full_name $pin] is not the path found (slack [ps $slack] ps)"
   }
+  set text [string trimright $chosen]
   if {$bound} {
     set launch -
     set capture -
