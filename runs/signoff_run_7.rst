@@ -8,12 +8,16 @@ had stopped with its session and its build folder did not survive, so this
 run started from an empty build folder again, with no stage stamps of any
 earlier run. The times below are from ``build/signoff_run/history.tsv``.
 
-The run has three invocations so far, each on a checkout with no local
-change but ``runs/signoff.csv``, which the partition's sign-off wrote under
-``--record``. It has not ended: the top's ECO failed in the second
-invocation on 8 shorts of one net, and in the third its retry left 16, with
-further attempts running when this record was last written. Nothing of the
-top is signed off, and release 1.1 is not made.
+The run has nine invocations, each on a checkout with no local change but
+``runs/signoff.csv``, which the sign-off runs wrote under ``--record``.
+Each ran again only the stages whose inputs had changed, through the stage
+stamps, which hold the content of what each stage read. The partition's
+stages all ran in the first invocation, at 2c88fb7, and its sign-off again
+in the fourth. The top's ECO and threshold-voltage stages ran again at
+each change to them. In the eighth invocation, at c00cb8c, both levels give
+SIGNOFF PASS, but two of the project's checks fail (flat timing and the
+worst-paths report), so the run ends with ``MAKE SIGNOFF FAIL`` and release
+1.1 is not made.
 
 First invocation (2c88fb7), from 14:01 UTC
 ------------------------------------------
@@ -238,3 +242,53 @@ wire limit, 7 repeaters went along ``net4935`` and ``net5560``, and the
 scaled estimate showed no slew violation. The seventh invocation was
 stopped after 34 s, since the sixth was still running in the same build
 folder; the eighth started at 00:17 UTC.
+
+The eighth invocation (``make_signoff_8``; times from its record):
+
+::
+
+   top-eco            4759 s   pass   7 repeaters on net4935 and net5560, 0 markers (top_eco_15)
+   top-eco-vt          201 s   pass   setup +19.7 ps, hold +7.3 ps extracted (top_eco_vt_2)
+   top-final           330 s   pass
+   floorplan-final      13 s   pass   SLVT 18.5% (partition), 3.3% (top)
+   clamps                2 s   pass   576 of 576
+   views               509 s   pass   VIEWS PASS, UPF PASS
+   power-cycle-gl     1766 s   pass   four runs
+   signoff-top        2562 s   pass   SIGNOFF PASS clu_top, 29 passed (top_final_10)
+   worst-paths         157 s   FAIL   shift SS: a report with two path groups (worst_paths_2)
+   ir-top              414 s   pass   0.8553% worst (ir_top_11)
+   hold-report         844 s   pass   2,428 hold buffers on the final top (hold_report_3)
+   flat-timing        1213 s   FAIL   setup -8.9 ps func, -10.6 ps cl_off at SS (flat_timing_9)
+
+The host ran the detailed router about 1.5 times slower than in the fifth
+invocation (2 h 29 min of CPU time against 1 h 36 min for the first
+iteration of the same route), so the ECO took 79 minutes.
+
+Sign-off of the top (top_final_10): setup +19.7 ps at SS in func and
+cl_off, hold +7.3 ps at FF in every mode, port registers within 29.6 ps of
+their mean at SS, clock slew 21.4 ps at TT, no slew or load pin over its
+limit (worst slew 0.2748 ns at SS and 0.2484 ns at FF), IR drop 0.72%
+VDD_CL, 0.93% VDD_AON and 0.77% VSS, DRC clean on the 396 windows that the
+deck ran, LVS with 0 opens of 45,004 nets, bench 12 of 12, gatesim 24 of
+24, lines and branches 100%, mutants 29 of 30 and 19 of 20.
+
+Flat timing (flat_timing_9) fails on one path, in func and in cl_off at
+SS: from the port ``scan_in[26]`` (input delay a quarter of the period
+after the mean clock arrival of the port registers) through ``wire3895``,
+``wire5934``, ``wire8515`` and ``wire8514`` into ``u_wedge6``, its hold
+buffer ``hold3576`` and the SI pin of
+``u_assign.g_seed[7].u_distance.distance[8]``. Sign-off, which times the
+partition by its views, reads +83.0 ps from the same port to
+``u_wedge6/scan_in[2]`` (flat_probe_1). Its input delay counts from a clock
+arrival of 799.9 ps, flat timing's from 839.9 ps, and the rest of the gap
+lies between the view's setup arc at ``u_wedge6/clk`` and the flop inside.
+``top-eco-vt`` with a 40 ps setup margin on the same input (vt_probe_2)
+swapped none of the four buffers. The cause is not settled, and no layout
+change was made for it in this run.
+
+The worst-paths stage failed on its own report reading in shift mode at
+SS: ``report_checks -to u_apb_regs.prdata[10]/D`` printed the worst path
+of each path group, the set_max_delay path (9,555.3 ps) first, ahead of
+the pclk path that the stage had found (4,304.1 ps). 5ad87a3 keeps the
+path from the found startpoint with the found slack; by hand on the same
+database the stage passes (worst_paths_3).

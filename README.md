@@ -107,19 +107,29 @@ between clock groups, gated groups and SRAM clocks skewed against the free
 registers, and long clock nets in the top's tree. It also brings the
 documents' statements of STATUS lag, APB write timing, resets during a
 commit, the bound of 16 outstanding events, clusters after a cut, the
-port-register spread and the latency's end point to what the design does.
+port-register spread and the latency's end point to what the design does,
+and the bench cases' word counts to their files.
 
-Release 1.1 is not made, and nothing of its top is signed off. Its release
-run, signoff_run_7 (runs/signoff_run_7.rst), started from an empty build
-folder at 2c88fb7 in a clone of its own and has three invocations so far.
-The partition passed every stage and its sign-off, also with `--release`
-(wedge_release_12). The top reached its detailed route with 0 violations;
-its ECO then failed with 8 shorts on one net (top_eco_12), and in the
-third invocation, at da31799, the ECO's new retry for such markers left 16
-(top_eco_13). The top's sign-off, its scan shift and the other top checks
-have not run. An earlier release run (signoff_run_6) stopped with its session and
-its build folder was lost, so it gave no result. Until a release run ends
-with `MAKE SIGNOFF PASS`, the targets table above is release 1.0's.
+Release 1.1 is not made. Its release run, signoff_run_7
+(runs/signoff_run_7.rst), started from an empty build folder at 2c88fb7 in
+a clone of its own. Its eighth invocation, at c00cb8c, reached every stage:
+
+- Both levels give SIGNOFF PASS: the partition with 28 checks (its
+  stages ran at 2c88fb7, its sign-off again at 4499de9) and the top with
+  29 (top_final_10).
+- The partition also passes with `--release` (wedge_release_13, 29 checks).
+- Two of the project's own checks fail, so the run ends with `MAKE SIGNOFF
+  FAIL`:
+  - Flat timing of the hierarchy reads -8.9 ps of setup in func and -10.6
+    ps in cl_off at SS (flat_timing_9). Both are on one path, from the port
+    `scan_in[26]` into `u_wedge6`, where sign-off's views read +83.0 ps
+    (flat_probe_1).
+  - The worst-paths report failed on its own reading of a report with two
+    path groups (worst_paths_2). 5ad87a3 mends that, and by hand on the
+    same database it passes (worst_paths_3).
+
+Until a release run ends with `MAKE SIGNOFF PASS`, the targets table above
+is release 1.0's. The table below sets the 1.1 run's figures beside 1.0's.
 
 What changed since 1.0:
 
@@ -145,26 +155,44 @@ What changed since 1.0:
   before the ECO's route, and nets of markers that this route leaves are
   routed again so, with the halo doubled at each attempt. The route before
   those attempts is kept as `5_4_eco_N_markers.odb` while they run, and
-  again if the stage fails.
+  again if the stage fails. A net that is still above 300 ps of slew after
+  the upsizing, with 16 loads or more within 50 um, gets repeaters from
+  repair_design with a 15 um wire limit, every other net kept from it
+  (`ECO_SPLIT_*`).
+- Threshold-voltage stage (`top-eco-vt`). The setup swaps go in passes,
+  up to `ECO_VT_PASSES` (4), while an endpoint below the margin has a cell
+  left to swap on its worst path.
 - Reports: hold buffers by class, cells by function and power by group
   (`hold-report`), hold drift from the tree stage's estimate to the routed
   extraction (`hold-drift`), and the five worst setup and hold paths of each
   mode (`worst-paths`). `make signoff` runs the last three as stages.
 
-| Figure | Release 1.0 | 1.1 so far | Runs, commit |
+| Figure | Release 1.0 | 1.1 run so far | Runs, commits |
 | --- | --- | --- | --- |
+| Partition sign-off as a whole | SIGNOFF PASS (28 checks), and with `--release` (29 checks) | SIGNOFF PASS (28 checks), and with `--release` (29 checks) | signoff_run_5, wedge_release_11, 0436c20; signoff_run_7, wedge_release_13, 80878d8 |
+| Partition setup at SS, hold at FF in sign-off | +14.9 ps, +7.1 ps | +13.9 ps, +6.3 ps | wedge_release_11, 0436c20; wedge_release_13, 80878d8 |
+| Partition port registers from their mean | 33.0 ps at SS | 11.4 ps at SS, 11.7 ps at FF | wedge_release_11; wedge_release_13 |
 | Partition hold buffers at the tree stage | 5,769 (2,586 endpoints) | 603 (354 endpoints) | base_wedge_cts_1, 1f2655b; signoff_run_7 (wedge-cts), 2c88fb7 |
 | Partition hold buffers on the final database | 6,002 routed (1.0 rebuilt at eight threads, before its post-route ECOs) | 689 | base_wedge_route_1, 1f2655b; hold_report_2, 2c88fb7 |
-| Partition cell area in sign-off | 5,867.5 um² | 5,480.1 um² | signoff_run_4, 97f7751; signoff_run_7, 2c88fb7 |
-| Partition power at TT on sign-off's workload | 70.739 mW, hold buffers 0.152 mW | 70.425 mW, hold buffers 0.021 mW | signoff_run_4, base_wedge_route_1; signoff_run_7, 2c88fb7 |
-| Partition setup at SS, hold at FF in sign-off | +14.9 ps, +7.1 ps | +13.9 ps, +6.3 ps | wedge_release_11, 0436c20; signoff_run_7, 2c88fb7 |
-| Partition port registers from their mean, SS | 33.0 ps | 11.7 ps | wedge_release_11; signoff_run_7 |
-| Partition sign-off as a whole | SIGNOFF PASS, and with `--release` (29 checks) | SIGNOFF PASS (28 checks), and with `--release` (29 checks) | wedge_release_11; signoff_run_7, wedge_release_12, 2c88fb7 |
+| Partition cell area, power at TT in sign-off | 5,867.5 um², 70.739 mW (hold buffers 0.152 mW) | 5,480.1 um², 70.425 mW (hold buffers 0.021 mW) | signoff_run_4, base_wedge_route_1, 97f7751; wedge_release_13, hold_report_2 |
+| Partition SLVT share | 16.4% of 45,044 cells | 18.5% of 39,790 cells | floorplan_final_1, 0436c20; floorplan_final_2, c00cb8c |
 | Partition scan shift on the final netlist | SCAN PASS | SCAN PASS | scan_shift_5; signoff_run_7 (scan-wedge), 2c88fb7 |
-| Partition hold drift near the margin, worst and 1st percentile | -9.9 ps, -5.0 ps | -8.4 ps, -3.2 ps (development run) | hold_drift_1 |
-| Top hold buffers at the tree stage | 2,481 | 1,207 (722 endpoints) | base_top_cts_1, 1f2655b; top_cts_9 (signoff_run_7), 2c88fb7 |
-| Top hold buffers added at the global route | not counted | 404 (218 endpoints) | top_grt_7 (signoff_run_7), 2c88fb7 |
-| Top routed database on its extracted wires, before the ECO | setup -59.6 ps, hold -10.9 ps, 3 slew pins | setup -44.0 ps, hold -20.1 ps, 42 slew pins | top_route_7, 97f7751; top_route_8 (signoff_run_7), 2c88fb7 |
+| Top sign-off as a whole | SIGNOFF PASS (29 checks), and with `--release` (30 checks) | SIGNOFF PASS (29 checks); `--release` see runs/signoff_run_7.rst | top_final_9b, top_release_1, 0436c20; top_final_10, c00cb8c |
+| Top setup at SS, hold at FF in sign-off | +5.2 ps, +6.4 ps | +19.7 ps (func, cl_off), +7.3 ps in every mode | top_final_9b; top_final_10 |
+| Top port registers from their mean | 41.4 ps at SS, 0 of 174 over | 29.6 ps at SS, 0 of 174 over | top_final_9b; top_final_10 |
+| Top clock slew at the registers, TT | 22.0 ps | 21.4 ps | top_final_9b; top_final_10 |
+| Top slew limit | 0 pins over, worst 0.286 ns at SS | 0 pins over, worst 0.2748 ns at SS and 0.2484 ns at FF | top_final_9b; top_final_10 |
+| Top static IR drop in sign-off | 0.72% VDD_CL, 0.97% VDD_AON, 0.62% VSS | 0.72% VDD_CL, 0.93% VDD_AON, 0.77% VSS | top_final_9b; top_final_10 |
+| Top own IR check | 0.71%, 0.92%, 0.60% | 0.71%, 0.86%, 0.75% | ir_top_10; ir_top_11 |
+| Top hold buffers at the tree stage, at the global route | 2,481; not counted | 1,207 (722 endpoints); 404 more (218 endpoints) | base_top_cts_1, 1f2655b; top_cts_9, top_grt_7, 2c88fb7 |
+| Top hold buffers on the final database | not counted | 2,428 in 1,525 chains | hold_report_3, c00cb8c |
+| Top detailed route | 0 violations (top_route_7), ECO route 0 | 8 violations, all on `scan_in[29]` (top_route_8); ECO route 0 with widened guides for that net | signoff_run_4; top_route_8, 2c88fb7; top_eco_15, c00cb8c |
+| Top SLVT share | 3.3% of 45,376 cells | 3.3% of 45,118 cells | floorplan_final_1; floorplan_final_2 |
+| Flat timing of the hierarchy | FLAT PASS: setup +5.2 ps at SS, hold +4.3 ps at FF | FLAT FAIL: setup -8.9 ps (func) and -10.6 ps (cl_off) at SS, from `scan_in[26]` into `u_wedge6`; hold +1.1 ps at SS, +2.5 ps at FF | flat_timing_8; flat_timing_9, c00cb8c |
+| Clamp check | 576 of 576 | 576 of 576 | clamps_9; clamps_10 |
+| Power-cycle simulation on the final netlists | all four runs pass | all four runs pass | power_cycle_gl_6; power_cycle_gl_8 |
+| Hand-off views and UPF | VIEWS PASS, UPF PASS | VIEWS PASS, UPF PASS | views_8; views_9 |
+| Scan shift at the top on the final netlists | SCAN PASS, 37 chains, 5,474 shifts with 0 errors | SCANTOP | scan_shift_8; SCANRUN |
 
 ## Layout of the repository
 
@@ -267,8 +295,8 @@ Open items and known weaknesses:
   routed top of signoff_run_7 has not been measured for it.
 - The top's tree stage needs 1,207 hold buffers in 1.1's release run
   (top_cts_9), and the global route adds 404 (top_grt_7), against a
-  quarter of 1.0's count (about 650) as the aim; the count on the final
-  database is not yet known. On 1.0's placement, 880 of about 1,600 sat
+  quarter of 1.0's count (about 650) as the aim; the final database has
+  2,428 (hold_report_3). On 1.0's placement, 880 of about 1,600 sat
   on the cell_* input registers: their input delays count from the mean
   clock arrival, and the 5% derate on both clock paths (about 56 ps at FF,
   with no credit for shared path on an input delay) falls on every input.
@@ -276,19 +304,25 @@ Open items and known weaknesses:
   (runs/top_clock_1.rst). The kit's delay cells for hold repair took the
   partition's tree stage from 603 to 385 hold buffers but stalled the
   top's repair at -16 ps, and are not used.
-- The top's routed database of signoff_run_7 had 42 pins over the 320 ps
-  slew limit at SS, 38 of them on one net of 81 gate inputs behind a BUFx10
-  from placement repair (top_route_8, slew_probe_1). The ECO now upsizes a
-  driver by up to three steps; whether that clears them on the extracted
-  wires is not yet seen. The cause lies before the ECO: the global route's
-  slew repair saw no violation on its own parasitics.
-- The ECO's full route from the guides ends with 8 shorts of
-  `scan_in[29]` on M6 over `u_wedge1` (top_eco_12, top_eco_13). The ECO's
-  incremental global route gives that net guides on M6 over the partition,
-  where no track is clear of the partition's M6 shapes; the route stage had
-  routed it clean. The ECO's retry, which routes the nets of the markers
-  again from the same guides, left 16 (top_eco_13), so it does not serve
-  this case: the net needs new guides.
+- Flat timing of the 1.1 top fails: -8.9 ps of setup in func and -10.6
+  ps in cl_off at SS, on the path from the port `scan_in[26]` through four
+  top buffers into `u_wedge6` and its scan input `distance[8]` of
+  `g_seed[7]` (flat_timing_9). Sign-off, which times the partition by its
+  views, reads +83.0 ps from the same port to `u_wedge6/scan_in[2]`, and
+  the input delay's reference clock arrives 40 ps later in flat timing
+  than there (839.9 against 799.9 ps, flat_probe_1). The cause of the gap
+  is not found. A 40 ps margin in `top-eco-vt` does not reach the path
+  (vt_probe_2), so the fix is still to be found.
+- The worst-paths report of 5ad87a3 has not run as a stage of the release
+  run; by hand on the same database it passes (worst_paths_3).
+- The route stage of the top can end with markers and still pass, since
+  the flow's route stage does not fail on them: signoff_run_7's ended with
+  8 shorts of `scan_in[29]` over `u_wedge1` (top_route_8). The ECO now
+  routes the nets that such markers name with widened guides, and its own
+  route fails on any marker.
+- In 1.1's ECO, two nets got repeaters for slew at FF behind a driver that
+  could grow no further (top_eco_15). The ECO's reports judge slew at SS
+  only; the split reads both corners.
 - A top built on the partition's placement-stage views stopped in its tree
   stage with FLW-0020 (top_dev_6); the cause was not looked into.
 - On 1.0's placement the tree builder left one FIFO entry's clock gate
@@ -306,6 +340,7 @@ Open items and known weaknesses:
   draw), and the kit has no LVS deck, so LVS traces metal and vias to the
   cells' pins and extracts no device.
 - Each run of the ECO routes the whole top again from its guides, which
-  takes about 50 minutes at eight threads.
+  takes about 50 minutes at eight threads; the whole ECO stage of
+  signoff_run_7's eighth invocation took 79 minutes on a slower host.
 - CI runs the partition's flow only through global placement and the
   top's only through synthesis; the layouts come from `make signoff`.
