@@ -192,7 +192,7 @@ What changed since 1.0:
 | Clamp check | 576 of 576 | 576 of 576 | clamps_9; clamps_10 |
 | Power-cycle simulation on the final netlists | all four runs pass | all four runs pass | power_cycle_gl_6; power_cycle_gl_8 |
 | Hand-off views and UPF | VIEWS PASS, UPF PASS | VIEWS PASS, UPF PASS | views_8; views_9 |
-| Scan shift at the top on the final netlists | SCAN PASS, 37 chains, 5,474 shifts with 0 errors | SCANTOP | scan_shift_8; SCANRUN |
+| Scan shift at the top on the final netlists | SCAN PASS, 37 chains, 5,474 shifts with 0 errors | SCAN PASS, 37 chains, 10,992 scan flops, 5,474 shifts with 0 errors, `pwr_cl_iso` low at all 5,475 strobes (5,247 s) | scan_shift_8; scan_shift_9, c00cb8c |
 
 ## Layout of the repository
 
