@@ -117,7 +117,9 @@ a clone of its own. Its eighth invocation, at c00cb8c, reached every stage:
 - Both levels give SIGNOFF PASS: the partition with 28 checks (its
   stages ran at 2c88fb7, its sign-off again at 4499de9) and the top with
   29 (top_final_10).
-- The partition also passes with `--release` (wedge_release_13, 29 checks).
+- Both also pass with `--release`: the partition with 29 checks
+  (wedge_release_13) and the top with 30 (top_release_2), record checks
+  included.
 - Two of the project's own checks fail, so the run ends with `MAKE SIGNOFF
   FAIL`:
   - Flat timing of the hierarchy reads -8.9 ps of setup in func and -10.6
@@ -125,11 +127,14 @@ a clone of its own. Its eighth invocation, at c00cb8c, reached every stage:
     `scan_in[26]` into `u_wedge6`, where sign-off's views read +83.0 ps
     (flat_probe_1).
   - The worst-paths report failed on its own reading of a report with two
-    path groups (worst_paths_2). 5ad87a3 mends that, and by hand on the
-    same database it passes (worst_paths_3).
+    path groups (worst_paths_2). 5ad87a3 mends that, and in the run's
+    ninth invocation the stage passes (worst_paths_4; excerpt in
+    runs/worst_paths_clu_top_1.txt).
 
 Until a release run ends with `MAKE SIGNOFF PASS`, the targets table above
 is release 1.0's. The table below sets the 1.1 run's figures beside 1.0's.
+
+![Final top of signoff_run_7's eighth invocation (c00cb8c, not released), drawn by flow/scripts/layout_png.py as in `top-route-picture`](runs/top_route_1_1.png)
 
 What changed since 1.0:
 
@@ -177,7 +182,7 @@ What changed since 1.0:
 | Partition cell area, power at TT in sign-off | 5,867.5 um², 70.739 mW (hold buffers 0.152 mW) | 5,480.1 um², 70.425 mW (hold buffers 0.021 mW) | signoff_run_4, base_wedge_route_1, 97f7751; wedge_release_13, hold_report_2 |
 | Partition SLVT share | 16.4% of 45,044 cells | 18.5% of 39,790 cells | floorplan_final_1, 0436c20; floorplan_final_2, c00cb8c |
 | Partition scan shift on the final netlist | SCAN PASS | SCAN PASS | scan_shift_5; signoff_run_7 (scan-wedge), 2c88fb7 |
-| Top sign-off as a whole | SIGNOFF PASS (29 checks), and with `--release` (30 checks) | SIGNOFF PASS (29 checks); `--release` see runs/signoff_run_7.rst | top_final_9b, top_release_1, 0436c20; top_final_10, c00cb8c |
+| Top sign-off as a whole | SIGNOFF PASS (29 checks), and with `--release` (30 checks) | SIGNOFF PASS (29 checks), and with `--release` (30 checks) | top_final_9b, top_release_1, 0436c20; top_final_10, top_release_2, c00cb8c |
 | Top setup at SS, hold at FF in sign-off | +5.2 ps, +6.4 ps | +19.7 ps (func, cl_off), +7.3 ps in every mode | top_final_9b; top_final_10 |
 | Top port registers from their mean | 41.4 ps at SS, 0 of 174 over | 29.6 ps at SS, 0 of 174 over | top_final_9b; top_final_10 |
 | Top clock slew at the registers, TT | 22.0 ps | 21.4 ps | top_final_9b; top_final_10 |
@@ -313,8 +318,6 @@ Open items and known weaknesses:
   than there (839.9 against 799.9 ps, flat_probe_1). The cause of the gap
   is not found. A 40 ps margin in `top-eco-vt` does not reach the path
   (vt_probe_2), so the fix is still to be found.
-- The worst-paths report of 5ad87a3 has not run as a stage of the release
-  run; by hand on the same database it passes (worst_paths_3).
 - The route stage of the top can end with markers and still pass, since
   the flow's route stage does not fail on them: signoff_run_7's ended with
   8 shorts of `scan_in[29]` over `u_wedge1` (top_route_8). The ECO now
