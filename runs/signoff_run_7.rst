@@ -292,3 +292,26 @@ of each path group, the set_max_delay path (9,555.3 ps) first, ahead of
 the pclk path that the stage had found (4,304.1 ps). 5ad87a3 keeps the
 path from the found startpoint with the found slack; by hand on the same
 database the stage passes (worst_paths_3).
+
+``signoff run signoff/clu_top.toml -j 8 --release --out
+build/signoff/release_clu_top`` in the clone on the eighth invocation's
+final top, from 02:40 to 03:24 UTC: ``SIGNOFF PASS clu_top: 30 passed``
+(top_release_2), record check included (17 of 17 items, against
+``runs/signoff.csv`` as the eighth invocation's sign-off wrote it). The
+clone moved from c00cb8c to ccc33f1 during its DRC; those commits change
+only ``runs/``, the README and ``report_worst_paths.tcl``.
+
+Ninth invocation (ccc33f1), from 03:20 UTC
+------------------------------------------
+
+Every stage but the two that had failed was skipped with its inputs
+unchanged.
+
+::
+
+   worst-paths         166 s   pass   WORST PATHS PASS, 3 modes at SS and FF (worst_paths_4)
+   flat-timing        1102 s   FAIL   setup -8.9 ps func, -10.6 ps cl_off at SS, as before (flat_timing_10)
+
+``summary.txt``: ``MAKE SIGNOFF FAIL: clu_wedge SIGNOFF PASS, clu_top
+SIGNOFF PASS``, every project check passing but ``flat-timing``. Release 1.1
+is not made, and no tag is set.

@@ -120,10 +120,12 @@ a clone of its own. Its eighth invocation, at c00cb8c, reached every stage:
 - Both also pass with `--release`: the partition with 29 checks
   (wedge_release_13) and the top with 30 (top_release_2), record checks
   included.
-- Two of the project's own checks fail, so the run ends with `MAKE SIGNOFF
-  FAIL`:
+- Two of the project's own checks fail, so the eighth invocation ends with
+  `MAKE SIGNOFF FAIL`; the ninth, at ccc33f1, ends so with flat timing
+  alone:
   - Flat timing of the hierarchy reads -8.9 ps of setup in func and -10.6
-    ps in cl_off at SS (flat_timing_9). Both are on one path, from the port
+    ps in cl_off at SS (flat_timing_9, and again in the ninth invocation,
+    flat_timing_10). Both are on one path, from the port
     `scan_in[26]` into `u_wedge6`, where sign-off's views read +83.0 ps
     (flat_probe_1).
   - The worst-paths report failed on its own reading of a report with two
